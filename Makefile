@@ -1,0 +1,136 @@
+# Sounder-MXE implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := help
+
+BUILD := build
+THREADS := 8
+FLOW_HOME := $(CURDIR)/flow
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Cell libraries, first Vt for flops and clock buffers
+VT_TAGS := L R
+cell_libs = $(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+SLOW_LIB_FILES := $(call cell_libs,SS) $(MACRO_LIBS)
+FAST_LIB_FILES := $(call cell_libs,FF) $(MACRO_LIBS)
+TYPICAL_LIB_FILES := $(call cell_libs,TT) $(MACRO_LIBS)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+# Cells kept out of synthesis and repair
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_R *DHL*_R *DLL*_R
+
+# Tile
+TILE := mxe_tile
+mxe_tile_RTL := rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+mxe_tile_MODES := func bist
+mxe_tile_LEFS := $(MACRO_LEFS)
+mxe_tile_LIBS_slow := $(SLOW_LIB_FILES)
+mxe_tile_LIBS_fast := $(FAST_LIB_FILES)
+mxe_tile_LIBS_typical := $(TYPICAL_LIB_FILES)
+mxe_tile_BLACKBOX :=
+mxe_tile_KEEP :=
+mxe_tile_CLOCKS := core_clk
+mxe_tile_SCAN_OUT := scan_out
+
+# Cluster, with the tile as a hardened block
+CLUSTER := mxe_cluster
+mxe_cluster_RTL := rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/cluster/*.sv)) rtl/tile/mxe_tile.sv
+mxe_cluster_MODES := func bist
+mxe_cluster_LEFS := $(MACRO_LEFS) $(BUILD)/mxe_tile/abstract/mxe_tile.lef
+mxe_cluster_LIBS_slow := $(SLOW_LIB_FILES) $(BUILD)/mxe_tile/abstract/mxe_tile_slow.lib
+mxe_cluster_BLACKBOX := mxe_tile
+mxe_cluster_KEEP := mxe_reset_sync
+mxe_cluster_CLOCKS := core_clk reg_clk
+mxe_cluster_SCAN_OUT := scan_out
+
+# Constraints of each mode
+$(foreach level,$(TILE) $(CLUSTER),$(foreach mode,func bist shift views,$(eval $(level)_SDC_$(mode) ?= constraints/$(level)_$(mode).sdc)))
+
+export PLATFORM_DIR FLOW_HOME TECH_LEF SC_LEF
+
+# Rebuild a stage when the content of its inputs changes, whatever their dates
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include mk/*.mk
+
+.PHONY: help
+help:
+	@echo "make synth-tile floorplan-tile place-tile abstract-tile picture-tile check-floorplan"
+	@echo "make synth-cluster place-cluster check-floorplan-cluster picture-cluster"
+	@echo "make ci-flow            tile through placement, equivalence and floorplan checks"
+	@echo "make check-floorplan-bad   the floorplan check on a spoiled tile, which must fail"
+
+.PHONY: synth-tile floorplan-tile pdn-tile scan-tile place-tile cts-tile route-tile abstract-tile picture-tile equivalence-tile
+synth-tile: $(BUILD)/$(TILE)/synth/synth.v
+floorplan-tile: $(BUILD)/$(TILE)/floorplan.odb
+pdn-tile: $(BUILD)/$(TILE)/pdn.odb
+scan-tile: $(BUILD)/$(TILE)/scan.odb
+place-tile: $(BUILD)/$(TILE)/place.odb $(mxe_tile_MODES:%=$(BUILD)/$(TILE)/reports/place_%.rpt)
+cts-tile: $(BUILD)/$(TILE)/cts.odb
+route-tile: $(BUILD)/$(TILE)/route.odb
+abstract-tile: $(BUILD)/$(TILE)/abstract/$(TILE).lef $(foreach corner,slow fast typical,$(BUILD)/$(TILE)/abstract/$(TILE)_$(corner).lib)
+picture-tile: $(BUILD)/$(TILE)/place.png
+equivalence-tile: $(BUILD)/$(TILE)/equivalence/passed
+
+.PHONY: synth-cluster floorplan-cluster pdn-cluster scan-cluster place-cluster picture-cluster
+synth-cluster: $(BUILD)/$(CLUSTER)/synth/synth.v
+floorplan-cluster: $(BUILD)/$(CLUSTER)/floorplan.odb
+pdn-cluster: $(BUILD)/$(CLUSTER)/pdn.odb
+scan-cluster: $(BUILD)/$(CLUSTER)/scan.odb
+place-cluster: $(BUILD)/$(CLUSTER)/place.odb $(mxe_cluster_MODES:%=$(BUILD)/$(CLUSTER)/reports/place_%.rpt)
+picture-cluster: $(BUILD)/$(CLUSTER)/place.png
+
+.PHONY: check-floorplan check-floorplan-cluster check-floorplan-bad
+check-floorplan: $(BUILD)/$(TILE)/place.def
+	scripts/check_floorplan $(TILE) $(BUILD)/$(TILE)/place.def
+
+check-floorplan-cluster: $(BUILD)/$(CLUSTER)/place.def
+	CHECK_BLOCK_LEFS=$(BUILD)/$(TILE)/abstract/$(TILE).lef scripts/check_floorplan $(CLUSTER) $(BUILD)/$(CLUSTER)/place.def
+
+check-floorplan-bad: $(BUILD)/$(TILE)/bad/place.def
+	scripts/check_floorplan $(TILE) $< > $(BUILD)/$(TILE)/bad/check.log || true
+	grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/$(TILE)/bad/check.log
+	@for check in macros keepouts pins scan; do \
+	  grep -q "^FAIL $$check:" $(BUILD)/$(TILE)/bad/check.log || { echo "check_floorplan missed the spoiled $$check"; exit 1; }; \
+	done
+	@tail -1 $(BUILD)/$(TILE)/bad/check.log | grep -q 'checks failed'
+	@echo "check_floorplan failed the spoiled floorplan on macros, keep-outs, pins and scan, as it must"
+
+$(BUILD)/$(TILE)/bad/place.def: $(BUILD)/$(TILE)/place.def tests/cases/floorplan_bad.tcl
+	@mkdir -p $(@D)
+	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GOOD_DEF=$< BAD_DEF=$@ openroad -no_splash -exit tests/cases/floorplan_bad.tcl
+
+.PHONY: ci-flow
+ci-flow: place-tile equivalence-tile check-floorplan-bad check-floorplan
+
+.PHONY: clean-tile clean-cluster
+clean-tile:
+	rm -rf $(BUILD)/$(TILE)
+clean-cluster:
+	rm -rf $(BUILD)/$(CLUSTER)
+
+# Pictures, drawn by OpenROAD from the DEF
+$(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ ADDITIONAL_LEFS="$(MACRO_LEFS) $(wildcard $(BUILD)/$(TILE)/abstract/$(TILE).lef)" \
+	  openroad -no_splash -exit flow/common/picture.tcl

@@ -1,0 +1,8 @@
+# Timing of one mode
+
+source $::env(FLOW_HOME)/common/procs.tcl
+read_stage $::env(STAGE)
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+check_constraints
+report_timing_summary $::env(STAGE)_$::env(MODE)

@@ -1,0 +1,89 @@
+# Cluster floorplan
+
+source $::env(FLOW_HOME)/common/procs.tcl
+source $::env(FLOW_HOME)/mxe_cluster/setup.tcl
+source $::env(FLOW_HOME)/common/read.tcl
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Derive the outline from two tiles, the spine and the channel
+set tile [[ord::get_db] findMaster $tile_master]
+set tile_width [um [$tile getWidth]]
+set tile_height [um [$tile getHeight]]
+set spine [expr {round($spine_width / $x_grid) * $x_grid}]
+set channel [snap_down $channel_limit $y_grid]
+set die_width [expr {2 * $tile_width + $spine}]
+set die_height [expr {2 * $tile_height + $channel}]
+set summary [open [report_file floorplan.rpt] w]
+puts $summary "tile $tile_width x $tile_height um"
+puts $summary "spine $spine um"
+puts $summary "channel $channel um"
+puts $summary "die $die_width x $die_height um"
+close $summary
+puts "floorplan: tiles $tile_width x $tile_height um, spine $spine um, channel $channel um, die $die_width x $die_height um"
+
+# Make rows and tracks
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Place the tiles, east ones mirrored so all pins face the spine
+foreach {name side level orientation} $tile_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $tile_master} {
+    error "no tile $name"
+  }
+  set x [expr {$side eq "west" ? 0 : $die_width - $tile_width}]
+  set y [expr {$level eq "south" ? 0 : $tile_height + $channel}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+if {[llength [insts_of_master $tile_master]] != 4} {
+  error "expected four tiles"
+}
+check_macros
+
+# Find the supply straps that pins must avoid
+set keepouts {}
+for {set strap $m6_offset} {$strap < $die_height} {set strap [expr {$strap + $m6_pitch}]} {
+  lappend keepouts [list M6 [expr {$strap - $m6_spacing - $pin_margin}] [expr {$strap + 2 * $m6_width + 2 * $m6_spacing + $pin_margin}]]
+}
+for {set strap $m7_offset} {$strap < $die_width} {set strap [expr {$strap + $m7_pitch}]} {
+  lappend keepouts [list M7 [expr {$strap - $m7_spacing - $pin_margin}] [expr {$strap + 2 * $m7_width + 2 * $m7_spacing + $pin_margin}]]
+}
+
+# Place the DSP pins in the spine's north end and the NoC pins in its south end
+set spine_x0 [expr {$tile_width + 0.5}]
+set spine_x1 [expr {$die_width - $tile_width - 0.5}]
+set north {}
+foreach prefix $pins_north {
+  set north [concat $north [ports_with_prefix $prefix]]
+}
+set south {}
+foreach prefix $pins_south {
+  set south [concat $south [ports_with_prefix $prefix]]
+}
+place_edge_pins $north north $vertical_pin_layers $spine_x0 $spine_x1 $keepouts
+place_edge_pins $south south $vertical_pin_layers $spine_x0 $spine_x1 $keepouts
+
+# Place control, test, clock and reset pins at the west channel's mouth
+set west {}
+foreach prefix $pins_west {
+  set west [concat $west [ports_with_prefix $prefix]]
+}
+set west [lsort -unique $west]
+place_edge_pins [lreverse $west] west $horizontal_pin_layers [expr {$tile_height + 0.3}] [expr {$tile_height + $channel - 0.3}] $keepouts
+set grouped [concat $north $south $west]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND" && [lsearch -exact $grouped [$bterm getName]] < 0} {
+    error "port [$bterm getName] belongs to no pin group"
+  }
+}
+puts "pins: [llength $north] north, [llength $south] south, [llength $west] west"
+
+# Insert taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $tile_halo -halo_width_y $tile_halo
+
+write_stage floorplan

@@ -1,0 +1,32 @@
+# Tile clock tree
+
+source $::env(FLOW_HOME)/common/procs.tcl
+source $::env(FLOW_HOME)/mxe_tile/setup.tcl
+read_stage place
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Estimate clock wires on the layer of the trunk
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Build the tree from buffers of the flops' Vt
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Repair setup, then hold at both corners
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# Report the tree and the timing
+report_clock_skew > [report_file cts_skew.rpt]
+report_timing_summary cts
+write_stage cts

@@ -1,0 +1,131 @@
+# Tile floorplan
+
+source $::env(FLOW_HOME)/common/procs.tcl
+source $::env(FLOW_HOME)/mxe_tile/setup.tcl
+source $::env(FLOW_HOME)/common/read.tcl
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Measure the synthesized netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Measure the macro columns
+set widest 0.0
+set stack_height [expr {-2 * $macro_halo}]
+foreach master $macro_masters {
+  set pair [insts_of_master $master]
+  if {[llength $pair] != 2} {
+    error "expected two instances of $master, found [llength $pair]"
+  }
+  set master_box [[lindex $pair 0] getMaster]
+  set widest [expr {max($widest, [um [$master_box getWidth]])}]
+  set stack_height [expr {$stack_height + [um [$master_box getHeight]] + 2 * $macro_halo}]
+}
+
+# Derive the outline
+set core_area [expr {$cell_area * $growth / $utilization + $macro_area}]
+set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]
+set die_height [snap_up [expr {max($die_width * $aspect_ratio, $stack_height + 2 * ($core_margin + $macro_halo + $mouth_depth))}] $y_grid]
+set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+set planned_utilization [expr {$cell_area * $growth / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $macro_area)}]
+set derivation [report_file floorplan.rpt]
+set summary [open $derivation w]
+puts $summary "synthesized cell area [format %.1f $cell_area] um2"
+puts $summary "macro area [format %.1f $macro_area] um2"
+puts $summary "growth $growth"
+puts $summary "utilization $utilization"
+puts $summary "core area needed [format %.1f $core_area] um2"
+puts $summary "die $die_width x $die_height um"
+puts $summary "core [join [lmap value $core_box {format %.3f $value}] { }]"
+puts $summary "planned utilization after growth [format %.3f $planned_utilization]"
+close $summary
+puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, die $die_width x $die_height um"
+
+# Make rows and tracks
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+
+# Stack the macro columns
+set stack_bottom [snap_down [expr {($core_y0 + $core_y1 - $stack_height) / 2}] $macro_grid]
+set stack_top [expr {$stack_bottom + $stack_height}]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set east_x [snap_up [expr {$core_x0 + $widest + $channel_width}] $site_width]
+
+# Place the macros, pins facing the channel
+set y $stack_top
+foreach master $macro_masters {
+  lassign [insts_of_master $master] west east
+  set height [um [[$west getMaster] getHeight]]
+  set y [expr {$y - $height}]
+  place_macro -macro_name [$west getName] -location [list $core_x0 $y] -orientation MY -exact
+  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
+  set y [expr {$y - 2 * $macro_halo}]
+}
+foreach inst [insts_of_master fakeram*] {
+  $inst setPlacementStatus FIRM
+  puts "macro [$inst getName] at [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]] [$inst getOrient]"
+}
+check_macros
+
+# Keep cells off the macro edges
+foreach inst [insts_of_master fakeram*] {
+  set box [$inst getBBox]
+  add_blockage [list \
+    [expr {max($core_x0, [um [$box xMin]] - $macro_halo)}] \
+    [expr {max($core_y0, [um [$box yMin]] - $macro_halo)}] \
+    [expr {min($core_x1, [um [$box xMax]] + $macro_halo)}] \
+    [expr {min($core_y1, [um [$box yMax]] + $macro_halo)}]] 0
+}
+
+# Keep the channel mouths open for routes
+set mouth_x0 [expr {$core_x0 + $widest + $macro_halo}]
+set mouth_x1 [expr {$east_x - $macro_halo}]
+add_blockage [list $mouth_x0 [expr {$stack_top + $macro_halo}] $mouth_x1 [expr {min($core_y1, $stack_top + $macro_halo + $mouth_depth)}]] 1
+add_blockage [list $mouth_x0 [expr {max($core_y0, $stack_bottom - $macro_halo - $mouth_depth)}] $mouth_x1 [expr {$stack_bottom - $macro_halo}]] 1
+
+# Find the supply straps that pins must avoid
+set keepouts {}
+for {set strap [expr {$core_y0 + $m6_offset}]} {$strap < $die_height} {set strap [expr {$strap + $m6_pitch}]} {
+  lappend keepouts [list M6 [expr {$strap - $m6_spacing - $pin_margin}] [expr {$strap + 2 * $m6_width + 2 * $m6_spacing + $pin_margin}]]
+}
+
+# Group the pins by interface
+set middle [expr {$die_height / 2}]
+set north {}
+foreach prefix $pins_north {
+  set north [concat $north [ports_with_prefix $prefix]]
+}
+set south {}
+foreach prefix $pins_south {
+  set south [concat $south [ports_with_prefix $prefix]]
+}
+place_edge_pins [lreverse $north] $pin_edge $pin_layers [expr {$middle + 1.0}] [expr {$core_y1 - 0.5}] $keepouts
+place_edge_pins [lreverse $south] $pin_edge $pin_layers [expr {$core_y0 + 0.5}] [expr {$middle - 1.0}] $keepouts
+place_edge_pins $pins_middle $pin_edge $pin_layers [expr {$middle - 0.5}] [expr {$middle + 0.5}] $keepouts
+set grouped [concat $north $south $pins_middle]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND" && [lsearch -exact $grouped [$bterm getName]] < 0} {
+    error "port [$bterm getName] belongs to no pin group"
+  }
+}
+puts "pins: [llength $north] north, [llength $south] south, [llength $pins_middle] middle, on $pin_edge"
+
+# Insert taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_stage floorplan

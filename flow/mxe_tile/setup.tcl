@@ -1,0 +1,74 @@
+# Tile settings
+
+# Floorplan
+set aspect_ratio 1.6
+set utilization 0.54
+set growth 1.15
+set x_grid 1.728
+set y_grid 4.32
+set core_margin 0.54
+set macro_grid 2.16
+set macro_halo 1.08
+set channel_width 8.64
+set mouth_depth 4.32
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Macro columns, north to south
+set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram7_128x64}
+
+# Pins, north to south on the east edge
+set pin_edge east
+set pin_layers {M4 M6}
+set pins_north {ld_ op_ tin_}
+set pins_middle {core_clk core_rst_n}
+set pins_south {bist_ scan_ tout_ st_}
+set pin_margin 0.032
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set macro_m5_pitch 2.7
+
+# Start the macro straps 1 um in, so that every VDD and VSS pair lands on the macros' M4 pins.
+set macro_m5_offset 1.0
+
+# Keep the macro grid's halo under the row halo, so that the rails beside a macro still get vias.
+set macro_grid_halo 0.54
+
+# Scan
+set scan_max_length 450
+set scan_clock core_clk
+
+# Keep synchronizer first stages off the chain ends, which the crossing check fails.
+set scan_end_exclude {*first_q*}
+
+# Placement
+set place_density 0.62
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 10
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+set routing_adjustment 0.25
+set fill_cells {}
+foreach vt {L R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
