@@ -1,0 +1,28 @@
+# Cluster constraints, functional mode
+
+# Clocks
+set core_period 1000
+set control_period 5000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk -period $control_period [get_ports reg_clk]
+
+# Settings of this mode
+set dsp_budget 650
+set noc_budget 450
+set test_mode 0
+
+# Hold the scan enable at 0, since the chains are closed in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold test_mode at 0, so both resets pass their synchronizers.
+set_case_analysis $test_mode [get_ports test_mode]
+
+# Hold the BIST controller's select flop at 0 (QN at 1), so the tiles' macros take their functional inputs.
+set_case_analysis 1 [get_pins {u_bist.bist_en_q$*/QN}]
+
+# Read the shared constraints from beside this file, or from the checkout where a flow reads a copy
+set here [file dirname [info script]]
+if {![file exists [file join $here mxe_cluster_common.sdc]]} {
+  set here constraints
+}
+source [file join $here mxe_cluster_common.sdc]

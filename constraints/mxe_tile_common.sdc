@@ -1,0 +1,53 @@
+# Tile constraints common to all modes
+
+# Clock margins
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The SRAM macros have only a typical view, so their delays take twice the cells' derate.
+set macros [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
+
+# Port loads and drivers
+set_load 10 [all_outputs]
+
+# Leave the drivers out when the timing views are written, because the model would count a driver into every arc.
+if {![info exists drive_inputs] || $drive_inputs} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set spine [at_mean_arrival core_clk]
+
+# Give the spine 60% of the period on every port, from its station flop to the tile pin and back.
+set outside [expr {0.6 * $period}]
+
+# Inputs by interface: reset, command, load, store, tensor, BIST and scan
+set inputs [get_ports {
+  core_rst_n
+  op_valid op_cmd[*]
+  ld_valid ld_data[*]
+  st_rd
+  tin_valid tin_data[*]
+  bist_en bist_valid bist_we bist_addr[*] bist_data bist_clear
+  scan_en scan_in[*]
+}]
+set_input_delay {*}$spine -max $outside $inputs
+set_input_delay {*}$spine -min 0 $inputs
+
+# Outputs by interface: command, store, tensor, BIST and scan
+set outputs [get_ports {
+  op_done
+  st_valid st_data[*]
+  tout_valid tout_data[*]
+  bist_fail[*]
+  scan_out[*]
+}]
+set_output_delay {*}$spine -max $outside $outputs
+set_output_delay {*}$spine -min 0 $outputs

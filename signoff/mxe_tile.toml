@@ -1,0 +1,47 @@
+# Sounder-MXE tile partition: sign-off configuration
+include = "signoff/mxe_tile.limits.toml"
+design = "designs/mxe_tile.json"
+
+[files]
+synth = "build/mxe_tile/synth/synth.v"
+def = "build/mxe_tile/final.def"
+gds = "build/mxe_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mxe_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mxe_tile_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mxe_tile_bist.sdc"]
+
+# Port budgets: every tile port is a flop-to-flop path through a spine station, and the spine takes 60% of the
+# period from its station flop to the tile pin and back, the tile 40% from the pin to its own port flop.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sram/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the scan outputs low"

@@ -1,0 +1,1 @@
++reset_cycles=0
