@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began.
+The reviewers worked concrete cases through the plan and reported only faults
+that they could show. A second review added DR-12 to DR-14. Each row gives the
+failing case, the fix that the specification now carries, and the bench run or
+flow run that covers it. A run is named by its bench plusargs (``test=...``)
+or by its make target. The Status column says whether that run has been made
+and what it gave. ``runs/README.rst`` has the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - serious
+     - Complex expansion formed -Im as an INT8 operand. For a = -128j and
+       b = j the row needs +128, which wraps to -128, so Re(ab) read -128
+       instead of +128.
+     - The imaginary part passes unchanged with a negate flag, and the cell
+       negates its 16-bit product. No operand is negated.
+     - ``test=tensor_complex`` (all combinations of -128, -127, -1, 0, 1 and
+       127 in each part), on RTL and on the synthesized netlist
+     - see below
+   * - DR-2
+     - serious
+     - Staging tensor operands by shifting them through the skew registers
+       took 8 cycles for a column of B and 4 for a row of A, so the latency
+       summed to 21 to 24 cycles against the limit of 18.
+     - Beats load the skew registers in parallel, and one 32-bit bus per row
+       loads every cell's operand registers in one cycle.
+     - ``test=tensor_real`` and ``test=tensor_complex`` print
+       ``FIGURE tensor_latency_cycles`` with the last beat aimed at each tile
+       in turn
+     - see below
+   * - DR-3
+     - serious
+     - With ROWS at 6 or 7, all of A on every tile needed more words than A0
+       and A1 hold, which forced a second pass and missed the scaled cycle
+       limit.
+     - C is split into quarters. Each tile holds 32 rows of A and 32 columns
+       of B, and runs 32, 40 or 48 passes for ROWS 8, 7 or 6.
+     - ``test=workload`` at ROWS = 8, and ``make rows-sweep`` at ROWS 6, 7
+       and 8 against the model
+     - see below
+   * - DR-4
+     - serious
+     - A sum drained only when the next first-k flag arrived, so the last
+       pass of a GEMM never drained. With K below 16 the next flag
+       overwrote drain registers still waiting for the result bank.
+     - Every pass drains itself on its last-k flag, which acts as the flush
+       wave, and a pass starts no sooner than max(K, 2 ROWS) cycles after
+       the previous one.
+     - ``test=short_k`` (K = 1, 2, 8, 9, 15, 16, 17 and 64, and a single
+       GEMM with no later command)
+     - see below
+   * - DR-5
+     - serious
+     - The bank scoreboard let a tensor GEMM start while a systolic GEMM still
+       held partial sums in the array. In the other order, tensor results
+       held by a low ``dsp_out_ready`` were overwritten.
+     - A GEMM starts only after the previous GEMM has retired, so the array,
+       its staging registers and the drain are empty when the mode bit
+       changes. A tensor GEMM waits until earlier tensor results are sent.
+     - ``test=modes`` (systolic, tensor, systolic with both ready inputs low
+       for 300 cycles around each change)
+     - see below
+   * - DR-6
+     - serious
+     - With an asynchronously asserted internal reset and a registered ready,
+       ``dsp_in_ready`` stayed 1 at the next edge, so the DSP counted a beat
+       as taken while the input register reset.
+     - Both resets are synchronized for assertion and release, every port
+       ready and valid is gated by the synchronized reset, and a reset lasts
+       at least four cycles with the clock running.
+     - ``test=reset_core`` and ``test=reset_reg`` (each reset alone at
+       several clock phases during traffic, a protocol assertion on every
+       port, and a beat offered in the first cycle after release)
+     - see below
+   * - DR-7
+     - serious
+     - The six macros of each tile (16 mW) sit in a band at the cluster's
+       outer edges drawing about 3.5 W/mm2. Scaled from the kit's measured
+       drops, a 2% share at the top was exceeded with bumps 50 um apart.
+     - The 3% limit is shared as 0.5% in the tile and 2.5% at the top. The
+       specification states the bump pitch and pad size, and the M8 and M9
+       straps over the macro bands are widened.
+     - The sign-off ``ir`` check at both levels, with the bump sites as
+       sources and the required macro powers
+     - see below
+   * - DR-8
+     - minor
+     - ``dsp_out_ready`` and ``noc_st_ready`` cannot drive a single flop,
+       because the transfer and the load of the next beat share one edge.
+     - These paths have their own line in the port budget.
+     - Sign-off setup at SS on the paths from both inputs
+     - see below
+   * - DR-9
+     - minor
+     - Two 76 um tiles and a 40 um spine need 192 um, not 190, and a 250 um
+       height left a 6 um channel for about 170 west pins.
+     - The outline is derived from its parts, about 194 x 254 um with a
+       10 um channel, and the west pins are listed with their layers.
+     - ``make check-floorplan`` (die size, channel width and pin sides)
+     - see below
+   * - DR-10
+     - minor
+     - The plan's utilization excluded the macros, while the sign-off
+       command's ``utilisation_pct`` includes them.
+     - Utilization is defined once in the specification, and the README
+       reports both figures.
+     - ``make check-floorplan`` and the sign-off placement figure
+     - see below
+   * - DR-11
+     - minor
+     - A systolic GEMM with K = 512 and every operand at -128 sums to 2^23,
+       one past the 24-bit maximum.
+     - Sums wrap at 24 bits in both modes, and the specification says so.
+     - ``test=wrap`` (K = 511 and K = 512 at -128)
+     - see below
+   * - DR-12
+     - serious
+     - Tensor mode had no conjugate, so the Gram matrix and the matched
+       filter were not exact. For h = -128j the Gram term conj(h) h must be
+       +16,384, but h h gives -16,384, and a conjugate formed by the DSP
+       needs +128 in INT8.
+     - The tensor GEMM command carries a conjugate bit for each operand. It
+       moves the negate flag to the other imaginary term of the block, so
+       no INT8 operand is negated.
+     - ``test=tensor_complex`` (all four conjugate settings, including the
+       Gram term of h = -128j)
+     - see below
+   * - DR-13
+     - serious
+     - A reset of ``core_clk`` alone could repeat or lose a control-port
+       access. A request left high from before the reset was executed again
+       once the core left reset, and an access cut by the reset lost its
+       acknowledge. A 4 ns reset is shorter than one ``reg_clk`` period.
+     - The core side of the crossing keeps a reset flag until the
+       ``reg_clk`` side has acknowledged it. Meanwhile the port takes no new
+       access and ends a pending one with ``reg_ack`` and zero data, and
+       both sides of the handshake restart clean.
+     - ``test=reset_core`` (core reset during an access and an access
+       started during the reset, each pushing exactly one command or none)
+     - see below
+   * - DR-14
+     - serious
+     - Flops behind a closed clock gate missed the synchronous reset. A unit
+       stalled by ``noc_st_ready`` = 0 with its gate closed kept stale flags
+       through the reset and acted on them afterwards.
+     - The synchronized reset is OR-ed into the enable of every functional
+       clock gate, so every gated flop sees edges during reset.
+     - ``test=reset_core`` (reset while the stores are stalled and the array
+       is idle, then a GEMM whose results are checked)
+     - see below
