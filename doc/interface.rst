@@ -50,8 +50,8 @@ Port                   Dir    Clock       Use
 ``reg_rdata[31:0]``    out    reg_clk     read data, valid while ``reg_ack`` is 1
 ``scan_en``            in     core_clk    scan shift enable
 ``test_mode``          in     static      bypasses the reset synchronizers
-``scan_in[53:0]``      in     core_clk    scan chain inputs
-``scan_out[53:0]``     out    core_clk    scan chain outputs
+``scan_in[63:0]``      in     core_clk    scan chain inputs
+``scan_out[63:0]``     out    core_clk    scan chain outputs
 =====================  =====  ==========  ============================================
 
 A transfer on a stream takes place at a rising edge of ``core_clk`` at which
@@ -85,7 +85,7 @@ Address  Name             Access  Contents
 0x04     ``STATUS``       R, W1C  see below
 0x08     ``CMD_LO``       RW      low word of the next command
 0x0C     ``CMD_HI``       W       high word; the write pushes {``CMD_HI``, ``CMD_LO``}
-0x10     ``BIST_CTRL``    RW      write bit 0 = 1 to start; read [0] busy, [1] done, [2] pass
+0x10     ``BIST_CTRL``    RW      write bit 0 = 1 to start; read [0] busy (pending or running), [1] done, [2] pass
 0x14     ``BIST_FAIL``    R       bit 6t+m: macro m of tile t failed
 0x18     ``BIST_CYCLES``  R       core cycles of the last BIST run
 0x1C     ``CTRL``         RW      [0] hold: no command starts while it is 1
@@ -199,7 +199,7 @@ Bits       Field
 [58]       ``complex``: 1 for complex operands
 [57]       ``conj_a``: conjugate A (complex only)
 [56]       ``conj_b``: conjugate B (complex only)
-[55:52]    ``mask``, bit t for tile t, not 0
+[55:52]    ``mask``, bit t for tile t; 0 is a command error
 [47:40]    ``P - 1``, passes, 0 to 255
 =========  ================================================
 
@@ -275,7 +275,9 @@ beats. A beat offered at other times waits, and is never taken twice.
 
 Tensor latency: with ``dsp_out_ready`` held at 1 and no earlier results
 waiting, the first result beat of a tensor GEMM is valid at most 18
-``core_clk`` cycles after the edge at which its last operand beat was taken.
+``core_clk`` cycles after its last operand beat was taken. If the last beat is
+taken at edge n and ``dsp_out_valid`` first rises at edge n + L, the latency
+is L cycles.
 
 Memory BIST
 -----------
@@ -305,7 +307,7 @@ must be held for at least four cycles of its clock, with the clock running.
 Event                       Behaviour
 ==========================  ==========================================================================
 ``core_rst_n`` asserted     Two edges later the core domain is in reset: the queue, every engine, BIST state and ``STATUS`` clear, and ``dsp_in_ready``, ``noc_ld_ready``, ``dsp_out_valid`` and ``noc_st_valid`` are 0 at every edge while it lasts. Beats in flight are dropped. Scratchpad contents are kept.
-Control port during it      An access already in progress ends with ``reg_ack`` and ``reg_rdata`` = 0, and has no effect. A new access waits, with ``reg_ack`` at 0, until the core domain has left reset and the crossing is in step again; it then completes once.
+Control port during it      An access already in progress completes once, with ``reg_ack``. If the core domain had carried it out before its reset took hold, ``reg_rdata`` holds the read data, and the reset then undoes a write. Otherwise the access either ends with ``reg_rdata`` = 0 and no effect, or is carried out once after the core domain leaves reset. Which of these happens depends on the phase of the reset against the access. A new access started during the reset waits, with ``reg_ack`` at 0, until the core domain has left reset and the crossing is in step again. It then completes once.
 ``core_rst_n`` released     The core domain leaves reset two edges later, idle, with ``CTRL.hold`` = 0. A beat offered in the first cycle after release waits for a command that takes it, and is taken once.
 ``reg_rst_n`` asserted      The control port goes idle and ``reg_ack`` is 0 while it lasts. An access in progress is abandoned; if it was a write, it may or may not have taken effect. The core domain keeps running its commands.
 ``reg_rst_n`` released      The next access is taken normally, the first cycle after release included.
@@ -345,8 +347,8 @@ Port                   Dir   Use
 ``bist_clear``         in    clears the fail bits
 ``bist_fail[5:0]``     out   sticky fail bit of each macro
 ``scan_en``            in    scan shift enable
-``scan_in[9:0]``       in    scan chain inputs
-``scan_out[9:0]``      out   scan chain outputs
+``scan_in[10:0]``      in    scan chain inputs
+``scan_out[10:0]``     out   scan chain outputs
 =====================  ====  ==============================================================
 
 The top sends ``op_valid`` to all four tiles for LOAD, STORE and systolic GEMM,

@@ -12,8 +12,8 @@ package mxe_pkg;
   localparam int TILES = 4;
 
   // scan ports
-  localparam int TILE_CHAINS = 10;
-  localparam int TOP_CHAINS = 14;
+  localparam int TILE_CHAINS = 11;
+  localparam int TOP_CHAINS = 20;
   localparam int SCAN_CHAINS = TILES * TILE_CHAINS + TOP_CHAINS;
 
   // tile port latencies, counted from the edge at which the tile's input register samples the request
