@@ -11,21 +11,22 @@ tile (8 in this release, read from the ``ID`` register).
 The four tiles are numbered as follows. A lane of a NoC beat belongs to the tile
 of its number.
 
-======  ==============  ========  ===================================
-Number  Instance        Place     NoC lane
-======  ==============  ========  ===================================
-0       ``u_tile_nw``   north-west ``[63:0]``
-1       ``u_tile_ne``   north-east ``[127:64]``
-2       ``u_tile_sw``   south-west ``[191:128]``
-3       ``u_tile_se``   south-east ``[255:192]``
-======  ==============  ========  ===================================
+======  ==============  ==========  ===============
+Number  Instance        Place       NoC lane
+======  ==============  ==========  ===============
+0       ``u_tile_nw``   north-west  ``[63:0]``
+1       ``u_tile_ne``   north-east  ``[127:64]``
+2       ``u_tile_sw``   south-west  ``[191:128]``
+3       ``u_tile_se``   south-east  ``[255:192]``
+======  ==============  ==========  ===============
 
 Cluster ports
 -------------
 
-=====================  =====  ==========  ============================================
-Port                   Dir    Clock       Use
-=====================  =====  ==========  ============================================
+====  ===  =====  ============================================
+Port  Dir  Clock  Use
+====  ===  =====  ============================================
+====  ===  =====  ============================================
 ``core_clk``           in                 core clock, 1.0 GHz
 ``core_rst_n``         in     async       core reset, active low
 ``reg_clk``            in                 control port clock, 200 MHz
