@@ -23,37 +23,36 @@ Number  Instance        Place       NoC lane
 Cluster ports
 -------------
 
-====  ===  =====  ============================================
-Port  Dir  Clock  Use
-====  ===  =====  ============================================
-====  ===  =====  ============================================
-``core_clk``           in                 core clock, 1.0 GHz
-``core_rst_n``         in     async       core reset, active low
-``reg_clk``            in                 control port clock, 200 MHz
-``reg_rst_n``          in     async       control port reset, active low
-``dsp_in_valid``       in     core_clk    tensor operand beat offered
-``dsp_in_ready``       out    core_clk    tensor operand beat taken
-``dsp_in_data[127:0]`` in     core_clk    tensor operand beat
-``dsp_out_valid``      out    core_clk    tensor result beat offered
-``dsp_out_ready``      in     core_clk    tensor result beat taken
-``dsp_out_data[127:0]`` out   core_clk    tensor result beat
-``noc_ld_valid``       in     core_clk    load beat offered
-``noc_ld_ready``       out    core_clk    load beat taken
-``noc_ld_data[255:0]`` in     core_clk    load beat, one lane per tile
-``noc_st_valid``       out    core_clk    store beat offered
-``noc_st_ready``       in     core_clk    store beat taken
-``noc_st_data[255:0]`` out    core_clk    store beat, one lane per tile
-``reg_req``            in     reg_clk     access request
-``reg_we``             in     reg_clk     1 for a write
-``reg_addr[7:0]``      in     reg_clk     byte address, bits [1:0] ignored
-``reg_wdata[31:0]``    in     reg_clk     write data
-``reg_ack``            out    reg_clk     access done
-``reg_rdata[31:0]``    out    reg_clk     read data, valid while ``reg_ack`` is 1
-``scan_en``            in     core_clk    scan shift enable
-``test_mode``          in     static      bypasses the reset synchronizers
-``scan_in[63:0]``      in     core_clk    scan chain inputs
-``scan_out[63:0]``     out    core_clk    scan chain outputs
-=====================  =====  ==========  ============================================
+=======================  =====  ==========  ============================================
+Port                     Dir    Clock       Use
+=======================  =====  ==========  ============================================
+``core_clk``             in                 core clock, 1.0 GHz
+``core_rst_n``           in     async       core reset, active low
+``reg_clk``              in                 control port clock, 200 MHz
+``reg_rst_n``            in     async       control port reset, active low
+``dsp_in_valid``         in     core_clk    tensor operand beat offered
+``dsp_in_ready``         out    core_clk    tensor operand beat taken
+``dsp_in_data[127:0]``   in     core_clk    tensor operand beat
+``dsp_out_valid``        out    core_clk    tensor result beat offered
+``dsp_out_ready``        in     core_clk    tensor result beat taken
+``dsp_out_data[127:0]``  out    core_clk    tensor result beat
+``noc_ld_valid``         in     core_clk    load beat offered
+``noc_ld_ready``         out    core_clk    load beat taken
+``noc_ld_data[255:0]``   in     core_clk    load beat, one lane per tile
+``noc_st_valid``         out    core_clk    store beat offered
+``noc_st_ready``         in     core_clk    store beat taken
+``noc_st_data[255:0]``   out    core_clk    store beat, one lane per tile
+``reg_req``              in     reg_clk     access request
+``reg_we``               in     reg_clk     1 for a write
+``reg_addr[7:0]``        in     reg_clk     byte address, bits [1:0] ignored
+``reg_wdata[31:0]``      in     reg_clk     write data
+``reg_ack``              out    reg_clk     access done
+``reg_rdata[31:0]``      out    reg_clk     read data, valid while ``reg_ack`` is 1
+``scan_en``              in     core_clk    scan shift enable
+``test_mode``            in     static      bypasses the reset synchronizers
+``scan_in[63:0]``        in     core_clk    scan chain inputs
+``scan_out[63:0]``       out    core_clk    scan chain outputs
+=======================  =====  ==========  ============================================
 
 A transfer on a stream takes place at a rising edge of ``core_clk`` at which
 both valid and ready are 1. A source keeps valid and data stable until the
