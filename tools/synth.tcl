@@ -22,12 +22,13 @@ foreach module $env(SYNTH_BLACKBOX) {
   lappend rtl_options -blackbox $module
 }
 read_rtl {*}$rtl_options {*}$env(SYNTH_RTL)
-link_design
 
 # Keep wrappers whose structure the timing modes rely on
 foreach module $env(SYNTH_KEEP) {
   set_keep_hierarchy $module
 }
+link_design
+
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # Build the netlist

@@ -30,14 +30,14 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/stamps/synth.sha
 	$(call log_gate,$$(@D)/synth.log)
 endef
 
-# Layout step: $(1) level, $(2) stage, $(3) previous product, $(4) corners beside the slow one
+# Layout step: $(1) level, $(2) stage, $(3) previous product, $(4) corners beside the slow one, $(5) script if not the stage's
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha: $(3) $($(1)_SDC_func) $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow)) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(wildcard flow/common/*.tcl) FORCE
+$(BUILD)/$(1)/stamps/$(2).sha: $(3) $($(1)_SDC_func) $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow)) flow/$(1)/$(or $(5),$(2)).tcl flow/$(1)/setup.tcl $(wildcard flow/common/*.tcl) FORCE
 	$$(call stamp,$(THREADS) $(DONT_USE_CELLS) $($(1)_LEFS) $($(1)_LIBS_slow))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "layout: $(1) $(2)"
-	@$(call layout_env,$(1),slow) $(if $(4),FAST_LIB_FILES="$($(1)_LIBS_fast)") $(LAYPNR_RUN) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+	@$(call layout_env,$(1),slow) $(if $(4),FAST_LIB_FILES="$($(1)_LIBS_fast)") $(LAYPNR_RUN) flow/$(1)/$(or $(5),$(2)).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 	$(call log_gate,$(BUILD)/$(1)/logs/$(2).log)
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
 endef
@@ -56,7 +56,7 @@ endef
 
 # Views of a hardened block, one corner a session: $(1) level, $(2) corner
 define abstract_rules
-$(BUILD)/$(1)/stamps/views_$(2).sha: $(BUILD)/$(1)/place.odb $($(1)_SDC_views) $(wildcard constraints/$(1)_*.sdc) flow/$(1)/abstract.tcl flow/common/procs.tcl FORCE
+$(BUILD)/$(1)/stamps/views_$(2).sha: $(BUILD)/$(1)/final.odb $($(1)_SDC_views) $(wildcard constraints/$(1)_*.sdc) flow/$(1)/abstract.tcl flow/common/procs.tcl FORCE
 	$$(call stamp,$($(1)_LEFS) $($(1)_LIBS_$(2)))
 $(BUILD)/$(1)/abstract/$(1)_$(2).lib: $(BUILD)/$(1)/stamps/views_$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/abstract
@@ -73,10 +73,15 @@ $(eval $(call stage_rules,$(TILE),scan,$(BUILD)/$(TILE)/pdn.odb))
 $(eval $(call stage_rules,$(TILE),place,$(BUILD)/$(TILE)/scan.odb))
 $(eval $(call stage_rules,$(TILE),cts,$(BUILD)/$(TILE)/place.odb,fast))
 $(eval $(call stage_rules,$(TILE),route,$(BUILD)/$(TILE)/cts.odb,fast))
+$(eval $(call stage_rules,$(TILE),final,$(BUILD)/$(TILE)/route.odb,fast,eco))
 $(eval $(call stage_rules,$(CLUSTER),floorplan,$(BUILD)/$(CLUSTER)/synth/synth.v))
 $(eval $(call stage_rules,$(CLUSTER),pdn,$(BUILD)/$(CLUSTER)/floorplan.odb))
 $(eval $(call stage_rules,$(CLUSTER),scan,$(BUILD)/$(CLUSTER)/pdn.odb))
 $(eval $(call stage_rules,$(CLUSTER),place,$(BUILD)/$(CLUSTER)/scan.odb))
+$(eval $(call stage_rules,$(CLUSTER),cts,$(BUILD)/$(CLUSTER)/place.odb,fast))
+$(eval $(call stage_rules,$(CLUSTER),route,$(BUILD)/$(CLUSTER)/cts.odb,fast))
+$(eval $(call stage_rules,$(CLUSTER),eco,$(BUILD)/$(CLUSTER)/route.odb,fast))
+$(eval $(call stage_rules,$(CLUSTER),final,$(BUILD)/$(CLUSTER)/eco.odb,fast))
 $(foreach level,$(TILE) $(CLUSTER),$(foreach mode,$($(level)_MODES),$(eval $(call timing_rules,$(level),place,$(mode)))))
 $(foreach corner,slow fast typical,$(eval $(call abstract_rules,$(TILE),$(corner))))
 
