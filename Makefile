@@ -49,8 +49,12 @@ mxe_tile_SCAN_OUT := scan_out
 CLUSTER := mxe_cluster
 mxe_cluster_RTL := rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/cluster/*.sv)) rtl/tile/mxe_tile.sv
 mxe_cluster_MODES := func bist
-mxe_cluster_LEFS := $(MACRO_LEFS) $(BUILD)/mxe_tile/abstract/mxe_tile.lef
-mxe_cluster_LIBS_slow := $(SLOW_LIB_FILES) $(BUILD)/mxe_tile/abstract/mxe_tile_slow.lib
+mxe_cluster_VIEWS ?= $(BUILD)/$(TILE)/abstract
+mxe_cluster_LEFS := $(MACRO_LEFS) $(mxe_cluster_VIEWS)/mxe_tile.lef
+mxe_cluster_LIBS_slow := $(SLOW_LIB_FILES) $(mxe_cluster_VIEWS)/mxe_tile_slow.lib
+mxe_cluster_LIBS_fast := $(FAST_LIB_FILES) $(mxe_cluster_VIEWS)/mxe_tile_fast.lib
+mxe_cluster_LIBS_typical := $(TYPICAL_LIB_FILES) $(mxe_cluster_VIEWS)/mxe_tile_typical.lib
+mxe_cluster_GDS := $(wildcard $(BUILD)/$(TILE)/final.gds)
 mxe_cluster_BLACKBOX := mxe_tile
 mxe_cluster_KEEP := mxe_reset_sync
 mxe_cluster_CLOCKS := core_clk reg_clk
@@ -76,12 +80,12 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "make synth-tile floorplan-tile place-tile abstract-tile picture-tile check-floorplan"
-	@echo "make synth-cluster place-cluster check-floorplan-cluster picture-cluster"
+	@echo "make synth-tile floorplan-tile place-tile cts-tile route-tile final-tile gds-tile abstract-tile picture-tile check-floorplan"
+	@echo "make synth-cluster place-cluster cts-cluster route-cluster final-cluster gds-cluster check-floorplan-cluster picture-cluster"
 	@echo "make ci-flow            tile through placement, equivalence and floorplan checks"
 	@echo "make check-floorplan-bad   the floorplan check on a spoiled tile, which must fail"
 
-.PHONY: synth-tile floorplan-tile pdn-tile scan-tile place-tile cts-tile route-tile abstract-tile picture-tile equivalence-tile
+.PHONY: synth-tile floorplan-tile pdn-tile scan-tile place-tile cts-tile route-tile final-tile gds-tile abstract-tile picture-tile equivalence-tile
 synth-tile: $(BUILD)/$(TILE)/synth/synth.v
 floorplan-tile: $(BUILD)/$(TILE)/floorplan.odb
 pdn-tile: $(BUILD)/$(TILE)/pdn.odb
@@ -89,17 +93,24 @@ scan-tile: $(BUILD)/$(TILE)/scan.odb
 place-tile: $(BUILD)/$(TILE)/place.odb $(mxe_tile_MODES:%=$(BUILD)/$(TILE)/reports/place_%.rpt)
 cts-tile: $(BUILD)/$(TILE)/cts.odb
 route-tile: $(BUILD)/$(TILE)/route.odb
+final-tile: $(BUILD)/$(TILE)/final.odb
+gds-tile: $(BUILD)/$(TILE)/final.gds
 abstract-tile: $(BUILD)/$(TILE)/abstract/$(TILE).lef $(foreach corner,slow fast typical,$(BUILD)/$(TILE)/abstract/$(TILE)_$(corner).lib)
-picture-tile: $(BUILD)/$(TILE)/place.png
+picture-tile: $(BUILD)/$(TILE)/place.png $(BUILD)/$(TILE)/final.png
 equivalence-tile: $(BUILD)/$(TILE)/equivalence/passed
 
-.PHONY: synth-cluster floorplan-cluster pdn-cluster scan-cluster place-cluster picture-cluster
+.PHONY: synth-cluster floorplan-cluster pdn-cluster scan-cluster place-cluster cts-cluster route-cluster eco-cluster final-cluster gds-cluster picture-cluster
 synth-cluster: $(BUILD)/$(CLUSTER)/synth/synth.v
 floorplan-cluster: $(BUILD)/$(CLUSTER)/floorplan.odb
 pdn-cluster: $(BUILD)/$(CLUSTER)/pdn.odb
 scan-cluster: $(BUILD)/$(CLUSTER)/scan.odb
 place-cluster: $(BUILD)/$(CLUSTER)/place.odb $(mxe_cluster_MODES:%=$(BUILD)/$(CLUSTER)/reports/place_%.rpt)
-picture-cluster: $(BUILD)/$(CLUSTER)/place.png
+cts-cluster: $(BUILD)/$(CLUSTER)/cts.odb
+route-cluster: $(BUILD)/$(CLUSTER)/route.odb
+eco-cluster: $(BUILD)/$(CLUSTER)/eco.odb
+final-cluster: $(BUILD)/$(CLUSTER)/final.odb
+gds-cluster: $(BUILD)/$(CLUSTER)/final.gds
+picture-cluster: $(BUILD)/$(CLUSTER)/place.png $(BUILD)/$(CLUSTER)/final.png
 
 .PHONY: check-floorplan check-floorplan-cluster check-floorplan-bad
 check-floorplan: $(BUILD)/$(TILE)/place.def
@@ -130,7 +141,26 @@ clean-tile:
 clean-cluster:
 	rm -rf $(BUILD)/$(CLUSTER)
 
-# Pictures, drawn by OpenROAD from the DEF
+# GDS of the tile: the drawn cells merged into the final layout. The SRAM macros have no drawn view and stay empty cells.
+SC_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/$(TILE)/final.gds: $(BUILD)/$(TILE)/final.def flow/common/stream.py
+	@mkdir -p $(BUILD)/$(TILE)/logs
+	STREAM_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_DEF=$< STREAM_OUT=$@ \
+	  STREAM_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" STREAM_GDS="$(SC_GDS)" STREAM_BLACK_BOXES="fakeram" \
+	  python3 flow/common/stream.py 2>&1 | tee $(BUILD)/$(TILE)/logs/stream.log
+
+# GDS of the cluster, with the routed tile's GDS once it exists. Until then the tiles stay empty cells, as the SRAM macros do.
+$(BUILD)/$(CLUSTER)/final.gds: $(BUILD)/$(CLUSTER)/final.def flow/common/stream.py $(mxe_cluster_GDS)
+	@mkdir -p $(BUILD)/$(CLUSTER)/logs
+	STREAM_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_DEF=$< STREAM_OUT=$@ \
+	  STREAM_LEFS="$(TECH_LEF) $(SC_LEF) $(abspath $(mxe_cluster_LEFS))" STREAM_GDS="$(SC_GDS) $(abspath $(mxe_cluster_GDS))" \
+	  STREAM_BLACK_BOXES="fakeram $(if $(mxe_cluster_GDS),,$(TILE))" \
+	  python3 flow/common/stream.py 2>&1 | tee $(BUILD)/$(CLUSTER)/logs/stream.log
+
+# Pictures, drawn by OpenROAD from the DEF, the routed tile at about 800 pixels high
+$(BUILD)/$(TILE)/final.png: PICTURE_RESOLUTION := 0.16
+$(BUILD)/$(CLUSTER)/final.png: PICTURE_RESOLUTION := 0.32
 $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ ADDITIONAL_LEFS="$(MACRO_LEFS) $(wildcard $(BUILD)/$(TILE)/abstract/$(TILE).lef)" \
+	  $(if $(PICTURE_RESOLUTION),PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)) \
 	  openroad -no_splash -exit flow/common/picture.tcl

@@ -45,3 +45,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["op_cmd[6]", "op_cmd[7]", "op_cmd[8]", "op_cmd[9]", "op_cmd[10]", "op_cmd[11]", "op_cmd[18]", "op_cmd[19]", "op_cmd[20]", "op_cmd[21]", "op_cmd[22]", "op_cmd[23]"]
+reason = "the tile takes the whole command word, but bits [9:6] hold only the LOAD and STORE count, which the spine keeps, and bits [11:10] and [23:18] belong to no field"

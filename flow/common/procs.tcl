@@ -169,6 +169,21 @@ proc check_constraints {} {
   puts "constraints: no unconstrained endpoint, unclocked register or loop"
 }
 
+# Read the constraints behind a built tree, with the given objects free of case analysis.
+proc read_built_constraints {free_objects} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach name $free_objects {
+    set port [get_ports -quiet $name]
+    if {[llength $port] > 0} {
+      unset_case_analysis $port
+    } else {
+      unset_case_analysis [get_pins $name]
+    }
+  }
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,9 +1,12 @@
 # Tile abstract and timing view
 
 source $::env(FLOW_HOME)/common/procs.tcl
-read_stage place
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+source $::env(FLOW_HOME)/mxe_tile/setup.tcl
+read_stage final
+
+# Time the final layout with its built tree and extracted wires, and keep the arcs of the BIST select for the top's other modes
+read_built_constraints $free_case_objects
+read_spef [stage_file final spef]
 
 # Write the timing view of this corner
 set view [file join $::env(RESULTS_DIR) abstract $::env(DESIGN_NAME)_$::env(CORNER).lib]

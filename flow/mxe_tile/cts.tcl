@@ -14,9 +14,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 set_propagated_clock [all_clocks]
 
 # Read the constraints again, so that port budgets count from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_built_constraints $free_case_objects
 
 # Repair setup, then hold at both corners
 estimate_parasitics -placement

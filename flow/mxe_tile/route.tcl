@@ -3,9 +3,7 @@
 source $::env(FLOW_HOME)/common/procs.tcl
 source $::env(FLOW_HOME)/mxe_tile/setup.tcl
 read_stage cts
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_built_constraints $free_case_objects
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 

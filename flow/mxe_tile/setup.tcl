@@ -61,6 +61,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set hold_margin 10
 
+# Repair
+# Free the BIST select that the functional constraints hold at 0, so that repair also covers the bist and shift modes.
+set free_case_objects {bist_en bist_en_q$*/QN}
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
