@@ -7,11 +7,15 @@ that they could show. A second review added DR-12 to DR-14. Each row gives the
 failing case, the fix that the specification now carries, and the bench run or
 flow run that covers it. A run is named by its bench plusargs (``test=...``)
 or by its make target. The Status column says whether that run has been made
-and what it gave. ``runs/README.rst`` has the figures.
+and what it gave. Tile sign-off is the whole sign-off run of the tile recorded
+in ``runs/mxe_tile/03_final_signoff.rst``, whose bench and gate-simulation
+checks run the cluster's bench with the tile inside. That run failed
+``test=bist_fault`` and ``test=regs`` in gate simulation, which no row below
+relies on. The run records in ``runs/`` have the figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 30 28 20 8
+   :widths: 6 7 26 24 18 19
 
    * - ID
      - Severity
@@ -28,7 +32,8 @@ and what it gave. ``runs/README.rst`` has the figures.
        negates its 16-bit product. No operand is negated.
      - ``test=tensor_complex`` (all combinations of -128, -127, -1, 0, 1 and
        127 in each part), on RTL and on the synthesized netlist
-     - see below
+     - Passed in tile sign-off, in the bench and in gate simulation of the
+       synthesized and final netlists.
    * - DR-2
      - serious
      - Staging tensor operands by shifting them through the skew registers
@@ -39,7 +44,7 @@ and what it gave. ``runs/README.rst`` has the figures.
      - ``test=tensor_real`` and ``test=tensor_complex`` print
        ``FIGURE tensor_latency_cycles`` with the last beat aimed at each tile
        in turn
-     - see below
+     - Passed in tile sign-off, 14 cycles at worst against 18.
    * - DR-3
      - serious
      - With ROWS at 6 or 7, all of A on every tile needed more words than A0
@@ -49,7 +54,8 @@ and what it gave. ``runs/README.rst`` has the figures.
        of B, and runs 32, 40 or 48 passes for ROWS 8, 7 or 6.
      - ``test=workload`` at ROWS = 8, and ``make rows-sweep`` at ROWS 6, 7
        and 8 against the model
-     - see below
+     - ``test=workload`` passed in tile sign-off, 2,311 cycles. ``make
+       rows-sweep`` passed, 2,885 cycles at ROWS 7 and 3,383 at 6.
    * - DR-4
      - serious
      - A sum drained only when the next first-k flag arrived, so the last
@@ -60,7 +66,8 @@ and what it gave. ``runs/README.rst`` has the figures.
        the previous one.
      - ``test=short_k`` (K = 1, 2, 8, 9, 15, 16, 17 and 64, and a single
        GEMM with no later command)
-     - see below
+     - Passed in tile sign-off, in the bench and in gate simulation of the
+       synthesized and final netlists.
    * - DR-5
      - serious
      - The bank scoreboard let a tensor GEMM start while a systolic GEMM still
@@ -71,7 +78,8 @@ and what it gave. ``runs/README.rst`` has the figures.
        changes. A tensor GEMM waits until earlier tensor results are sent.
      - ``test=modes`` (systolic, tensor, systolic with both ready inputs low
        for 300 cycles around each change)
-     - see below
+     - Passed in tile sign-off, in the bench and in gate simulation of the
+       synthesized and final netlists.
    * - DR-6
      - serious
      - With an asynchronously asserted internal reset and a registered ready,
@@ -83,7 +91,8 @@ and what it gave. ``runs/README.rst`` has the figures.
      - ``test=reset_core`` and ``test=reset_reg`` (each reset alone at
        several clock phases during traffic, a protocol assertion on every
        port, and a beat offered in the first cycle after release)
-     - see below
+     - Both passed in tile sign-off, in the bench and in gate simulation of the
+       synthesized and final netlists.
    * - DR-7
      - serious
      - The six macros of each tile (16 mW) sit in a band at the cluster's
@@ -94,14 +103,18 @@ and what it gave. ``runs/README.rst`` has the figures.
        straps over the macro bands are widened.
      - The sign-off ``ir`` check at both levels, with the bump sites as
        sources and the required macro powers
-     - see below
+     - Tile passed in tile sign-off, 0.42% on VDD and 0.40% on VSS against
+       0.5%. Top passed, 0.93% and 0.96% against 2.5%, in the checks of
+       ``runs/mxe_cluster/04_routed_tile_views.rst``, not yet in a whole run.
+       Both are estimates on the planned macro power.
    * - DR-8
      - minor
      - ``dsp_out_ready`` and ``noc_st_ready`` cannot drive a single flop,
        because the transfer and the load of the next beat share one edge.
      - These paths have their own line in the port budget.
      - Sign-off setup at SS on the paths from both inputs
-     - see below
+     - Passed at the top in every mode and corner, +27.6 ps setup at SS
+       (``runs/mxe_cluster/04_routed_tile_views.rst``).
    * - DR-9
      - minor
      - Two 76 um tiles and a 40 um spine need 192 um, not 190, and a 250 um
@@ -109,7 +122,8 @@ and what it gave. ``runs/README.rst`` has the figures.
      - The outline is derived from its parts, about 194 x 254 um with a
        10 um channel, and the west pins are listed with their layers.
      - ``make check-floorplan`` (die size, channel width and pin sides)
-     - see below
+     - Passed, 195.264 x 259.2 um with an 8.64 um channel and 209 west pins
+       (``runs/mxe_cluster/01_first_route.rst``).
    * - DR-10
      - minor
      - The plan's utilization excluded the macros, while the sign-off
@@ -117,14 +131,18 @@ and what it gave. ``runs/README.rst`` has the figures.
      - Utilization is defined once in the specification, and the README
        reports both figures.
      - ``make check-floorplan`` and the sign-off placement figure
-     - see below
+     - ``make check-floorplan`` passed, 51.8% placed
+       (``runs/mxe_tile/01_rebuild.rst``). Sign-off ``placement`` passed in
+       tile sign-off, ``utilisation_pct`` 70.3% against 57.7% by the
+       specification.
    * - DR-11
      - minor
      - A systolic GEMM with K = 512 and every operand at -128 sums to 2^23,
        one past the 24-bit maximum.
      - Sums wrap at 24 bits in both modes, and the specification says so.
      - ``test=wrap`` (K = 511 and K = 512 at -128)
-     - see below
+     - Passed in tile sign-off, in the bench and in gate simulation of the
+       synthesized and final netlists.
    * - DR-12
      - serious
      - Tensor mode had no conjugate, so the Gram matrix and the matched
@@ -136,7 +154,8 @@ and what it gave. ``runs/README.rst`` has the figures.
        no INT8 operand is negated.
      - ``test=tensor_complex`` (all four conjugate settings, including the
        Gram term of h = -128j)
-     - see below
+     - Passed in tile sign-off, in the bench and in gate simulation of the
+       synthesized and final netlists.
    * - DR-13
      - serious
      - A reset of ``core_clk`` alone could repeat or lose a control-port
@@ -149,7 +168,8 @@ and what it gave. ``runs/README.rst`` has the figures.
        both sides of the handshake restart clean.
      - ``test=reset_core`` (core reset during an access and an access
        started during the reset, each pushing exactly one command or none)
-     - see below
+     - Passed in tile sign-off, in the bench and in gate simulation of the
+       synthesized and final netlists.
    * - DR-14
      - serious
      - Flops behind a closed clock gate missed the synchronous reset. A unit
@@ -159,4 +179,5 @@ and what it gave. ``runs/README.rst`` has the figures.
        clock gate, so every gated flop sees edges during reset.
      - ``test=reset_core`` (reset while the stores are stalled and the array
        is idle, then a GEMM whose results are checked)
-     - see below
+     - Passed in tile sign-off, in the bench and in gate simulation of the
+       synthesized and final netlists.

@@ -17,28 +17,34 @@ complex operands are expanded into real blocks inside the tile.
 This page is for you if you implement the block or integrate it. What the ports
 and registers show is specified in ``doc/interface.rst`` and is not repeated
 here. Every figure marked *(estimate)* is not yet measured, or rests on the
-abstract SRAM models. It is replaced by the measured figure once the run that
-gives it is recorded in ``runs/``. The unit descriptions below follow the RTL
-in ``rtl/`` as it stands.
+SRAM macros' typical-only views and planned power. A measured figure names the
+run that gave it, by its record in ``runs/``. The unit descriptions below
+follow the RTL in ``rtl/`` as it stands.
 
 Sizes
 -----
 
 ``ROWS`` is the one sizing parameter (``mxe_pkg::ROWS``, set by the define
 ``MXE_ROWS``). The array has ``ROWS`` rows and four columns, and the RTL
-supports ``ROWS`` from 6 to 8. ``ROWS`` = 8 is chosen because it brings the tile
-nearest to its planned 26,000 cells (estimate). The measured cell count of the
-tile at ``ROWS`` = 8 will be given here after the first synthesis of the flow.
-Throughput scales with ``ROWS``, and so does the throughput limit
-(2,600 x 8 / ``ROWS`` cycles).
+supports ``ROWS`` from 6 to 8. ``ROWS`` = 8 was chosen because it brings the
+tile nearest to its planned 26,000 cells. Throughput scales with ``ROWS``, and
+so does the throughput limit (2,600 x 8 / ``ROWS`` cycles).
 
-=============================  ==========  ==========================
-Level                          Instances   Cells
-=============================  ==========  ==========================
-``mxe_tile`` (hardened)        four        26,000 each (estimate)
-``mxe_cluster`` (top)          one         14,000 (estimate)
-Total                                      118,000 (estimate)
-=============================  ==========  ==========================
+=========================  =========  =================  =========  ============
+Level                      Instances  Synthesized cells  Registers  Final cells
+=========================  =========  =================  =========  ============
+``mxe_tile`` (hardened)    four       20,119 each        4,527      25,907 each
+``mxe_cluster`` (top)      one        19,295             6,605      27,824
+Total                                 99,771             24,713     131,452
+=========================  =========  =================  =========  ============
+
+The tile's synthesis is that of ``runs/mxe_tile/01_rebuild.rst`` and its final
+count that of the whole sign-off run of the tile,
+``runs/mxe_tile/03_final_signoff.rst``. The top's figures, with the tiles as
+black boxes, are from ``runs/mxe_cluster/04_routed_tile_views.rst``. Final
+cells count neither fill nor taps. The tile grows from synthesis to the final
+layout mostly by hold buffers, 3,597 of them, 1,389 on scan inputs. The top came
+out above the 14,000 cells first planned for it.
 
 The west tiles ``u_tile_nw`` and ``u_tile_sw`` are placed R0, and the east
 tiles ``u_tile_ne`` and ``u_tile_se`` are the same abstract placed MY.
@@ -49,7 +55,8 @@ Tile
 =========================  ========================  ==========================================================
 Unit                       Module                    Contents
 =========================  ========================  ==========================================================
-Port registers             ``mxe_tile``              a register on every input, every output from a register
+Port registers             ``mxe_tile``              a register on every input but ``scan_en``, every output
+                                                     from a register
 PE array                   ``mxe_array``,            ``ROWS`` x 4 cells, each with operand registers, an 8 x 8
                            ``mxe_pe``                signed multiplier and 16-bit product register, a 24-bit
                                                      adder and accumulator, and a drain register
@@ -180,11 +187,13 @@ Command queue               ``mxe_cmd_queue``          eight 64-bit entries, the
 Dispatch                    ``mxe_dispatch``           in-order start, engine and bank scoreboard, BIST hold
 Engines                     ``mxe_load_engine``,       beat counts, store credits and FIFO, tensor beat
                             ``mxe_store_engine``,      steering to the active tiles, one result buffer per
-                            ``mxe_gemm_engine``        tile
+                            ``mxe_fifo``,              tile
+                            ``mxe_gemm_engine``
 Memory BIST controller      ``mxe_bist_ctrl``          March C- sequencer broadcast to the 24 macros, fail
                                                        collection, cycle counter
-Control port                ``mxe_ctrl_port``,         ``reg_*`` handshake in ``reg_clk``, crossing, and
-                            ``mxe_ctrl_core``,         register file in ``core_clk``
+Control port                ``mxe_ctrl_port``,         ``reg_*`` handshake in ``reg_clk``, crossing through
+                            ``mxe_ctrl_core``,         two-flop synchronizers, and register file in
+                            ``mxe_sync_2ff``,          ``core_clk``
                             ``mxe_regs``
 Reset synchronizers         ``mxe_reset_sync``         one for each reset, with the ``test_mode`` bypass
 BIST clock gate             ``mxe_clock_gate``         clocks the BIST controller
@@ -239,25 +248,30 @@ Throughput
 
 The figure counts from the cycle in which the first GEMM is dispatched to the
 cycle in which the last store beat is taken with ``noc_st_ready`` held at 1.
-The limit is 2,600 cycles at ``ROWS`` = 8. The parts below are counted from
-the RTL's stages.
+The limit is 2,600 cycles at ``ROWS`` = 8. The bench's workload run loads the
+scratchpads, queues the four GEMMs and their STOREs under ``CTRL.hold``, and
+counts from the acknowledge of the write that releases the hold.
 
-================================================================  ====================
-Part                                                              Cycles
-================================================================  ====================
-32 passes at max(64, 16) cycles                                   2,048
-Start and end of each of four GEMMs: dispatch, two stations and   4 x about 32
-the tile register, the last pass through skew, multiply and       (estimate)
-accumulate, 16 drain slots, ``op_done`` back through two
-stations. They do not overlap, because a GEMM starts only after
-the previous one has retired.
-The last STORE: 128 beats and about 12 cycles of read latency     about 140 (estimate)
-Total                                                             about 2,320 (estimate)
-================================================================  ====================
+========  ================  =======================  =============================
+``ROWS``  Cycles, measured  Limit, 2,600 x 8 / ROWS  Run
+========  ================  =======================  =============================
+8         2,311             2,600                    ``test=workload``, sign-off
+7         2,885             2,971                    ``make rows-sweep``
+6         3,383             3,467                    ``make rows-sweep``
+========  ================  =======================  =============================
 
-A count with only one fill and one drain gives about 2,220 cycles. Either
-figure meets the limit by about 300 cycles. The bench's workload run measures
-the figure, and this table takes it when the run is recorded.
+The figure at ``ROWS`` = 8 is that of the whole sign-off run of the tile
+(``runs/mxe_tile/03_final_signoff.rst``). ``make rows-sweep`` runs
+``test=workload``, ``short_k``, ``wrap`` and ``loadstore`` at each ``ROWS``
+against the model, and all twelve passed. That sweep has no record in
+``runs/``.
+
+The acknowledge reaches the port through the control port's synchronizer and
+output register some 10 to 15 cycles after the core has released the hold,
+so the bench's count is that much shorter than the figure defined above
+(estimate). The margin at ``ROWS`` = 8 is still about 275 cycles. The count
+from the RTL's stages (32 passes of 64 cycles, four fills and drains of about
+32 cycles, and about 140 cycles for the last STORE) gave about 2,320 cycles.
 
 Tensor latency
 --------------
@@ -266,8 +280,7 @@ The count runs from the edge E0 that takes the last operand beat at
 ``dsp_in`` to the edge at which the first result beat is valid at
 ``dsp_out``, with ``dsp_out_ready`` at 1 and no earlier results waiting. The
 limit is 18 cycles. The table gives the register that each edge loads, read
-from the RTL. The bench's ``FIGURE tensor_latency_cycles`` has not yet been
-recorded, and this table is checked against it when it is.
+from the RTL.
 
 ====  =====================================================  ====================
 Edge  Register                                               Module
@@ -289,9 +302,12 @@ E13   result buffer of the tile (second return station)      ``mxe_gemm_engine``
 E14   DSP output register, ``dsp_out_valid`` = 1             ``mxe_stream_out``
 ====  =====================================================  ====================
 
-The RTL therefore gives 14 cycles. An earlier budget of 15 counted a cycle
-for the DSP input register, which in the RTL feeds the first station directly. Four cycles remain to the
-limit, so one more station each way would still fit.
+The RTL therefore gives 14 cycles. The bench's ``test=tensor_real`` and
+``test=tensor_complex`` measured 14 cycles, the worst over the four tiles, in
+the whole sign-off run of the tile. An earlier version of the bench printed
+15, because it counted to the edge at which it sampled ``dsp_out_valid``
+rather than the edge that raised it. Four cycles remain to the limit, so one
+more station each way would still fit.
 
 Clocks and timing modes
 -----------------------
@@ -308,8 +324,9 @@ Clock           Period                              Clocks
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup
 uncertainty and a 10% derate on the macros, which have only a typical view.
 Hold is signed off at every corner with 8 ps of uncertainty. SLVT cells are at
-most 28% of the cells of each level. The constraints are in ``constraints/``,
-one file per level and mode and a common part.
+most 28% of the cells of each level. The flow maps to LVT and RVT cells only,
+and the final tile has none. The constraints are in ``constraints/``, one file
+per level and mode and a common part.
 
 ==========  =========================================================  ====================================
 Mode        Case analysis                                              Clocks
@@ -327,20 +344,36 @@ register in ``u_bist``. In ``func`` every macro input is timed from the
 functional access registers, and in ``bist`` from the BIST broadcast. The
 paths between ``reg_clk`` and ``core_clk`` in both directions are bounded to
 one core cycle (1.0 ns) without clock latency, with their hold checks removed,
-because the two clocks have no phase relation. The same bound applies from
-each reset pin to the first flop of its synchronizer.
+because the two clocks have no phase relation. In ``func`` and ``bist`` the
+same bound applies to every path from each reset pin, and each reset's input delay names its clock alone,
+without the tree's mean arrival, so that the tree is not counted twice
+(``runs/mxe_cluster/02_reset_budget.rst``). Synthesis may write the
+``test_mode`` bypass of a reset synchronizer with a consensus term, through
+which the raw reset keeps an arc that case analysis cannot cut. The cluster's
+floorplan step therefore rebuilds each bypass as an AND-OR that
+``test_mode`` = 0 closes, and keeps it through repair.
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
 ``core_clk`` and ``reg_clk`` enter at the west edge, at the mouth of the
-channel between the north and south tiles. The root of the ``core_clk`` tree
-is at the crossing of that channel and the spine. Each tile's clock pin sits
-at the middle of its spine-side edge, so the four pins are equally far from
-the root, 20 um across and 66 um along the spine, 86 um in all (estimate,
-from the outline below). The top's own registers, most of them in the port
-units and stations at the spine's two ends, hang on the same root. ``reg_clk``
-clocks only the ``reg_clk`` side of the control port, near the channel mouth.
+channel between the north and south tiles. The root buffer of the ``core_clk``
+tree (``BUFx24``) is placed where that channel crosses the spine, at
+(97.632, 129.6) um, and the tree builder balances the whole clock from the
+port, the gated branch of the BIST controller included. Each tile's clock pin
+sits at the middle of its spine-side edge, about 20 um across and 67 um along
+the spine from the root. Two leaf buffers in the spine drive the four tile
+pins, one level with each pair, and the pins see the clock within 1.5 ps of
+each other (``runs/mxe_cluster/03_placed_tile_views.rst``).
+
+The tree of the top is balanced against the tiles' own insertion delay, 307 to
+350 ps at the slow corner by the tile's timing view. The tile pins see the
+clock 74 to 78 ps after the port and the top's registers up to 507 ps
+(``runs/mxe_cluster/04_routed_tile_views.rst``). Most of the top's registers
+sit in the port units and stations at the spine's two ends. ``reg_clk`` has a
+tree of six buffers and clocks only the ``reg_clk`` side of the control port,
+near the channel mouth. The tile's tree is built from LVT buffers with a skew
+target of 30 ps. The measured latencies and skews are under Measured results.
 
 Clock gates
 ~~~~~~~~~~~
@@ -425,16 +458,19 @@ Input               Enables         Time for the tree (estimate)
 ==================  ==============  ================================
 
 The enables are the output register's data and valid flops. The time is the
-inside share less 30 ps of uncertainty and about 40 ps of setup.
+inside share less 30 ps of uncertainty and about 40 ps of setup. The top's
+sign-off slack check, which times these paths with the rest, passed on the
+routed tile's views (``runs/mxe_cluster/04_routed_tile_views.rst``).
 
 Tile ports
 ~~~~~~~~~~
 
-Every tile input is registered at the tile edge and every tile output comes
-from a register, so each tile port lies on a flop-to-flop path to or from a
-spine station. The tile constraints give the spine 60% of the period on every
-tile port, from its station flop to the tile pin and back, and the tile the
-remaining 40%.
+Every tile input but ``scan_en`` is registered at the tile edge and every
+tile output comes from a register, so each tile port lies on a flop-to-flop
+path to or from a spine station. The tile's constraints and its sign-off
+configuration (``signoff/mxe_tile.toml``) give the spine 60% of the period on
+every tile port, from its station flop to the tile pin and back, and the tile
+the remaining 40%.
 
 ================  ==========  ===============  =============
 Mode              Period      Spine (outside)  Tile (inside)
@@ -467,8 +503,10 @@ Setup slack required                           60 ps on every functional
 The read path carries the macro's 240 ps, the short wire to the register and
 its setup. The input path runs from the access register through the BIST mux
 and the hold buffers that the macro pins need (about 50 ps of hold at every
-corner). Both fit easily in 1 ns, but every slack on an SRAM path rests on the
-abstract SRAM models and stays an estimate until sign-off reads it.
+corner). Both fit easily in 1 ns. Sign-off read at least 560.8 ps of setup
+slack on every functional SRAM path of the final tile at the slow corner
+(``runs/mxe_tile/03_final_signoff.rst``). The figure rests on the macros'
+typical view and stays an estimate.
 
 Floorplan
 ---------
@@ -477,72 +515,96 @@ Tile outline
 ~~~~~~~~~~~~
 
 Utilization, as this specification uses it, is the standard-cell area, taps
-included, over the core area less the macros. It is 54% at RTL freeze. The
-sign-off command's ``utilisation_pct`` counts the macros in both terms and
-reads higher. The README gives both (DR-10). The floorplan script
-(``flow/mxe_tile/floorplan.tcl``) takes the synthesized cell area, grows it by
-15% for scan, clock tree and repair, and derives the outline from it.
+included, over the core area less the macros. The floorplan targets 54%.
+The sign-off command's ``utilisation_pct`` counts the macros in both terms and
+reads higher. The run records give both (DR-10).
 
-================================  ==============  =====  ====================
-Item                              Size (um)       Count  Area (um2)
-================================  ==============  =====  ====================
+================================  ==============  =====  ==========
+Macro                             Size (um)       Count  Area (um2)
+================================  ==============  =====  ==========
 ``fakeram_256x64``                16.72 x 42.0    2      1,404.5
 ``fakeram7_256x32``               8.36 x 42.0     2      702.2
 ``fakeram7_128x64``               16.72 x 21.6    2      722.3
 Macros                                            6      2,829.0
-Standard cells and taps                                  3,300 (estimate)
-Free core for the cells at 54%                           6,111 (estimate)
-Core                                                     8,940 (estimate)
-================================  ==============  =====  ====================
+================================  ==============  =====  ==========
 
-The cell area is 26,000 cells at about 0.127 um2. At an aspect of 1:1.6 the
-core of 8,940 um2 is 74.8 x 119.6 um. With a core margin of 0.54 um on each
-side the width is 75.8 um, rounded up to 44 x 1.728 = 76.03 um, so that the
-width is a whole number of sites (0.054 um) and of M4 to M7 tracks and the
-mirrored copy lands on the same tracks. The height must hold 1.6 times the
-width, 121.7 um, and also the macro stack: 105.6 um of macros, four halos of
-1.08 um, two channel mouths of 4.32 um and the margins, 121.8 um. It is
-rounded up to 452 rows of 0.27 um.
+The floorplan script (``flow/mxe_tile/floorplan.tcl``) derives the outline from
+the synthesized netlist. It takes the cell area, 2,964 um2 in
+``runs/mxe_tile/01_rebuild.rst``, grows it by 15% for scan, clock tree and
+repair, divides it by the target utilization and adds the macros, which gives
+a core of 9,141 um2. At an aspect of 1:1.6 and with a core margin of 0.54 um
+on each side the width is 76.7 um. It is snapped up to 45 x 1.728 = 77.76 um,
+so that the width is a whole number of sites (0.054 um) and of M4 to M7 tracks
+and the mirrored copy lands on the same tracks. The height must hold 1.6 times
+the width, 124.4 um, and also the macro stack: 105.6 um of macros, six halos of
+1.08 um, two channel mouths of 4.32 um and the margins, 121.8 um. It is snapped
+up to 29 x 4.32 = 125.28 um, a whole number of rows (0.27 um) and of M4
+tracks but not of M6 tracks (0.064 um), which the cluster outline below has to
+allow for.
 
-========================================  ====================
-Figure                                    Value
-========================================  ====================
-Tile                                      76.03 x 122.04 um (estimate)
-Utilization, this specification           53% (estimate)
-``utilisation_pct``, sign-off             68% (estimate)
-========================================  ====================
+========================================  ============================  ====================================
+Figure                                    Value                         Run
+========================================  ============================  ====================================
+Die                                       77.76 x 125.28 um             ``runs/mxe_tile/01_rebuild.rst``
+Core                                      76.68 x 124.2 um              ``runs/mxe_tile/01_rebuild.rst``
+Cell area, final                          3,802 um2                     ``runs/mxe_tile/03_final_signoff.rst``
+Utilization, this specification           51.8% placed, 57.7% final     ``runs/mxe_tile/01_rebuild.rst``,
+                                                                        ``runs/mxe_tile/03_final_signoff.rst``
+``utilisation_pct``, sign-off             70.3% final                   ``runs/mxe_tile/03_final_signoff.rst``
+========================================  ============================  ====================================
 
-The floorplan script at present rounds the height to a 4.32 um grid rather
-than the row grid, which would give 125.28 um for this estimate. The cluster
-outline below assumes 122.04 um.
+``make check-floorplan`` holds the placed figure between 41.0% and 54%. The
+final figure lies above the target because routing and the ECO add hold
+buffers after placement.
 
 The macros form a band along the long edge away from the spine, in two columns
 that face each other across an 8.64 um SRAM interface channel. The macros'
 pins are all on one edge (M4), so the outer column is placed MY and the inner
 column R0, and every macro pin faces the channel where its wrapper's registers
-sit. Each column holds, from north to south, a B bank where the array's
-columns start, an A bank beside the rows it feeds and a result bank where the
-drain leaves. With the halos the band is 42.1 x 109.9 um, centred on the long
-edge, and the channel mouths at its two ends are kept free of cells. The PE
-array, the sequencer and the port registers fill the rest, between the band
-and the spine edge.
+sit. Each column holds, from north to south, a B bank, an A bank and a result
+bank. With the halos the band is 42.1 x 109.9 um, centred on the long edge,
+and the channel mouths at its two ends are kept free of cells. The PE array,
+the sequencer and the port registers fill the rest, between the band and the
+spine edge.
+
+The placer lays the array's rows as north-south stripes beside the band, row 0
+next to the macros and the last row next to the spine, so every row faces the
+whole band. The order of the banks therefore matters only for the distance to
+the rows and the pins. The A word feeds every row, so the A banks serve best in
+the middle of the band, and the result banks sit at the south end next to the
+``st_`` and ``tout_`` pins. Of three orders taken through routing, this one
+needed 6.7% less wire than the orders with the result banks next to the B
+banks, and every order kept more than 530 ps of slack on its SRAM paths
+(``runs/mxe_tile/02_macro_order.rst``).
 
 Cluster outline
 ~~~~~~~~~~~~~~~
 
+The floorplan script of the top (``flow/mxe_cluster/floorplan.tcl``) derives
+the outline from the tile's abstract, a spine of 40 um rounded to the 1.728 um
+grid and the channel limit of 10 um snapped down to the 4.32 um grid. The
+tiles touch the west and east edges.
+
 ================================================  =====================
 Part                                              Size (um)
 ================================================  =====================
-Two tiles and the spine, 2 x 76.03 + 40           192.1 wide
-With about 1 um at the west and east edges        194 wide (estimate)
-Two tiles and the channel, 2 x 122.04 + 10        254.1 high
-Outline                                           194 x 254 (estimate)
+Spine, 23 x 1.728                                 39.744
+Channel                                           8.64
+Width, 2 x 77.76 + 39.744                         195.264
+Height, 2 x 125.28 + 8.64                         259.2
 ================================================  =====================
 
-The spine's 40 um are set by the pins at its two ends and the buses along it.
-The channel between the north and south tile of each side is 10 um, the most
-that a plain channel may be, and it carries the west pins in to the spine
-(DR-9).
+These are the figures of ``runs/mxe_cluster/01_first_route.rst``, where
+``make check-floorplan-cluster`` passed. The spine's width is set by the pins
+at its two ends and the buses along it. The channel between the north and
+south tile of each side carries the west pins in to the spine (DR-9).
+
+A north tile stands at y = 133.92 um, which is 0.032 um off the 0.064 um M6
+pitch, so its M6 pins lie on no M6 track of the die. The floorplan step adds a
+second M6 track pattern 0.032 um above the first, through those pins. A tile
+height that is a multiple of 8.64 um would make the second pattern
+unnecessary. A channel of 4.32 um would leave too few tracks for the west pins,
+and one of 12.96 um would break the 10 um limit.
 
 Pins
 ~~~~
@@ -552,26 +614,29 @@ Edge           Signals                                     Pins   Layers
 =============  ==========================================  =====  ==========
 tile, spine    north half: ``ld_``, ``op_``, ``tin_``      260    M4, M6
 side           middle: ``core_clk``, ``core_rst_n``        2      M4, M6
-               south half: ``bist_``, ``scan_``,           235    M4, M6
+               south half: ``bist_``, ``scan_``,           237    M4, M6
                ``tout_``, ``st_``
 tile, others   none                                        0
 cluster,       ``dsp_in_*``, ``dsp_out_*``, within the     260    M5, M7
-north          spine's 40 um
+north          spine
 cluster,       ``noc_ld_*``, ``noc_st_*``, within the      516    M5, M7
-south          spine's 40 um
-cluster,       control 75, scan 110 (``scan_en``,          189    M4, M6
-west           ``test_mode``, 54 in, 54 out), two clocks,
+south          spine
+cluster,       control 75, scan 130 (``scan_en``,          209    M4, M6
+west           ``test_mode``, 64 in, 64 out), two clocks,
                two resets, at the channel mouth
 cluster, east  none                                        0
 =============  ==========================================  =====  ==========
 
-The tile's long edge runs north to south, so its 497 pins use the horizontal
-layers M4 and M6, which offer about 2,500 and 1,900 tracks along 122 um. The
-pins keep clear of the tile's M6 power straps. At the west channel mouth, 10 um
-offer 208 M4 and 156 M6 tracks for 189 pins. M7 runs north to south and M8
+The tile's long edge runs north to south, so its 499 pins use the horizontal
+layers M4 and M6, which offer about 2,600 and 1,950 tracks along 125.28 um. The
+pins keep clear of the tile's M6 power straps. The 209 west pins of the
+cluster sit in the 8.64 um mouth of the channel. M7 runs north to south and M8
 carries power only, so those pins cannot go higher. The north and south pins
-use the vertical layers M5 and M7, 833 and 625 tracks across the 40 um spine
-(the cluster's pin placement is not yet scripted).
+use the vertical layers M5 and M7, 828 and 621 tracks across the 39.744 um
+spine, clear of the M7 power straps.
+The floorplan scripts of both levels place the pins, and
+``make check-floorplan`` and ``make check-floorplan-cluster`` check their
+edges and layers.
 
 Power
 -----
@@ -585,13 +650,20 @@ M5       vertical straps in the tile, 0.12 um on a 5.4 um pitch, and over
 M6       horizontal straps across the tile's full width, 0.288 um on a
          5.4 um pitch. They are the tile's power pins, so they connect in
          either orientation.
-M7       vertical straps of the top over the tiles, down to the tiles' M6
-M8, M9   the top's power mesh, widened over the macro bands
+M7       vertical straps of the top, 0.544 um on a 5.4 um pitch, down to
+         the tiles' M6
+M8, M9   the top's power mesh, 1.6 um straps in VDD and VSS pairs on a
+         6 um pitch, widened to 2 um over the 44 um macro bands at the west
+         and east edges
 =======  ==================================================================
 
-The grid is fed at the SoC's flip-chip bumps over M9. VDD and VSS bumps are
-each on a 50 um pitch with 16 um pads (estimate), and the sign-off
-configuration lists them as the sources of the ``ir`` check.
+The grid is fed at the SoC's flip-chip bumps over M9. The cluster's sign-off
+assumes VDD bumps at x = 10 + 50i um and y = 17 + 50j um from the cluster's
+south-west corner, VSS bumps offset from them by 25 um in both directions, and
+16 um pads, which puts 20 bumps of each rail on one cluster. The sign-off
+configuration (``signoff/mxe_cluster.toml``) lists the feed points on the M9
+straps under each pad as the sources of the ``ir`` check, and the power grid
+step writes the same list to its bumps report.
 
 The static drop limit of 3% per rail is shared as 0.5% in the tile and 2.5%
 at the top, because the drops of the two levels add and the top carries the
@@ -600,7 +672,11 @@ current sideways to every tile (DR-7).
 Each macro is taken at 3 mW for a 256 x 64 or 128 x 64 bank and 2 mW for a
 256 x 32 bank, 16 mW a tile and 64 mW for the cluster. The six macros of a
 tile sit in a band of 42.1 x 109.9 um at the cluster's outer edges, about
-3.5 W/mm2, so the M8 and M9 straps over the bands are widened.
+3.5 W/mm2, so the M8 and M9 straps over the bands are widened. With the pairs
+on 8 um the flow's own drop analysis, with each tile at 65 mW, read 2.39% on
+VDD and 2.86% on VSS. The 6 um pairs brought it to 1.87% and 2.41%
+(``runs/mxe_cluster/03_placed_tile_views.rst``, estimate). The power and drops
+that sign-off measured are under Measured results.
 
 Test
 ----
@@ -608,25 +684,32 @@ Test
 Scan
 ~~~~
 
-Scan flops are swapped in after the floorplan, and the chains are stitched by
-location after the first global placement. A chain holds at most 450 flops and
+Scan flops are swapped in after the power grid, and the chains are stitched by
+location after a first global placement. A chain holds at most 450 flops and
 stays within one clock domain, so no chain needs a lockup latch. No chain ends
 on the first stage of a synchronizer.
 
-==============  ======  ============================================  ===============
-Level           Chains  Ports                                         Flops at most
-==============  ======  ============================================  ===============
-each tile       10      ``scan_in[9:0]``, ``scan_out[9:0]``, spine    4,500
-                        side
-top             14      ``scan_in[53:40]``, ``scan_out[53:40]``       6,300
-cluster         54      ``scan_in[53:0]``, ``scan_out[53:0]``, west   24,300
-==============  ======  ============================================  ===============
+==============  ===============================  =================================  ======
+Level           Chains                           Ports                              Flops
+==============  ===============================  =================================  ======
+each tile       11, ten of 412 flops and one     ``scan_in[10:0]``,                 4,527
+                of 407, all on ``core_clk``      ``scan_out[10:0]``, spine side
+top             20, 19 on ``core_clk`` of up to  ``scan_in[63:44]``,                6,605
+                341 flops and one on             ``scan_out[63:44]``
+                ``reg_clk`` of 127
+cluster         64                               ``scan_in[63:0]``,                 24,713
+                                                 ``scan_out[63:0]``, west
+==============  ===============================  =================================  ======
 
-Tile t uses cluster chains 10t to 10t + 9. A tile chain enters and leaves only
-through the tile's spine-side ports, and the top wires those ports to the
-cluster's west scan pins. The chains in the RTL are open (``scan_out`` at 0)
-until the layout stitches them. The flop count of each level, and so the fill
-of its chains, is known after synthesis.
+Tile t uses cluster chains 11t to 11t + 10, on ``scan_in[11t+10:11t]`` and
+``scan_out[11t+10:11t]``. The ``reg_clk`` chain of the top is chain 63. A tile
+chain enters and leaves only through the tile's spine-side ports, and the top
+wires those ports to the cluster's west scan pins. Each tile chain covers one
+horizontal band of the tile, from the spine edge out and back. The chains in
+the RTL are open (``scan_out`` at 0) until the layout stitches them. The
+figures are those of ``runs/mxe_tile/01_rebuild.rst`` and
+``runs/mxe_cluster/01_first_route.rst``, where ``make check-floorplan`` and
+``make check-floorplan-cluster`` passed their scan checks.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -652,8 +735,46 @@ Limit                                          under 16,000
 The broadcast reaches all four tiles through the spine stations. The 128-word
 R banks ignore addresses 128 to 255. The data background is one bit, written
 to every bit of the word and expected on every bit of a read. ``BIST_FAIL``
-shows the sticky fail bit of each macro. The cycle count above is read from
-the RTL and has not yet been measured by the bench.
+shows the sticky fail bit of each macro. The bench's ``test=bist`` read
+2,571 from ``BIST_CYCLES`` in the whole sign-off run of the tile, as counted
+above.
+
+Measured results
+----------------
+
+The tile's figures are those of its whole sign-off run
+(``runs/mxe_tile/03_final_signoff.rst``). The top's are those of the sign-off
+checks run on the routed top with the routed tile's views
+(``runs/mxe_cluster/04_routed_tile_views.rst``). The top has had no whole
+sign-off run yet. Slacks are at the slow corner for setup and at the worst
+corner for hold.
+
+=========================================  ============================  ============================
+Figure                                     ``mxe_tile``                  ``mxe_cluster``
+=========================================  ============================  ============================
+Setup WNS, ``func`` and ``bist``           +34.5 ps                      +27.6 ps
+Hold, every mode                           +11.2 ps (FF)                 +3.6 ps (FF, ``shift``)
+TNS, every mode and corner                 0                             0
+Clock latency and skew (SS)                352 ps, 30.2 ps               463 ps, 18.5 ps
+Port registers from the mean arrival       15.9 ps at most               5.6 ps
+SRAM path setup slack, ``func``            560.8 ps at least (estimate)
+Static IR drop, VDD and VSS (limit)        0.42%, 0.40% (0.5%),          0.93%, 0.96% (2.5%),
+                                           estimate                      estimate
+Power, ``test=workload`` at TT             45.6 mW, 32.9 mW of it in     197.7 mW, 182.3 mW of it in
+                                           the macros (estimate)         the tiles (estimate)
+Routed wire                                149,745 um                    280,542 um
+Router violations                          0                             0
+DRC, LVS                                   pass, macros as black boxes   not run
+=========================================  ============================  ============================
+
+The macros' power is what their Liberty files and the figures planned above
+give, so power and IR drop are estimates. The top takes each tile at the
+tile's own 45.6 mW. The tile's whole sign-off run
+failed three checks. ``structure`` found twelve unread bits of ``op_cmd``,
+which are now listed as allowed with their reason. ``gatesim`` failed
+``test=bist_fault`` on the synthesized and the final netlist, and
+``test=regs`` on the final netlist alone. ``record`` needs a whole run made
+with ``--record``.
 
 RTL freeze
 ----------
