@@ -23,6 +23,7 @@ module mxe_ctrl_core (
   logic        request_sync;
   logic        reset_ack_sync;
   logic        flag_q;
+  logic        reset_ack_low_q;
   logic        capture;
   logic        access_q;
   logic        ack_q;
@@ -44,11 +45,20 @@ module mxe_ctrl_core (
     .q  (reset_ack_sync)
   );
 
+  // See the reset acknowledge low once after a reset before taking it. An acknowledge still
+  // high from an earlier reset would otherwise clear the flag before the reg side saw it.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_ack_low_q <= 1'b0;
+    else if (!reset_ack_sync)
+      reset_ack_low_q <= 1'b1;
+  end
+
   // keep the reset flag until the reg side acknowledges it with its request low
   always_ff @(posedge clk) begin
     if (!rst_n)
       flag_q <= 1'b1;
-    else if (reset_ack_sync && !request_sync)
+    else if (reset_ack_low_q && reset_ack_sync && !request_sync)
       flag_q <= 1'b0;
   end
 

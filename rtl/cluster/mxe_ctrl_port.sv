@@ -43,6 +43,7 @@ module mxe_ctrl_port (
   logic        flag_sync;
   logic        request_q;
   logic        reset_ack_q;
+  logic [1:0]  pulse_q;
   logic        retry_q;
   logic [1:0]  age_q;
   logic        recent_q;
@@ -141,12 +142,18 @@ module mxe_ctrl_port (
           end
         end
 
-        // acknowledge the reset flag with the request low, then wait for the flag to clear
+        // Acknowledge the reset flag with the request low, in pulses of four cycles until the
+        // flag clears, so the core side sees a fresh acknowledge after every reset, however
+        // close two core resets come.
         RESYNC: begin
-          if (flag_sync) begin
+          if (reset_ack_q) begin
+            pulse_q <= pulse_q + 2'd1;
+            if (pulse_q == 2'd3)
+              reset_ack_q <= 1'b0;
+          end else if (flag_sync) begin
             reset_ack_q <= 1'b1;
-          end else if (reset_ack_q) begin
-            reset_ack_q <= 1'b0;
+            pulse_q <= 2'd0;
+          end else begin
             retry_q <= 1'b0;
             request_q <= retry_q;
             age_q <= 2'd0;

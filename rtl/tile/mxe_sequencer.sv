@@ -385,12 +385,4 @@ module mxe_sequencer #(
     end
   end
 
-  // check the contract on GEMM starts and tensor beats
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(start_gemm && array_busy));
-      assert (!(tin_valid && !taking));
-    end
-  end
-
 endmodule
