@@ -7,9 +7,9 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mxe_cluster_tb",
-    "files": ["model/mxe_model_pkg.sv", "tb/mxe_stream_checker.sv", "tb/mxe_cluster_tb.sv"],
+    "files": ["model/mxe_model_pkg.sv", "tb/mxe_tb_pkg.sv", "tb/mxe_stream_checker.sv", "tb/mxe_cluster_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=tensor_real", "+test=tensor_complex", "+test=loadstore", "+test=modes", "+test=short_k", "+test=wrap", "+test=reset_core", "+test=reset_reg", "+test=bist", "+test=bist_fault +sram_fault=u_tile_se.g_bank[1].u_bank_b", "+test=regs"]
+    "plusargs": ["+test=workload", "+test=tensor_real", "+test=tensor_complex", "+test=loadstore", "+test=modes", "+test=short_k", "+test=wrap", "+test=reset_core", "+test=reset_reg", "+test=bist", "+test=bist_fault +sram_fault=g_bank[0]", "+test=regs"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mxe_model_pkg.sv",

@@ -3,7 +3,7 @@
 BENCH := $(BUILD)/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 1.0
-BENCH_FAULT := u_tile_se.g_bank[1].u_bank_b
+BENCH_FAULT := g_bank[0]
 
 BENCH_RTL = rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
   $(sort $(wildcard rtl/cluster/*.sv)) $(sort $(wildcard sram/*.sv))
