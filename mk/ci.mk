@@ -1,0 +1,23 @@
+# Continuous integration
+
+SIGNOFF_CI := $(BUILD)/signoff/ci
+CI_JOBS ?= 8
+
+.PHONY: ci ci-function ci-early ci-checks
+
+ci: ci-function ci-flow ci-early ci-checks
+	@echo "ci: all steps passed"
+
+# Design descriptions, bench, coverage and mutants at both levels
+ci-function:
+	signoff run signoff/mxe_tile.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/tile_function
+	signoff run signoff/mxe_cluster.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/cluster_function
+
+# Constraints and taps before routing: the tile's placed DEF, the top's synthesized netlist
+ci-early: place-tile abstract-tile synth-cluster
+	signoff run signoff/mxe_tile.toml -j $(CI_JOBS) --early $(BUILD)/$(TILE)/place.def --out $(SIGNOFF_CI)/tile_early
+	signoff run signoff/mxe_cluster.toml -j $(CI_JOBS) --early $(BUILD)/$(CLUSTER)/synth/synth.v --out $(SIGNOFF_CI)/cluster_early
+
+# Own checks that need no routed layout, each with its failing case
+ci-checks: place-tile
+	$(MAKE) check-slvt-tile check-slvt-bad check-reset-unknowns check-reset-unknowns-bad scan-shift-tile scan-shift-bad SCAN_STAGE=place

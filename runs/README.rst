@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are in ps at the slow corner
+(SS, 0.63 V, 100 C) in the functional mode, hold at the worst corner. Figures
+that involve the SRAM macros rest on their typical-only views and are
+estimates. The record of each run is in the folder of its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``mxe_tile/01_rebuild``: 11 scan chains
+     - route (flow timing)
+     - +27.2
+     - 0
+     - +9.5
+     - 0
+     - 0 router
+     - 77.76 x 125.28 um, 2,964 um2 synthesized
+   * - ``mxe_tile/02_macro_order``: three orders of the macro band
+     - route (flow timing)
+     - +27.2 kept, +35.2, +13.7
+     - 0
+     - +9.0 to +9.5
+     - 0
+     - 0 router
+     - 147,724 to 158,868 um of wire
+   * - ``mxe_tile/03_final_signoff``: ECO, GDS, whole sign-off
+     - sign-off
+     - +34.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 3,802 um2 of cells, 57.7% utilization
+   * - ``mxe_cluster/01_first_route``: first routed top
+     - route
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0 router
+     - 195.264 x 259.2 um
+   * - ``mxe_cluster/02_reset_budget``: reset input delay
+     - route
+     - +103.7 on the reset path
+     - 0
+     - see record
+     - 0
+     - 0 router
+     - 195.264 x 259.2 um
+   * - ``mxe_cluster/03_placed_tile_views``: clock root, parasitics, grid
+     - final
+     - +54.3
+     - 0
+     - +8.8
+     - 0
+     - 0 router
+     - 195.264 x 259.2 um
