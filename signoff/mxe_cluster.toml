@@ -47,6 +47,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in and stitched after the floorplan; the RTL ties its scan outputs low"
 
+# Coverage
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide at word addresses, so the byte-offset bits of reg_addr are ignored"
+
+[[coverage.exclude]]
+module = "mxe_ctrl_port"
+text = ["default: state_q <= IDLE;"]
+reason = "the state register holds one of the five coded states from reset on, so no input leads to the default item"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -84,49 +95,49 @@ reason = "held while the acknowledge is up, and sampled only once the synchroniz
 
 # Bump sites of the SoC on M9, 16 um pads with each rail's bumps 50 um apart in x and y: VDD at x = 10 + 50i, y = 17 + 50j,
 # and VSS offset from them by 25 um in both. Each bump feeds every M9 strap of its rail under its pad, at its centre and
-# 6 um to either side, which stand for the pad's area.
+# 6 um to either side, which stand for the pad's area. The power grid step of the flow writes this list to its bumps report.
 [power.sources]
 VDD = [
-  ["M9", 6, 11], ["M9", 6, 17], ["M9", 6, 23], ["M9", 14, 11], ["M9", 14, 17], ["M9", 14, 23],
-  ["M9", 54, 11], ["M9", 54, 17], ["M9", 54, 23], ["M9", 62, 11], ["M9", 62, 17], ["M9", 62, 23],
-  ["M9", 102, 11], ["M9", 102, 17], ["M9", 102, 23], ["M9", 110, 11], ["M9", 110, 17], ["M9", 110, 23], ["M9", 118, 11], ["M9", 118, 17], ["M9", 118, 23],
-  ["M9", 158, 11], ["M9", 158, 17], ["M9", 158, 23], ["M9", 166, 11], ["M9", 166, 17], ["M9", 166, 23],
-  ["M9", 6, 61], ["M9", 6, 67], ["M9", 6, 73], ["M9", 14, 61], ["M9", 14, 67], ["M9", 14, 73],
-  ["M9", 54, 61], ["M9", 54, 67], ["M9", 54, 73], ["M9", 62, 61], ["M9", 62, 67], ["M9", 62, 73],
-  ["M9", 102, 61], ["M9", 102, 67], ["M9", 102, 73], ["M9", 110, 61], ["M9", 110, 67], ["M9", 110, 73], ["M9", 118, 61], ["M9", 118, 67], ["M9", 118, 73],
-  ["M9", 158, 61], ["M9", 158, 67], ["M9", 158, 73], ["M9", 166, 61], ["M9", 166, 67], ["M9", 166, 73],
-  ["M9", 6, 111], ["M9", 6, 117], ["M9", 6, 123], ["M9", 14, 111], ["M9", 14, 117], ["M9", 14, 123],
-  ["M9", 54, 111], ["M9", 54, 117], ["M9", 54, 123], ["M9", 62, 111], ["M9", 62, 117], ["M9", 62, 123],
-  ["M9", 102, 111], ["M9", 102, 117], ["M9", 102, 123], ["M9", 110, 111], ["M9", 110, 117], ["M9", 110, 123], ["M9", 118, 111], ["M9", 118, 117], ["M9", 118, 123],
-  ["M9", 158, 111], ["M9", 158, 117], ["M9", 158, 123], ["M9", 166, 111], ["M9", 166, 117], ["M9", 166, 123],
-  ["M9", 6, 161], ["M9", 6, 167], ["M9", 6, 173], ["M9", 14, 161], ["M9", 14, 167], ["M9", 14, 173],
-  ["M9", 54, 161], ["M9", 54, 167], ["M9", 54, 173], ["M9", 62, 161], ["M9", 62, 167], ["M9", 62, 173],
-  ["M9", 102, 161], ["M9", 102, 167], ["M9", 102, 173], ["M9", 110, 161], ["M9", 110, 167], ["M9", 110, 173], ["M9", 118, 161], ["M9", 118, 167], ["M9", 118, 173],
-  ["M9", 158, 161], ["M9", 158, 167], ["M9", 158, 173], ["M9", 166, 161], ["M9", 166, 167], ["M9", 166, 173],
-  ["M9", 6, 211], ["M9", 6, 217], ["M9", 6, 223], ["M9", 14, 211], ["M9", 14, 217], ["M9", 14, 223],
-  ["M9", 54, 211], ["M9", 54, 217], ["M9", 54, 223], ["M9", 62, 211], ["M9", 62, 217], ["M9", 62, 223],
-  ["M9", 102, 211], ["M9", 102, 217], ["M9", 102, 223], ["M9", 110, 211], ["M9", 110, 217], ["M9", 110, 223], ["M9", 118, 211], ["M9", 118, 217], ["M9", 118, 223],
-  ["M9", 158, 211], ["M9", 158, 217], ["M9", 158, 223], ["M9", 166, 211], ["M9", 166, 217], ["M9", 166, 223],
+  ["M9", 5, 11], ["M9", 5, 17], ["M9", 5, 23], ["M9", 11, 11], ["M9", 11, 17], ["M9", 11, 23], ["M9", 17, 11], ["M9", 17, 17], ["M9", 17, 23],
+  ["M9", 53, 11], ["M9", 53, 17], ["M9", 53, 23], ["M9", 59, 11], ["M9", 59, 17], ["M9", 59, 23], ["M9", 65, 11], ["M9", 65, 17], ["M9", 65, 23],
+  ["M9", 107, 11], ["M9", 107, 17], ["M9", 107, 23], ["M9", 113, 11], ["M9", 113, 17], ["M9", 113, 23], ["M9", 155, 11], ["M9", 155, 17], ["M9", 155, 23],
+  ["M9", 161, 11], ["M9", 161, 17], ["M9", 161, 23], ["M9", 167, 11], ["M9", 167, 17], ["M9", 167, 23],
+  ["M9", 5, 61], ["M9", 5, 67], ["M9", 5, 73], ["M9", 11, 61], ["M9", 11, 67], ["M9", 11, 73], ["M9", 17, 61], ["M9", 17, 67], ["M9", 17, 73],
+  ["M9", 53, 61], ["M9", 53, 67], ["M9", 53, 73], ["M9", 59, 61], ["M9", 59, 67], ["M9", 59, 73], ["M9", 65, 61], ["M9", 65, 67], ["M9", 65, 73],
+  ["M9", 107, 61], ["M9", 107, 67], ["M9", 107, 73], ["M9", 113, 61], ["M9", 113, 67], ["M9", 113, 73], ["M9", 155, 61], ["M9", 155, 67], ["M9", 155, 73],
+  ["M9", 161, 61], ["M9", 161, 67], ["M9", 161, 73], ["M9", 167, 61], ["M9", 167, 67], ["M9", 167, 73],
+  ["M9", 5, 111], ["M9", 5, 117], ["M9", 5, 123], ["M9", 11, 111], ["M9", 11, 117], ["M9", 11, 123], ["M9", 17, 111], ["M9", 17, 117], ["M9", 17, 123],
+  ["M9", 53, 111], ["M9", 53, 117], ["M9", 53, 123], ["M9", 59, 111], ["M9", 59, 117], ["M9", 59, 123], ["M9", 65, 111], ["M9", 65, 117], ["M9", 65, 123],
+  ["M9", 107, 111], ["M9", 107, 117], ["M9", 107, 123], ["M9", 113, 111], ["M9", 113, 117], ["M9", 113, 123], ["M9", 155, 111], ["M9", 155, 117], ["M9", 155, 123],
+  ["M9", 161, 111], ["M9", 161, 117], ["M9", 161, 123], ["M9", 167, 111], ["M9", 167, 117], ["M9", 167, 123],
+  ["M9", 5, 161], ["M9", 5, 167], ["M9", 5, 173], ["M9", 11, 161], ["M9", 11, 167], ["M9", 11, 173], ["M9", 17, 161], ["M9", 17, 167], ["M9", 17, 173],
+  ["M9", 53, 161], ["M9", 53, 167], ["M9", 53, 173], ["M9", 59, 161], ["M9", 59, 167], ["M9", 59, 173], ["M9", 65, 161], ["M9", 65, 167], ["M9", 65, 173],
+  ["M9", 107, 161], ["M9", 107, 167], ["M9", 107, 173], ["M9", 113, 161], ["M9", 113, 167], ["M9", 113, 173], ["M9", 155, 161], ["M9", 155, 167], ["M9", 155, 173],
+  ["M9", 161, 161], ["M9", 161, 167], ["M9", 161, 173], ["M9", 167, 161], ["M9", 167, 167], ["M9", 167, 173],
+  ["M9", 5, 211], ["M9", 5, 217], ["M9", 5, 223], ["M9", 11, 211], ["M9", 11, 217], ["M9", 11, 223], ["M9", 17, 211], ["M9", 17, 217], ["M9", 17, 223],
+  ["M9", 53, 211], ["M9", 53, 217], ["M9", 53, 223], ["M9", 59, 211], ["M9", 59, 217], ["M9", 59, 223], ["M9", 65, 211], ["M9", 65, 217], ["M9", 65, 223],
+  ["M9", 107, 211], ["M9", 107, 217], ["M9", 107, 223], ["M9", 113, 211], ["M9", 113, 217], ["M9", 113, 223], ["M9", 155, 211], ["M9", 155, 217], ["M9", 155, 223],
+  ["M9", 161, 211], ["M9", 161, 217], ["M9", 161, 223], ["M9", 167, 211], ["M9", 167, 217], ["M9", 167, 223],
 ]
 VSS = [
-  ["M9", 34, 36], ["M9", 34, 42], ["M9", 34, 48], ["M9", 42, 36], ["M9", 42, 42], ["M9", 42, 48],
-  ["M9", 82, 36], ["M9", 82, 42], ["M9", 82, 48], ["M9", 90, 36], ["M9", 90, 42], ["M9", 90, 48],
-  ["M9", 130, 36], ["M9", 130, 42], ["M9", 130, 48], ["M9", 138, 36], ["M9", 138, 42], ["M9", 138, 48],
-  ["M9", 178, 36], ["M9", 178, 42], ["M9", 178, 48], ["M9", 186, 36], ["M9", 186, 42], ["M9", 186, 48],
-  ["M9", 34, 86], ["M9", 34, 92], ["M9", 34, 98], ["M9", 42, 86], ["M9", 42, 92], ["M9", 42, 98],
-  ["M9", 82, 86], ["M9", 82, 92], ["M9", 82, 98], ["M9", 90, 86], ["M9", 90, 92], ["M9", 90, 98],
-  ["M9", 130, 86], ["M9", 130, 92], ["M9", 130, 98], ["M9", 138, 86], ["M9", 138, 92], ["M9", 138, 98],
-  ["M9", 178, 86], ["M9", 178, 92], ["M9", 178, 98], ["M9", 186, 86], ["M9", 186, 92], ["M9", 186, 98],
-  ["M9", 34, 136], ["M9", 34, 142], ["M9", 34, 148], ["M9", 42, 136], ["M9", 42, 142], ["M9", 42, 148],
-  ["M9", 82, 136], ["M9", 82, 142], ["M9", 82, 148], ["M9", 90, 136], ["M9", 90, 142], ["M9", 90, 148],
-  ["M9", 130, 136], ["M9", 130, 142], ["M9", 130, 148], ["M9", 138, 136], ["M9", 138, 142], ["M9", 138, 148],
-  ["M9", 178, 136], ["M9", 178, 142], ["M9", 178, 148], ["M9", 186, 136], ["M9", 186, 142], ["M9", 186, 148],
-  ["M9", 34, 186], ["M9", 34, 192], ["M9", 34, 198], ["M9", 42, 186], ["M9", 42, 192], ["M9", 42, 198],
-  ["M9", 82, 186], ["M9", 82, 192], ["M9", 82, 198], ["M9", 90, 186], ["M9", 90, 192], ["M9", 90, 198],
-  ["M9", 130, 186], ["M9", 130, 192], ["M9", 130, 198], ["M9", 138, 186], ["M9", 138, 192], ["M9", 138, 198],
-  ["M9", 178, 186], ["M9", 178, 192], ["M9", 178, 198], ["M9", 186, 186], ["M9", 186, 192], ["M9", 186, 198],
-  ["M9", 34, 236], ["M9", 34, 242], ["M9", 34, 248], ["M9", 42, 236], ["M9", 42, 242], ["M9", 42, 248],
-  ["M9", 82, 236], ["M9", 82, 242], ["M9", 82, 248], ["M9", 90, 236], ["M9", 90, 242], ["M9", 90, 248],
-  ["M9", 130, 236], ["M9", 130, 242], ["M9", 130, 248], ["M9", 138, 236], ["M9", 138, 242], ["M9", 138, 248],
-  ["M9", 178, 236], ["M9", 178, 242], ["M9", 178, 248], ["M9", 186, 236], ["M9", 186, 242], ["M9", 186, 248],
+  ["M9", 32, 36], ["M9", 32, 42], ["M9", 32, 48], ["M9", 38, 36], ["M9", 38, 42], ["M9", 38, 48], ["M9", 80, 36], ["M9", 80, 42], ["M9", 80, 48],
+  ["M9", 86, 36], ["M9", 86, 42], ["M9", 86, 48], ["M9", 92, 36], ["M9", 92, 42], ["M9", 92, 48], ["M9", 128, 36], ["M9", 128, 42], ["M9", 128, 48],
+  ["M9", 134, 36], ["M9", 134, 42], ["M9", 134, 48], ["M9", 140, 36], ["M9", 140, 42], ["M9", 140, 48], ["M9", 182, 36], ["M9", 182, 42], ["M9", 182, 48],
+  ["M9", 188, 36], ["M9", 188, 42], ["M9", 188, 48],
+  ["M9", 32, 86], ["M9", 32, 92], ["M9", 32, 98], ["M9", 38, 86], ["M9", 38, 92], ["M9", 38, 98], ["M9", 80, 86], ["M9", 80, 92], ["M9", 80, 98],
+  ["M9", 86, 86], ["M9", 86, 92], ["M9", 86, 98], ["M9", 92, 86], ["M9", 92, 92], ["M9", 92, 98], ["M9", 128, 86], ["M9", 128, 92], ["M9", 128, 98],
+  ["M9", 134, 86], ["M9", 134, 92], ["M9", 134, 98], ["M9", 140, 86], ["M9", 140, 92], ["M9", 140, 98], ["M9", 182, 86], ["M9", 182, 92], ["M9", 182, 98],
+  ["M9", 188, 86], ["M9", 188, 92], ["M9", 188, 98],
+  ["M9", 32, 136], ["M9", 32, 142], ["M9", 32, 148], ["M9", 38, 136], ["M9", 38, 142], ["M9", 38, 148], ["M9", 80, 136], ["M9", 80, 142], ["M9", 80, 148],
+  ["M9", 86, 136], ["M9", 86, 142], ["M9", 86, 148], ["M9", 92, 136], ["M9", 92, 142], ["M9", 92, 148], ["M9", 128, 136], ["M9", 128, 142], ["M9", 128, 148],
+  ["M9", 134, 136], ["M9", 134, 142], ["M9", 134, 148], ["M9", 140, 136], ["M9", 140, 142], ["M9", 140, 148], ["M9", 182, 136], ["M9", 182, 142], ["M9", 182, 148],
+  ["M9", 188, 136], ["M9", 188, 142], ["M9", 188, 148],
+  ["M9", 32, 186], ["M9", 32, 192], ["M9", 32, 198], ["M9", 38, 186], ["M9", 38, 192], ["M9", 38, 198], ["M9", 80, 186], ["M9", 80, 192], ["M9", 80, 198],
+  ["M9", 86, 186], ["M9", 86, 192], ["M9", 86, 198], ["M9", 92, 186], ["M9", 92, 192], ["M9", 92, 198], ["M9", 128, 186], ["M9", 128, 192], ["M9", 128, 198],
+  ["M9", 134, 186], ["M9", 134, 192], ["M9", 134, 198], ["M9", 140, 186], ["M9", 140, 192], ["M9", 140, 198], ["M9", 182, 186], ["M9", 182, 192], ["M9", 182, 198],
+  ["M9", 188, 186], ["M9", 188, 192], ["M9", 188, 198],
+  ["M9", 32, 236], ["M9", 32, 242], ["M9", 32, 248], ["M9", 38, 236], ["M9", 38, 242], ["M9", 38, 248], ["M9", 80, 236], ["M9", 80, 242], ["M9", 80, 248],
+  ["M9", 86, 236], ["M9", 86, 242], ["M9", 86, 248], ["M9", 92, 236], ["M9", 92, 242], ["M9", 92, 248], ["M9", 128, 236], ["M9", 128, 242], ["M9", 128, 248],
+  ["M9", 134, 236], ["M9", 134, 242], ["M9", 134, 248], ["M9", 140, 236], ["M9", 140, 242], ["M9", 140, 248], ["M9", 182, 236], ["M9", 182, 242], ["M9", 182, 248],
+  ["M9", 188, 236], ["M9", 188, 242], ["M9", 188, 248],
 ]
