@@ -91,8 +91,9 @@ if {$test_mode} {
   port_budget input $control $control_half [get_ports reg_rst_n]
 } else {
   # Tie the asynchronous resets to their clocks at 0 ps, only so that the timer counts their synchronizers' first flops as constrained. The bounds below are what binds.
-  port_budget input $core 0 [get_ports core_rst_n]
-  port_budget input $control 0 [get_ports reg_rst_n]
+  # Name the clock alone, without the tree's mean arrival, because the bounds ignore clock latency and would otherwise count the tree against the path.
+  port_budget input [list -clock core_clk] 0 [get_ports core_rst_n]
+  port_budget input [list -clock reg_clk] 0 [get_ports reg_rst_n]
 
   # core_rst_n is asynchronous and enters only its synchronizer, since test_mode holds the bypass off. Synthesis can fold the bypass into the reset's loads, where case analysis does not cut it, so every path from the pin is bounded to one core cycle.
   set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]

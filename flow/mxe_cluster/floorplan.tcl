@@ -29,6 +29,26 @@ puts "floorplan: tiles $tile_width x $tile_height um, spine $spine um, channel $
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# Take out the rows along the north and south edges.
+# Their outer rails lie on the die's edge, where the grid can place no via, so cells there would hang on a long thin rail.
+foreach row [$block getRows] {
+  set row_y [um [lindex [$row getOrigin] 1]]
+  set row_height [um [[$row getSite] getHeight]]
+  if {$row_y < 0.001 || $row_y + $row_height > $die_height - 0.001} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Give M6 a second track pattern through the north tiles' M6 pins, which the first misses by half a pitch.
+# The tile is not a whole number of 8.64 um high, so a north tile cannot sit on the rows and on both M4 and M6 tracks at once.
+set m6_grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
+lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
+set m6_shift [expr {fmod($tile_height + $channel, [um $m6_step])}]
+if {$m6_shift > 0.001} {
+  $m6_grid addGridPatternY [expr {$m6_origin + [dbu $m6_shift]}] [expr {$m6_count - 1}] $m6_step
+  puts "tracks: second M6 pattern [format %.3f $m6_shift] um above the first, for the north tiles' pins"
+}
+
 # Place the tiles, east ones mirrored so all pins face the spine
 foreach {name side level orientation} $tile_places {
   set inst [$block findInst $name]
@@ -49,6 +69,9 @@ check_macros
 set keepouts {}
 for {set strap $m6_offset} {$strap < $die_height} {set strap [expr {$strap + $m6_pitch}]} {
   lappend keepouts [list M6 [expr {$strap - $m6_spacing - $pin_margin}] [expr {$strap + 2 * $m6_width + 2 * $m6_spacing + $pin_margin}]]
+}
+for {set strap $m5_offset} {$strap < $die_width} {set strap [expr {$strap + $m5_pitch}]} {
+  lappend keepouts [list M5 [expr {$strap - $m5_width - $m5_spacing - $pin_margin}] [expr {$strap + 2 * $m5_width + 2 * $m5_spacing + $pin_margin}]]
 }
 for {set strap $m7_offset} {$strap < $die_width} {set strap [expr {$strap + $m7_pitch}]} {
   lappend keepouts [list M7 [expr {$strap - $m7_spacing - $pin_margin}] [expr {$strap + 2 * $m7_width + 2 * $m7_spacing + $pin_margin}]]

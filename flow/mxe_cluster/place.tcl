@@ -6,9 +6,16 @@ read_stage scan
 
 # Build the scan_en tree by the library's limits before the constraints are read.
 # Repair leaves a net under case analysis with all its loads, and the constraints hold scan_en at 0.
+# The clock nets are kept out of this repair, which cannot tell them from data, so the trees start at the clock ports.
+set clock_ports [get_nets {core_clk reg_clk}]
+set_dont_touch $clock_ports
 buffer_ports
+
+# Keep the reset synchronizers' bypass cells as the RTL builds them, so that repair cannot add a consensus term that case analysis on test_mode does not cut
+set_dont_touch [get_cells {u_core_reset/u_bypass u_reg_reset/u_bypass}]
 estimate_parasitics -placement
 repair_design
+unset_dont_touch $clock_ports
 
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -40,21 +40,37 @@ set m7_spacing 0.192
 set m7_pitch 5.4
 set m7_offset 1.0
 set m8_width 1.6
-set m8_spacing 2.4
-set m8_pitch 8.0
+set m8_spacing 1.4
+set m8_pitch 6.0
 set m8_offset 2.0
 set m9_width 1.6
-set m9_spacing 2.4
-set m9_pitch 8.0
+set m9_spacing 1.4
+set m9_pitch 6.0
 set m9_offset 2.0
 
 # Space the M6 to M7 and M8 to M9 via cuts apart, because the default arrays break the deck's spacing rules.
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
-# Bumps
+# Widen the M8 and M9 straps to the layers' widest over the tiles' macro bands, which draw the most current.
+set macro_band 44.0
+set band_strap_width 2.0
+
+# Bumps of each rail at 50 um in x and y, VSS bumps offset from VDD by 25 um in both
+set vdd_bump_origin {10.0 17.0}
+set vss_bump_offset 25.0
 set bump_pitch 50.0
 set bump_pad 16.0
+
+# Feed each strap under a pad at its centre and 6 um to either side, which stand for the pad's area.
+set bump_feed_spread 6.0
+
+# Drop analysis of the flow, at the slow corner
+set slow_supply 0.63
+set m8_m9_resistance 0.01
+
+# Take each tile at the 45.6 mW that its own sign-off run gives on the workload.
+set tile_power 0.0456
 
 # Scan
 set scan_max_length 450
@@ -66,7 +82,22 @@ set scan_end_exclude {*first_q*}
 # Placement
 set place_density 0.55
 
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 10
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set routing_adjustment 0.25
+set eco_hold_target 0
+set fill_cells {}
+foreach vt {L R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

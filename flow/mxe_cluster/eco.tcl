@@ -1,0 +1,72 @@
+# Cluster ECO on the routed database
+
+source $::env(FLOW_HOME)/common/procs.tcl
+source $::env(FLOW_HOME)/mxe_cluster/setup.tcl
+read_stage route
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Free scan_en and the BIST select, which the functional constraints hold, so that every chain link also meets hold as in shift.
+# The scan flops ask more hold of their scan input with scan_en at 1.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins {u_bist.bist_en_q$*/QN}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] @ [[$iterm getInst] getLocation]}]]
+}
+
+# Time the routed wires at both corners.
+# The extracted wires are read back from SPEF into each corner, because the incremental router drops those of extract_parasitics.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [stage_file route spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [stage_file route spef]
+}
+report_timing_summary eco_before
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+
+# Repair only what the extracted wires still miss, and leave a clean database alone
+if {$setup_before < 0 || $hold_before < $eco_hold_target} {
+  remove_fillers
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+  global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+
+  # Take up the wires of every net whose pins changed, so the router joins them again
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
+  puts "eco: $rerouted nets to route again"
+  detailed_route -output_drc [report_file eco_drc.rpt] -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  filler_placement $fill_cells
+  connect_supplies
+  check_placement -verbose
+  check_supplies
+} else {
+  puts "eco: setup [format %.1f $setup_before] ps and hold [format %.1f $hold_before] ps met, nothing to repair"
+}
+
+write_stage eco
