@@ -1,6 +1,6 @@
 # Netlist without the scan outputs
 
-source $::env(FLOW_HOME)/common/read.tcl
+source $::env(MXE_FLOW)/common/read.tcl
 read_db $::env(STRIP_DB)
 set block [ord::get_db_block]
 
