@@ -8,7 +8,7 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS := 8
-FLOW_HOME := $(CURDIR)/flow
+MXE_FLOW := $(CURDIR)/flow
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
@@ -63,7 +63,7 @@ mxe_cluster_SCAN_OUT := scan_out
 # Constraints of each mode
 $(foreach level,$(TILE) $(CLUSTER),$(foreach mode,func bist shift views,$(eval $(level)_SDC_$(mode) ?= constraints/$(level)_$(mode).sdc)))
 
-export PLATFORM_DIR FLOW_HOME TECH_LEF SC_LEF
+export PLATFORM_DIR MXE_FLOW TECH_LEF SC_LEF
 
 # Rebuild a stage when the content of its inputs changes, whatever their dates
 define stamp

@@ -4,7 +4,7 @@ foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
 read_def $::env(CHECK_DEF)
-source $::env(FLOW_HOME)/$::env(CHECK_LEVEL)/setup.tcl
+source $::env(MXE_FLOW)/$::env(CHECK_LEVEL)/setup.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures 0

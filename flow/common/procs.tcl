@@ -11,7 +11,7 @@ proc write_stage {stage} {
 }
 
 proc read_stage {stage} {
-  source [file join $::env(FLOW_HOME) common read.tcl]
+  source [file join $::env(MXE_FLOW) common read.tcl]
   read_db [stage_file $stage odb]
   source $::env(PLATFORM_DIR)/setRC.tcl
 }

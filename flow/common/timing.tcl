@@ -1,6 +1,6 @@
 # Timing of one mode
 
-source $::env(FLOW_HOME)/common/procs.tcl
+source $::env(MXE_FLOW)/common/procs.tcl
 read_stage $::env(STAGE)
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # Cluster ECO on the routed database
 
-source $::env(FLOW_HOME)/common/procs.tcl
-source $::env(FLOW_HOME)/mxe_cluster/setup.tcl
+source $::env(MXE_FLOW)/common/procs.tcl
+source $::env(MXE_FLOW)/mxe_cluster/setup.tcl
 read_stage route
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -1,7 +1,7 @@
 # Cluster power grid
 
-source $::env(FLOW_HOME)/common/procs.tcl
-source $::env(FLOW_HOME)/mxe_cluster/setup.tcl
+source $::env(MXE_FLOW)/common/procs.tcl
+source $::env(MXE_FLOW)/mxe_cluster/setup.tcl
 read_stage floorplan
 set block [ord::get_db_block]
 

@@ -1,7 +1,7 @@
 # Cluster placement
 
-source $::env(FLOW_HOME)/common/procs.tcl
-source $::env(FLOW_HOME)/mxe_cluster/setup.tcl
+source $::env(MXE_FLOW)/common/procs.tcl
+source $::env(MXE_FLOW)/mxe_cluster/setup.tcl
 read_stage scan
 
 # Build the scan_en tree by the library's limits before the constraints are read.

@@ -1,7 +1,7 @@
 # Tile abstract and timing view
 
-source $::env(FLOW_HOME)/common/procs.tcl
-source $::env(FLOW_HOME)/mxe_tile/setup.tcl
+source $::env(MXE_FLOW)/common/procs.tcl
+source $::env(MXE_FLOW)/mxe_tile/setup.tcl
 read_stage final
 
 # Time the final layout with its built tree and extracted wires, and keep the arcs of the BIST select for the top's other modes

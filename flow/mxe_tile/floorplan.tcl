@@ -1,8 +1,8 @@
 # Tile floorplan
 
-source $::env(FLOW_HOME)/common/procs.tcl
-source $::env(FLOW_HOME)/mxe_tile/setup.tcl
-source $::env(FLOW_HOME)/common/read.tcl
+source $::env(MXE_FLOW)/common/procs.tcl
+source $::env(MXE_FLOW)/mxe_tile/setup.tcl
+source $::env(MXE_FLOW)/common/read.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)

@@ -1,7 +1,7 @@
 # Tile power grid
 
-source $::env(FLOW_HOME)/common/procs.tcl
-source $::env(FLOW_HOME)/mxe_tile/setup.tcl
+source $::env(MXE_FLOW)/common/procs.tcl
+source $::env(MXE_FLOW)/mxe_tile/setup.tcl
 read_stage floorplan
 
 # Join the supply pins

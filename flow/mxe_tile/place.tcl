@@ -1,7 +1,7 @@
 # Tile placement
 
-source $::env(FLOW_HOME)/common/procs.tcl
-source $::env(FLOW_HOME)/mxe_tile/setup.tcl
+source $::env(MXE_FLOW)/common/procs.tcl
+source $::env(MXE_FLOW)/mxe_tile/setup.tcl
 read_stage scan
 
 # Build the scan_en tree by the library's limits before the constraints are read.

@@ -1,7 +1,7 @@
 # Tile routing
 
-source $::env(FLOW_HOME)/common/procs.tcl
-source $::env(FLOW_HOME)/mxe_tile/setup.tcl
+source $::env(MXE_FLOW)/common/procs.tcl
+source $::env(MXE_FLOW)/mxe_tile/setup.tcl
 read_stage cts
 read_built_constraints $free_case_objects
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

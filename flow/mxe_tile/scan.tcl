@@ -1,8 +1,8 @@
 # Tile scan insertion
 
-source $::env(FLOW_HOME)/common/procs.tcl
-source $::env(FLOW_HOME)/common/scan.tcl
-source $::env(FLOW_HOME)/mxe_tile/setup.tcl
+source $::env(MXE_FLOW)/common/procs.tcl
+source $::env(MXE_FLOW)/common/scan.tcl
+source $::env(MXE_FLOW)/mxe_tile/setup.tcl
 read_stage pdn
 
 # Swap the flip-flops
