@@ -8,10 +8,10 @@ failing case, the fix that the specification now carries, and the bench run or
 flow run that covers it. A run is named by its bench plusargs (``test=...``)
 or by its make target. The Status column says whether that run has been made
 and what it gave. Tile sign-off is the whole sign-off run of the tile recorded
-in ``runs/mxe_tile/03_final_signoff.rst``, whose bench and gate-simulation
-checks run the cluster's bench with the tile inside. That run failed
-``test=bist_fault`` and ``test=regs`` in gate simulation, which no row below
-relies on. The run records in ``runs/`` have the figures.
+in ``runs/mxe_tile/04_signoff_pass.rst``, whose bench and gate-simulation
+checks run the cluster's bench with the tile inside, and cluster sign-off is
+that of the top in ``runs/mxe_cluster/06_signoff_pass.rst``. Both gave
+SIGNOFF PASS. The run records in ``runs/`` have the figures.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +104,7 @@ relies on. The run records in ``runs/`` have the figures.
      - The sign-off ``ir`` check at both levels, with the bump sites as
        sources and the required macro powers
      - Tile passed in tile sign-off, 0.42% on VDD and 0.40% on VSS against
-       0.5%. Top passed, 0.93% and 0.96% against 2.5%, in the checks of
-       ``runs/mxe_cluster/04_routed_tile_views.rst``, not yet in a whole run.
+       0.5%. Top passed in cluster sign-off, 0.93% and 0.96% against 2.5%.
        Both are estimates on the planned macro power.
    * - DR-8
      - minor
@@ -113,8 +112,8 @@ relies on. The run records in ``runs/`` have the figures.
        because the transfer and the load of the next beat share one edge.
      - These paths have their own line in the port budget.
      - Sign-off setup at SS on the paths from both inputs
-     - Passed at the top in every mode and corner, +27.6 ps setup at SS
-       (``runs/mxe_cluster/04_routed_tile_views.rst``).
+     - Passed at the top in every mode and corner in cluster sign-off,
+       +9.8 ps worst setup at SS.
    * - DR-9
      - minor
      - Two 76 um tiles and a 40 um spine need 192 um, not 190, and a 250 um
@@ -167,7 +166,9 @@ relies on. The run records in ``runs/`` have the figures.
        access and ends a pending one with ``reg_ack`` and zero data, and
        both sides of the handshake restart clean.
      - ``test=reset_core`` (core reset during an access and an access
-       started during the reset, each pushing exactly one command or none)
+       started during the reset, each pushing exactly one command or none,
+       and pairs of four-cycle core resets 4 to 40 cycles apart; the pairs
+       hung the port until the core side took only a fresh acknowledge)
      - Passed in tile sign-off, in the bench and in gate simulation of the
        synthesized and final netlists.
    * - DR-14

@@ -742,43 +742,69 @@ above.
 Measured results
 ----------------
 
-The tile's figures are those of its whole sign-off run
-(``runs/mxe_tile/03_final_signoff.rst``). The top's are those of the sign-off
-checks run on the routed top with the routed tile's views
-(``runs/mxe_cluster/04_routed_tile_views.rst``). The top has had no whole
-sign-off run yet. Slacks are at the slow corner for setup and at the worst
-corner for hold.
+The figures are those of the whole sign-off run of each level, which gave
+SIGNOFF PASS for the tile (``runs/mxe_tile/04_signoff_pass.rst``) and then for
+the top on the same RTL and GDS (``runs/mxe_cluster/06_signoff_pass.rst``).
+Slacks are at the slow corner for setup and at the worst corner for hold.
 
 =========================================  ============================  ============================
 Figure                                     ``mxe_tile``                  ``mxe_cluster``
 =========================================  ============================  ============================
-Setup WNS, ``func`` and ``bist``           +34.5 ps                      +27.6 ps
-Hold, every mode                           +11.2 ps (FF)                 +3.6 ps (FF, ``shift``)
+Setup WNS, ``func`` and ``bist``           +34.5 ps                      +9.8 ps
+Hold, every mode                           +11.2 ps (FF)                 +13.2 ps (FF)
 TNS, every mode and corner                 0                             0
-Clock latency and skew (SS)                352 ps, 30.2 ps               463 ps, 18.5 ps
-Port registers from the mean arrival       15.9 ps at most               5.6 ps
+Clock latency and skew (SS)                352 ps, 30.2 ps               464 ps, 11.5 ps
+Port registers from the mean arrival       15.9 ps at most               4.5 ps at most
 SRAM path setup slack, ``func``            560.8 ps at least (estimate)
 Static IR drop, VDD and VSS (limit)        0.42%, 0.40% (0.5%),          0.93%, 0.96% (2.5%),
                                            estimate                      estimate
-Power, ``test=workload`` at TT             45.6 mW, 32.9 mW of it in     197.7 mW, 182.3 mW of it in
-                                           the macros (estimate)         the tiles (estimate)
-Routed wire                                149,745 um                    280,542 um
+Power, ``test=workload`` at TT             45.6 mW, 32.9 mW of it in     197.6 mW with the four
+                                           the macros (estimate)         tiles (estimate)
+Routed wire                                149,745 um                    281,597 um
 Router violations                          0                             0
-DRC, LVS                                   pass, macros as black boxes   not run
+DRC, LVS                                   pass, macros as black boxes   pass, macros as black boxes
 =========================================  ============================  ============================
 
 The macros' power is what their Liberty files and the figures planned above
 give, so power and IR drop are estimates. The top takes each tile at the
-tile's own 45.6 mW. The tile's whole sign-off run
-failed three checks. ``structure`` found twelve unread bits of ``op_cmd``,
-which are now listed as allowed with their reason. ``gatesim`` failed
-``test=bist_fault`` on the synthesized and the final netlist, and
-``test=regs`` on the final netlist alone. ``record`` needs a whole run made
-with ``--record``.
+tile's own 45.6 mW. The two drops add to 1.36% at most, within the 3% of the
+specification.
+
+The bench catches 27 of 30 mutants and 17 of 20 in control logic at the tile,
+and 29 of 30 and 18 of 20 at the top. The survivors are listed here with the
+reason that no bench run reaches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason
+   * - Clock gate enable or test enable held at 1 (tile ``u_array_gate``,
+       top ``bist_clock_enable``)
+     - Only power changes. With the array and BIST clocks always on, every
+       run still passes.
+   * - ``bist_addr_q[0]`` inverted in the tile
+     - BIST visits the same addresses in another order, and the SRAM models
+       have no fault that depends on the order.
+   * - R1 chip enable held at 1, extra BIST accesses (``r_ce[1]``,
+       ``bist_hit``)
+     - Extra reads that no output uses.
+   * - Reset of ``ce_q`` in the R bank wrapper lost
+     - A write already in flight lands one cycle into a core reset, which the
+       specification leaves open.
+
+Flat timing across both levels (``make flat-timing``) reads each level's
+final netlist and parasitics from the sign-off runs, with each tile instance
+annotated by ``read_spef -path``, and times every mode at SS and FF. Its
+figures are in ``runs/README.rst``.
 
 RTL freeze
 ----------
 
-The RTL freeze is not yet declared. At the freeze the outline's limits join
-the sign-off limits, utilization is held at 54%, and every estimate on this
-page that the freeze fixes is replaced by its measured figure.
+The RTL is frozen at commit 86336c6, the RTL on which both levels passed
+their whole sign-off runs. From then on, an RTL change needs a reason from a
+report, a review or a failing test, stated in its commit, and the CI run adds
+coverage to the bench and mutant checks. The tile outline that 54%
+utilization gives on this RTL is 77.76 x 125.28 um (51.8% placed, 57.7% with
+the tree, the hold buffers and the fill's taps), and the cluster outline that
+follows from it is 195.264 x 259.2 um.

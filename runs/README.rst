@@ -41,6 +41,14 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0
      - 3,802 um2 of cells, 57.7% utilization
+   * - ``mxe_tile/04_signoff_pass``: bench and structure fixes, record
+     - sign-off, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 3,802 um2 of cells, 57.7% utilization
    * - ``mxe_cluster/01_first_route``: first routed top
      - route
      - see record
@@ -65,3 +73,27 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0 router
      - 195.264 x 259.2 um
+   * - ``mxe_cluster/04_routed_tile_views``: routed tile's views
+     - final, partial sign-off
+     - +27.6
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 27,824 cells, 4,272 um2
+   * - ``mxe_cluster/05_reset_bypass_edge_rows``: reset bypass in kit cells, edge rows
+     - final, partial sign-off
+     - +9.8
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 28,867 cells, 4,368 um2
+   * - ``mxe_cluster/06_signoff_pass``: crossing fix, whole sign-off
+     - sign-off, SIGNOFF PASS
+     - +9.8
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 28,867 cells, 4,368 um2

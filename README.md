@@ -19,8 +19,8 @@ typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +34.5 ps, cluster +27.6 ps | tile: whole sign-off, `runs/mxe_tile/03_final_signoff.rst`; cluster: partial sign-off, `runs/mxe_cluster/04_routed_tile_views.rst` |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | tile +11.2 ps, cluster +3.6 ps (shift, FF) | as above |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +34.5 ps, cluster +9.8 ps | whole sign-off runs, `runs/mxe_tile/04_signoff_pass.rst` and `runs/mxe_cluster/06_signoff_pass.rst` |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | tile +11.2 ps, cluster +13.2 ps (FF) | as above |
 | Modes | func, shift (200 MHz), bist | all three timed at SS, TT and FF | as above |
 | Tensor latency, last operand beat in to first result out | at most 18 cycles | 14 cycles | bench `test=tensor_real`, `test=tensor_complex` |
 | 64 x 64 x 64 GEMM from loaded scratchpads | at most 2,600 cycles at 8 rows | 2,311 cycles | bench `test=workload` |
@@ -32,15 +32,22 @@ typical-only views and are estimates.
 | Cluster edges | DSP north, NoC south, control and test west | as specified | `make check-floorplan-cluster` |
 | Routing layers | tile M1 to M6, top M7, M8 and M9 power | as specified | sign-off `routing` at both levels |
 | SLVT share | at most 28% at each level | 0% at both | `make check-slvt` |
-| Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42% VDD, 0.40% VSS; top 0.93% VDD, 0.96% VSS (estimate) | sign-off `ir` at both levels |
+| Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42% VDD, 0.40% VSS; top 0.93% VDD, 0.96% VSS; 1.36% in all (estimate) | sign-off `ir` at both levels |
 | Functional SRAM path setup slack | at least 60 ps | 560.8 ps (estimate) | `make check-sram-slack CHECK_STAGE=final` |
 | Scan chains | at most 450 flops | tile 11 chains of 412 at most; top 20 chains of 341 at most | `make check-floorplan`, `make check-floorplan-cluster` |
-| Sign-off | SIGNOFF PASS at both levels | see Status | |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS `mxe_tile`, SIGNOFF PASS `mxe_cluster` | whole sign-off runs, figures in `runs/signoff.csv` |
 
 ## Status
 
-The design is **not signed off** yet. The status of each level and the open
-items are listed in `signoff/pending` and in the run records in `runs/`.
+Both levels are signed off: the whole sign-off run gave SIGNOFF PASS for
+`mxe_tile` and then for `mxe_cluster` on the same RTL and GDS, with no
+pending item. The RTL is frozen at commit 86336c6. Since then an RTL change
+needs a reason from a report, a review or a failing test, stated in its
+commit. What the sign-off command does not measure is held by the project's
+own checks (`make checks`, `make scan-shift`, `make flat-timing`,
+`make check-floorplan`), and `doc/design_review.rst` lists each finding of
+the review with the run that covers it. The mutants that survive, each with
+its reason, are listed in `doc/plan.rst`.
 
 ## Using the repository
 
