@@ -50,7 +50,15 @@ check-reset-unknowns-bad:
 # Flat timing across both levels, from the netlists and parasitics of the sign-off runs
 .PHONY: flat-timing flat-timing-bad
 flat-timing:
-	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
-	  scripts/flat_timing $$corner $$mode || status=1; done; done; exit $$status
+	@mkdir -p $(CHECKS)/flat_timing && rm -f $(CHECKS)/flat_timing/*.log
+	@status=0; for corner in $(FLAT_CORNERS); do pids=""; \
+	  for mode in $(FLAT_MODES); do \
+	    scripts/flat_timing $$corner $$mode > $(CHECKS)/flat_timing/$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	grep -h -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/*.log; \
+	for log in $(CHECKS)/flat_timing/*.log; do grep -q -E '^(PASS|FAIL) flat_timing' $$log || { echo "FAIL flat_timing: no verdict in $$log"; status=1; }; done; \
+	exit $$status
 flat-timing-bad:
 	scripts/expect_failure "FAIL flat_timing func SS" scripts/flat_timing SS func tests/cases/flat_timing_squeezed.sdc
