@@ -86,6 +86,8 @@ $(foreach level,$(TILE) $(CLUSTER),$(foreach mode,$($(level)_MODES),$(eval $(cal
 $(foreach corner,slow fast typical,$(eval $(call abstract_rules,$(TILE),$(corner))))
 
 $(BUILD)/$(TILE)/abstract/$(TILE).lef: $(BUILD)/$(TILE)/abstract/$(TILE)_slow.lib ;
+$(foreach corner,slow fast typical,$(eval $(call abstract_rules,$(CLUSTER),$(corner))))
+$(BUILD)/$(CLUSTER)/abstract/$(CLUSTER).lef: $(BUILD)/$(CLUSTER)/abstract/$(CLUSTER)_slow.lib ;
 
 # Equivalence of the placed netlist with the RTL: $(1) level
 define equivalence_rules
