@@ -57,6 +57,7 @@ mxe_cluster_LIBS_typical := $(TYPICAL_LIB_FILES) $(mxe_cluster_VIEWS)/mxe_tile_t
 mxe_cluster_GDS := $(wildcard $(BUILD)/$(TILE)/final.gds)
 mxe_cluster_BLACKBOX := mxe_tile
 mxe_cluster_KEEP := mxe_reset_sync
+mxe_cluster_SDC_views := constraints/views/mxe_cluster.sdc
 mxe_cluster_CLOCKS := core_clk reg_clk
 mxe_cluster_SCAN_OUT := scan_out
 
@@ -99,7 +100,7 @@ abstract-tile: $(BUILD)/$(TILE)/abstract/$(TILE).lef $(foreach corner,slow fast 
 picture-tile: $(BUILD)/$(TILE)/place.png $(BUILD)/$(TILE)/final.png
 equivalence-tile: $(BUILD)/$(TILE)/equivalence/passed
 
-.PHONY: synth-cluster floorplan-cluster pdn-cluster scan-cluster place-cluster cts-cluster route-cluster eco-cluster final-cluster gds-cluster picture-cluster
+.PHONY: abstract-cluster synth-cluster floorplan-cluster pdn-cluster scan-cluster place-cluster cts-cluster route-cluster eco-cluster final-cluster gds-cluster picture-cluster
 synth-cluster: $(BUILD)/$(CLUSTER)/synth/synth.v
 floorplan-cluster: $(BUILD)/$(CLUSTER)/floorplan.odb
 pdn-cluster: $(BUILD)/$(CLUSTER)/pdn.odb
@@ -111,6 +112,7 @@ eco-cluster: $(BUILD)/$(CLUSTER)/eco.odb
 final-cluster: $(BUILD)/$(CLUSTER)/final.odb
 gds-cluster: $(BUILD)/$(CLUSTER)/final.gds
 picture-cluster: $(BUILD)/$(CLUSTER)/place.png $(BUILD)/$(CLUSTER)/final.png
+abstract-cluster: $(BUILD)/$(CLUSTER)/abstract/$(CLUSTER).lef $(foreach corner,slow fast typical,$(BUILD)/$(CLUSTER)/abstract/$(CLUSTER)_$(corner).lib)
 
 .PHONY: check-floorplan check-floorplan-cluster check-floorplan-bad
 check-floorplan: $(BUILD)/$(TILE)/place.def

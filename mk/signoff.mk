@@ -21,11 +21,12 @@ signoff-checks: signoff-cluster
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
-handoff: final-tile gds-tile abstract-tile final-cluster gds-cluster
+handoff: final-tile gds-tile abstract-tile final-cluster gds-cluster abstract-cluster
 	@mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/$(CLUSTER)
 	cp $(BUILD)/$(TILE)/final.gds $(BUILD)/$(TILE)/final.v $(BUILD)/$(TILE)/final.spef $(HANDOFF)/$(TILE)/
 	cp $(BUILD)/$(TILE)/abstract/$(TILE).lef $(BUILD)/$(TILE)/abstract/$(TILE)_*.lib $(HANDOFF)/$(TILE)/
 	cp constraints/$(TILE)_*.sdc $(HANDOFF)/$(TILE)/
 	cp $(BUILD)/$(CLUSTER)/final.gds $(BUILD)/$(CLUSTER)/final.v $(BUILD)/$(CLUSTER)/final.spef $(HANDOFF)/$(CLUSTER)/
+	cp $(BUILD)/$(CLUSTER)/abstract/$(CLUSTER).lef $(BUILD)/$(CLUSTER)/abstract/$(CLUSTER)_*.lib $(HANDOFF)/$(CLUSTER)/
 	cp constraints/$(CLUSTER)_*.sdc $(HANDOFF)/$(CLUSTER)/
 	@echo "handoff: views in $(HANDOFF)"
