@@ -795,8 +795,11 @@ reason that no bench run reaches them.
 
 Flat timing across both levels (``make flat-timing``) reads each level's
 final netlist and parasitics from the sign-off runs, with each tile instance
-annotated by ``read_spef -path``, and times every mode at SS and FF. Its
-figures are in ``runs/README.rst``.
+annotated by ``read_spef -path``, and times every mode at SS and FF. It
+passed with +13.9 ps of setup at SS and +5.2 ps of hold at FF
+(``runs/flat_timing.rst``). Hold across the tile edge is 6 to 8 ps worse flat
+than at either level alone, which is why each level keeps a hold margin of
+its own.
 
 RTL freeze
 ----------

@@ -17,6 +17,14 @@ estimates. The record of each run is in the folder of its level.
      - Overflow
      - DRC
      - Area
+   * - ``mxe_tile/00_rows``: cells at ROWS 6, 7 and 8
+     - synthesis
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 15,277, 17,167 and 18,984 cells
    * - ``mxe_tile/01_rebuild``: 11 scan chains
      - route (flow timing)
      - +27.2
@@ -97,3 +105,11 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0
      - 28,867 cells, 4,368 um2
+   * - ``flat_timing``: both levels flat, every mode at SS and FF
+     - flat timing
+     - +13.9
+     - 0
+     - +5.2
+     -
+     -
+     -

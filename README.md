@@ -35,6 +35,7 @@ typical-only views and are estimates.
 | Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42% VDD, 0.40% VSS; top 0.93% VDD, 0.96% VSS; 1.36% in all (estimate) | sign-off `ir` at both levels |
 | Functional SRAM path setup slack | at least 60 ps | 560.8 ps (estimate) | `make check-sram-slack CHECK_STAGE=final` |
 | Scan chains | at most 450 flops | tile 11 chains of 412 at most; top 20 chains of 341 at most | `make check-floorplan`, `make check-floorplan-cluster` |
+| Flat timing across both levels, every mode at SS and FF | no violation | setup +13.9 ps, hold +5.2 ps | `make flat-timing`, `runs/flat_timing.rst` |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS `mxe_tile`, SIGNOFF PASS `mxe_cluster` | whole sign-off runs, figures in `runs/signoff.csv` |
 
 ## Status
