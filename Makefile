@@ -54,7 +54,7 @@ mxe_cluster_LEFS := $(MACRO_LEFS) $(mxe_cluster_VIEWS)/mxe_tile.lef
 mxe_cluster_LIBS_slow := $(SLOW_LIB_FILES) $(mxe_cluster_VIEWS)/mxe_tile_slow.lib
 mxe_cluster_LIBS_fast := $(FAST_LIB_FILES) $(mxe_cluster_VIEWS)/mxe_tile_fast.lib
 mxe_cluster_LIBS_typical := $(TYPICAL_LIB_FILES) $(mxe_cluster_VIEWS)/mxe_tile_typical.lib
-mxe_cluster_GDS := $(wildcard $(BUILD)/$(TILE)/final.gds)
+mxe_cluster_GDS := $(BUILD)/$(TILE)/final.gds
 mxe_cluster_BLACKBOX := mxe_tile
 mxe_cluster_KEEP := mxe_reset_sync
 mxe_cluster_SDC_views := constraints/views/mxe_cluster.sdc
@@ -151,12 +151,12 @@ $(BUILD)/$(TILE)/final.gds: $(BUILD)/$(TILE)/final.def flow/common/stream.py
 	  STREAM_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" STREAM_GDS="$(SC_GDS)" STREAM_BLACK_BOXES="fakeram" \
 	  python3 flow/common/stream.py 2>&1 | tee $(BUILD)/$(TILE)/logs/stream.log
 
-# GDS of the cluster, with the routed tile's GDS once it exists. Until then the tiles stay empty cells, as the SRAM macros do.
+# GDS of the cluster with the routed tile's GDS merged in; the SRAM macros stay empty cells
 $(BUILD)/$(CLUSTER)/final.gds: $(BUILD)/$(CLUSTER)/final.def flow/common/stream.py $(mxe_cluster_GDS)
 	@mkdir -p $(BUILD)/$(CLUSTER)/logs
 	STREAM_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_DEF=$< STREAM_OUT=$@ \
 	  STREAM_LEFS="$(TECH_LEF) $(SC_LEF) $(abspath $(mxe_cluster_LEFS))" STREAM_GDS="$(SC_GDS) $(abspath $(mxe_cluster_GDS))" \
-	  STREAM_BLACK_BOXES="fakeram $(if $(mxe_cluster_GDS),,$(TILE))" \
+	  STREAM_BLACK_BOXES="fakeram" \
 	  python3 flow/common/stream.py 2>&1 | tee $(BUILD)/$(CLUSTER)/logs/stream.log
 
 # Pictures, drawn by OpenROAD from the DEF, the routed tile at about 800 pixels high
