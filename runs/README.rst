@@ -113,3 +113,11 @@ estimates. The record of each run is in the folder of its level.
      -
      -
      -
+   * - ``make_signoff``: both levels from a clean checkout
+     - sign-off, SIGNOFF PASS at both levels
+     - +9.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - as the whole runs above

@@ -33,7 +33,7 @@ typical-only views and are estimates.
 | Routing layers | tile M1 to M6, top M7, M8 and M9 power | as specified | sign-off `routing` at both levels |
 | SLVT share | at most 28% at each level | 0% at both | `make check-slvt` |
 | Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42% VDD, 0.40% VSS; top 0.93% VDD, 0.96% VSS; 1.36% in all (estimate) | sign-off `ir` at both levels |
-| Functional SRAM path setup slack | at least 60 ps | 560.8 ps (estimate) | `make check-sram-slack CHECK_STAGE=final` |
+| Functional SRAM path setup slack | at least 60 ps | 584.0 ps (estimate) | `make check-sram-slack CHECK_STAGE=final`, `runs/make_signoff.rst` |
 | Scan chains | at most 450 flops | tile 11 chains of 412 at most; top 20 chains of 341 at most | `make check-floorplan`, `make check-floorplan-cluster` |
 | Flat timing across both levels, every mode at SS and FF | no violation | setup +13.9 ps, hold +5.2 ps | `make flat-timing`, `runs/flat_timing.rst` |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS `mxe_tile`, SIGNOFF PASS `mxe_cluster` | whole sign-off runs, figures in `runs/signoff.csv` |
@@ -48,7 +48,10 @@ commit. What the sign-off command does not measure is held by the project's
 own checks (`make checks`, `make scan-shift`, `make flat-timing`,
 `make check-floorplan`), and `doc/design_review.rst` lists each finding of
 the review with the run that covers it. The mutants that survive, each with
-its reason, are listed in `doc/plan.rst`.
+its reason, are listed in `doc/plan.rst`. `make signoff` from a clean
+checkout rebuilt both levels, passed the tile and, once a Makefile fault in
+streaming the top's GDS was mended, the top and every one of the project's own
+checks (`runs/make_signoff.rst`).
 
 ## Using the repository
 
