@@ -17,8 +17,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold test_mode at 0, so both resets pass their synchronizers.
 set_case_analysis $test_mode [get_ports test_mode]
 
-# Hold the BIST controller's select flop at 1 (QN at 0), so the tiles' macros take the BIST inputs.
-set_case_analysis 0 [get_pins {u_bist.bist_en_q$*/QN}]
+# The BIST select is a flop that a register write sets, so no port holds it, and this mode times the same paths as
+# the functional one: the BIST inputs of the tiles' macros, their selects and the functional inputs behind them.
 
 # Read the shared constraints from beside this file, or from the checkout where a flow reads a copy
 set here [file dirname [info script]]

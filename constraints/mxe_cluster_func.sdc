@@ -17,8 +17,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold test_mode at 0, so both resets pass their synchronizers.
 set_case_analysis $test_mode [get_ports test_mode]
 
-# Hold the BIST controller's select flop at 0 (QN at 1), so the tiles' macros take their functional inputs.
-set_case_analysis 1 [get_pins {u_bist.bist_en_q$*/QN}]
+# Leave the BIST controller's select flop free. A register write sets and clears it while the clock runs, so the paths
+# it starts, into every tile's select flop, are timed as single-cycle paths.
 
 # Read the shared constraints from beside this file, or from the checkout where a flow reads a copy
 set here [file dirname [info script]]

@@ -7,11 +7,9 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 # Hold the scan enable at 0, since BIST runs at speed with the chains closed.
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold the BIST select at 1, so the macros take the BIST inputs.
+# Hold the BIST select port at 1, as it stands through a BIST run. Its edge flop stays free, so the select of every
+# macro input mux is timed here as in the functional mode, which times the port's own path into that flop as well.
 set_case_analysis 1 [get_ports bist_en]
-
-# Hold the select's edge flop at 1 (QN at 0) as well, because a constant does not pass a flop.
-set_case_analysis 0 [get_pins {bist_en_q$*/QN}]
 
 # Read the shared constraints from beside this file, or from the checkout where a flow reads a copy
 set here [file dirname [info script]]

@@ -7,11 +7,8 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 # Hold the scan enable at 0, since the chains are closed in functional operation.
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold the BIST select at 0, so the macros take their functional inputs.
-set_case_analysis 0 [get_ports bist_en]
-
-# Hold the select's edge flop at 0 (QN at 1) as well, because a constant does not pass a flop.
-set_case_analysis 1 [get_pins {bist_en_q$*/QN}]
+# Leave the BIST select (the bist_en port and its edge flop) free. The BIST controller writes it while the clock runs, so the
+# select of every macro input mux is timed as a single-cycle path here, with the functional and the BIST inputs behind it.
 
 # Read the shared constraints from beside this file, or from the checkout where a flow reads a copy
 set here [file dirname [info script]]

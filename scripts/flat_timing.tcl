@@ -36,15 +36,9 @@ foreach tile $tiles {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
-# Apply the tile's own constraints that the cluster's do not carry: the macros' derate and, outside shift, the BIST select.
+# Apply the tile's own constraint that the cluster's do not carry: the macros' derate. The BIST select is free in every mode.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells [lmap macro $macros {string cat */ $macro}]]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells [lmap macro $macros {string cat */ $macro}]]
-if {$mode ne "shift"} {
-  set selected [expr {$mode eq "bist" ? 0 : 1}]
-  foreach tile $tiles {
-    set_case_analysis $selected [get_pins "[get_full_name $tile]/bist_en_q\$*/QN"]
-  }
-}
 
 # Stop on a loaded net that the parasitics leave out
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

@@ -7,10 +7,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Free scan_en and the BIST select, which the functional constraints hold, so that every chain link also meets hold as in shift.
+# Free scan_en, which the functional constraints hold, so that every chain link also meets hold as in shift.
 # The scan flops ask more hold of their scan input with scan_en at 1.
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins {u_bist.bist_en_q$*/QN}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 

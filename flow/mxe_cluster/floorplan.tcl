@@ -65,10 +65,10 @@ if {[llength [insts_of_master $tile_master]] != 4} {
 }
 check_macros
 
-# Find the supply straps that pins must avoid
+# Find the supply straps that pins must avoid: each pair is centred at the offset and one width and spacing above it
 set keepouts {}
 for {set strap $m6_offset} {$strap < $die_height} {set strap [expr {$strap + $m6_pitch}]} {
-  lappend keepouts [list M6 [expr {$strap - $m6_spacing - $pin_margin}] [expr {$strap + 2 * $m6_width + 2 * $m6_spacing + $pin_margin}]]
+  lappend keepouts [list M6 [expr {$strap - 0.5 * $m6_width - $m6_spacing - $pin_margin}] [expr {$strap + 2 * $m6_width + 2 * $m6_spacing + $pin_margin}]]
 }
 for {set strap $m5_offset} {$strap < $die_width} {set strap [expr {$strap + $m5_pitch}]} {
   lappend keepouts [list M5 [expr {$strap - $m5_width - $m5_spacing - $pin_margin}] [expr {$strap + 2 * $m5_width + 2 * $m5_spacing + $pin_margin}]]

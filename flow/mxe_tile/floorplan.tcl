@@ -38,8 +38,11 @@ foreach master $macro_masters {
 # Derive the outline
 set core_area [expr {$cell_area * $growth / $utilization + $macro_area}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]
-set die_height [snap_up [expr {max($die_width * $aspect_ratio, $stack_height + 2 * ($core_margin + $macro_halo + $mouth_depth))}] $y_grid]
+set die_width [format %.3f [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]]
+# The width follows the aspect ratio, the height the core area on that width, so the utilization stays at its target.
+set area_height [expr {$core_area / ($die_width - 2 * $core_margin) + 2 * $core_margin}]
+set stack_room [expr {$stack_height + 2 * ($core_margin + $macro_halo + $min_mouth_depth)}]
+set die_height [format %.3f [snap_up [expr {max($area_height, $stack_room)}] $y_grid]]
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 set planned_utilization [expr {$cell_area * $growth / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $macro_area)}]
 set derivation [report_file floorplan.rpt]
@@ -49,6 +52,7 @@ puts $summary "macro area [format %.1f $macro_area] um2"
 puts $summary "growth $growth"
 puts $summary "utilization $utilization"
 puts $summary "core area needed [format %.1f $core_area] um2"
+puts $summary "height for the area [format %.3f $area_height] um, for the macro stack [format %.3f $stack_room] um"
 puts $summary "die $die_width x $die_height um"
 puts $summary "core [join [lmap value $core_box {format %.3f $value}] { }]"
 puts $summary "planned utilization after growth [format %.3f $planned_utilization]"
@@ -61,8 +65,14 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 
 # Stack the macro columns
-set stack_bottom [snap_down [expr {($core_y0 + $core_y1 - $stack_height) / 2}] $macro_grid]
+set stack_bottom [expr {round(($core_y0 + $core_y1 - $stack_height) / 2 / $macro_grid) * $macro_grid}]
 set stack_top [expr {$stack_bottom + $stack_height}]
+set north_mouth [expr {min($mouth_depth, $core_y1 - $stack_top - $macro_halo)}]
+set south_mouth [expr {min($mouth_depth, $stack_bottom - $macro_halo - $core_y0)}]
+if {min($north_mouth, $south_mouth) < $min_mouth_depth - 0.001} {
+  error "channel mouths of [format %.2f $north_mouth] and [format %.2f $south_mouth] um, least $min_mouth_depth um"
+}
+puts "macro stack from [format %.2f $stack_bottom] to [format %.2f $stack_top] um, mouths [format %.2f $north_mouth] um north and [format %.2f $south_mouth] um south"
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 set east_x [snap_up [expr {$core_x0 + $widest + $channel_width}] $site_width]
 
@@ -95,13 +105,14 @@ foreach inst [insts_of_master fakeram*] {
 # Keep the channel mouths open for routes
 set mouth_x0 [expr {$core_x0 + $widest + $macro_halo}]
 set mouth_x1 [expr {$east_x - $macro_halo}]
-add_blockage [list $mouth_x0 [expr {$stack_top + $macro_halo}] $mouth_x1 [expr {min($core_y1, $stack_top + $macro_halo + $mouth_depth)}]] 1
-add_blockage [list $mouth_x0 [expr {max($core_y0, $stack_bottom - $macro_halo - $mouth_depth)}] $mouth_x1 [expr {$stack_bottom - $macro_halo}]] 1
+add_blockage [list $mouth_x0 [expr {$stack_top + $macro_halo}] $mouth_x1 [expr {$stack_top + $macro_halo + $north_mouth}]] 1
+add_blockage [list $mouth_x0 [expr {$stack_bottom - $macro_halo - $south_mouth}] $mouth_x1 [expr {$stack_bottom - $macro_halo}]] 1
 
-# Find the supply straps that pins must avoid
+# Find the supply straps that pins must avoid: each pair has its VDD strap centred at the offset and its VSS strap one
+# width and one spacing above.
 set keepouts {}
 for {set strap [expr {$core_y0 + $m6_offset}]} {$strap < $die_height} {set strap [expr {$strap + $m6_pitch}]} {
-  lappend keepouts [list M6 [expr {$strap - $m6_spacing - $pin_margin}] [expr {$strap + 2 * $m6_width + 2 * $m6_spacing + $pin_margin}]]
+  lappend keepouts [list M6 [expr {$strap - 0.5 * $m6_width - $m6_spacing - $pin_margin}] [expr {$strap + 1.5 * $m6_width + 2 * $m6_spacing + $pin_margin}]]
 }
 
 # Group the pins by interface

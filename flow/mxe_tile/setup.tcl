@@ -5,12 +5,14 @@ set aspect_ratio 1.6
 set utilization 0.54
 set growth 1.15
 set x_grid 1.728
-set y_grid 4.32
+# A height on the 8.64 um grid puts a tile at any row of the top on its rows and on its M4 and M6 tracks at once.
+set y_grid 8.64
 set core_margin 0.54
 set macro_grid 2.16
 set macro_halo 1.08
 set channel_width 8.64
 set mouth_depth 4.32
+set min_mouth_depth 2.16
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -62,8 +64,9 @@ set clock_max_skew 30
 set hold_margin 10
 
 # Repair
-# Free the BIST select that the functional constraints hold at 0, so that repair also covers the bist and shift modes.
-set free_case_objects {bist_en bist_en_q$*/QN}
+# Objects that the functional constraints hold but repair and the timing views must see free: none, since the
+# functional mode leaves the BIST select free.
+set free_case_objects {}
 
 # Routing
 set min_routing_layer M2
