@@ -39,12 +39,12 @@ foreach row [$block getRows] {
   }
 }
 
-# Give M6 a second track pattern through the north tiles' M6 pins, which the first misses by half a pitch.
-# The tile is not a whole number of 8.64 um high, so a north tile cannot sit on the rows and on both M4 and M6 tracks at once.
+# Give M6 a second track pattern through the north tiles' M6 pins where the north row is not a whole number of M6
+# pitches above the south one. At a tile height on the 8.64 um grid it is, and no second pattern is made.
 set m6_grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
 lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
 set m6_shift [expr {fmod($tile_height + $channel, [um $m6_step])}]
-if {$m6_shift > 0.001} {
+if {$m6_shift > 0.001 && [um $m6_step] - $m6_shift > 0.001} {
   $m6_grid addGridPatternY [expr {$m6_origin + [dbu $m6_shift]}] [expr {$m6_count - 1}] $m6_step
   puts "tracks: second M6 pattern [format %.3f $m6_shift] um above the first, for the north tiles' pins"
 }

@@ -32,7 +32,8 @@ set pin_margin 0.032
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+# Strap M5 every 2.7 um, as over the macros, because at 54% the rows beside the narrow B macros ended 3 um from a strap.
+set m5_pitch 2.7
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
