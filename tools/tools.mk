@@ -5,6 +5,9 @@ LAYPNR := laypnr
 EQCHECK := eqcheck
 LAYPNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
+# Timing session of the layout tool on a script: $(1) script
+timing_session = $(LAYPNR_RUN) $(1)
+
 # Fail a step whose log shows a constraint that matched nothing or was not read
 define log_gate
 	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)|\[SDC-002\].*(nothing is named|names nothing|couldn.t read)' $(1); then \
