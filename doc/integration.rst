@@ -1,39 +1,170 @@
 Sounder-MXE integration notes
 =============================
 
-``mxe_cluster`` is one INT8 matrix-engine cluster of 195.264 x 259.2 um in
-ASAP7, with four hardened ``mxe_tile`` partitions and 24 SRAM macros inside.
-You place 32 copies in the SoC. Each copy needs two clocks, two resets, a power
-mesh fed from the bumps above it, and the three interfaces that
+``mxe_cluster`` is one INT8 matrix-engine cluster of 195.264 x 250.56 um in
+ASAP7 for 1.0 GHz. Four hardened ``mxe_tile`` partitions of 77.76 x 120.96 um,
+each with six SRAM macros, sit around a 39.744 um spine that holds the port
+units, the command queue, the engines, the memory BIST controller and the
+control port. You place 32 copies in the SoC. Each copy needs two clocks, two
+resets, a power mesh fed from the bumps above it, and the three interfaces that
 ``doc/interface.rst`` specifies. The design itself, its floorplan, its budgets
 and the measured results are in ``doc/plan.rst``.
+
+The outline changed to the 120.96 um high tile after the last whole sign-off
+run. Figures that only the sign-off run of the new outline gives are marked
+*(figure from the final run)* until that run is recorded.
+
+Outline and placement
+---------------------
+
+=================================  ==============================================
+Item                               Value
+=================================  ==============================================
+Outline                            195.264 x 250.56 um, origin at the south-west
+                                   corner
+Tiles                              four of 77.76 x 120.96 um, west ones R0 and
+                                   east ones MY, touching the west and east edges
+Spine                              39.744 um wide, from x = 77.76 to 117.504 um
+Channel between the tile rows      8.64 um, from y = 120.96 to 129.6 um
+Signal layers                      M2 to M7 (M2 to M6 inside the tiles)
+Power layers                       M8 and M9, power only
+Orientation                        R0 only, the one that was timed and checked
+=================================  ==============================================
+
+The figures are those of ``make floorplan-cluster``
+(``reports/floorplan.rpt``). Place each copy at an x that is a multiple of
+1.728 um and a y that is a multiple of 8.64 um from the SoC's origin. The
+cluster's outline follows the same grids as the tiles inside it. A step of
+1.728 um is a whole number of sites and of M5 and M7 tracks, and a step of
+8.64 um is a whole number of rows and of M4 and M6 tracks. On those points the
+cluster's pins lie on the SoC's tracks and its rows on the SoC's rows.
+
+Keep-outs and halos
+~~~~~~~~~~~~~~~~~~~
+
+The abstract (``mxe_cluster.lef``) obstructs M1 to M9 over the whole outline,
+so nothing of the SoC may be placed or routed over the cluster. Its signal
+pins are on M4 to M7 at the edges, and its supply pins are the M9 straps.
+
+Inside the outline the keep-outs are the cluster's own:
+
+=============================================  ===========================================
+Keep-out                                       Size
+=============================================  ===========================================
+Halo around each tile in the top               0.54 um
+Hard halo around each SRAM macro               1.08 um
+Mouths of each tile's SRAM channel             2.94 um (north) and 4.32 um (south) deep,
+                                               6.5 um wide, kept free of cells
+Rows along the cluster's north and south edge  removed, since their outer rail would lie
+                                               on the die edge
+Core margin of each tile                       0.54 um
+=============================================  ===========================================
+
+The cluster's own cells keep at least one row (0.27 um) from its north and
+south edges and 0.54 um from its west and east edges, so the SoC needs no
+further halo for them. What the SoC must leave is room in front of each pin
+edge for the wires that reach the pins, which come dense: 260 pins in 38.6 um
+on the north edge, 516 in 38.6 um on the south edge and 209 in 8.04 um on the
+west edge.
+
+Pins
+----
+
+The pins are placed by the floorplan scripts and checked by
+``make check-floorplan-cluster``. The table gives them as the final layout of
+the cluster has them (``make final-cluster``, ``final.def``). A span runs
+along the edge, in x from the west edge for the north and south pins and in y
+from the south edge for the west pins, between the centres of the first and
+the last pin.
+
+=======  ==================================================  =====  ================  ====  ====  ====  ====
+Edge     Pins                                                Count  Span (um)         M4    M5    M6    M7
+=======  ==================================================  =====  ================  ====  ====  ====  ====
+north    ``dsp_in_data[127:0]``, ``dsp_in_valid``,            130    78.348-97.020           80          50
+         ``dsp_in_ready``
+north    ``dsp_out_data[127:0]``, ``dsp_out_valid``,          130    97.164-116.940          85          45
+         ``dsp_out_ready``
+south    ``noc_ld_data[255:0]``, ``noc_ld_valid``,            258    78.300-97.040           158         100
+         ``noc_ld_ready``
+south    ``noc_st_data[255:0]``, ``noc_st_valid``,            258    97.116-116.944          166         92
+         ``noc_st_ready``
+west     ``test_mode``                                       1      121.260           1
+west     ``scan_out[63:0]``                                  64     121.296-123.600   36          28
+west     ``scan_in[63:0]``, ``scan_en``                      65     123.660-126.416   43          22
+west     ``reg_we``, ``reg_wdata[31:0]``, ``reg_rst_n``,     35     126.444-127.692   20          15
+         ``reg_req``
+west     ``reg_rdata[31:0]``, ``reg_clk``                    33     127.740-128.892   19          14
+west     ``reg_addr[7:0]``, ``reg_ack``                      9      128.940-129.228   5           4
+west     ``core_rst_n``, ``core_clk``                        2      129.276-129.296   1           1
+east     none                                                0
+=======  ==================================================  =====  ================  ====  ====  ====  ====
+
+Every pin is a minimum-width shape on a track of its layer. The west pins fill
+the mouth of the channel between the tiles, the only part of the west edge
+that is not a tile. M7 runs north to south and M8 is for power only, so the west pins cannot
+go higher than M6.
+
+The tile's 499 signal pins are all on its spine-side edge, on M4 (312) and M6
+(187). From the south end they run ``st_`` (1.26 to 17.15 um), ``tout_``,
+``scan_``, ``bist_``, ``core_clk`` and ``core_rst_n`` at the middle (60.16 and
+60.68 um), ``tin_``, ``op_`` and ``ld_`` (up to 119.77 um), as the tile's final
+layout has them (``make final-tile``).
 
 Clocks
 ------
 
-=============  =========================  =====================================
-Port           Frequency                  Notes
-=============  =========================  =====================================
-``core_clk``   1.0 GHz, 200 MHz in scan   every stream port is timed to it
-               shift
-``reg_clk``    200 MHz                    asynchronous to ``core_clk``, control
-                                          port only
-=============  =========================  =====================================
+=============  =========================  ===================================================
+Port           Frequency                  Tree
+=============  =========================  ===================================================
+``core_clk``   1.0 GHz, 200 MHz in scan   root buffer (``BUFx24``) at (97.632, 125.28) um,
+               shift                      where the channel crosses the spine; two leaf
+                                          buffers feed the four tile clock pins
+``reg_clk``    200 MHz, asynchronous to   seven buffers, the ``reg_clk`` side of the control
+               ``core_clk``               port only, near the channel mouth
+=============  =========================  ===================================================
 
-Both clock pins are on the west edge at the mouth of the channel between the
-north and south tiles. The cluster's clock tree has one buffer at the port and
-its root where that channel crosses the spine. Every stream budget below counts
+Both clock pins are on the west edge at the mouth of the channel. The tree of
+the top is balanced from the port to the top's registers and, through the
+tiles' own trees, to the tiles' registers. Every stream budget below counts
 from the mean clock arrival at the cluster's registers, so balance your
-``core_clk`` tree to that arrival. In the latest routed cluster it was 463 ps
-at the slow corner, with 18.5 ps of skew
-(``runs/mxe_cluster/04_routed_tile_views.rst``). The cluster has no timing
-view of its own yet (see Hand-off views).
+``core_clk`` tree to that arrival. The timing views carry the latency from
+each clock pin as the cell's clock tree path, so your timer sees it.
+
+=================================================  ============================
+Figure, at the slow corner                         Value
+=================================================  ============================
+``core_clk``, mean arrival at the registers        (figure from the final run)
+``core_clk``, skew                                 (figure from the final run)
+``core_clk``, port registers from the mean         (figure from the final run)
+``reg_clk``, mean arrival at the registers         (figure from the final run)
+=================================================  ============================
+
+The figures will come from the sign-off run of the top on the 120.96 um high
+tile. The mean arrival at each tile's registers, seen from the cluster's
+``core_clk`` pin, is in the tile port budgets below.
 
 Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be driven
-asynchronously. Each is synchronized inside, for assertion and release.
+asynchronously. Each passes a two-flop synchronizer in its own domain, for
+assertion and release alike, because every other flop has a synchronous reset
+(no ASAP7 scan flop has an asynchronous one).
+
+==============  ==========  ===================  ===============================================
+Reset           Clock       Synchronizer         Resets
+==============  ==========  ===================  ===============================================
+``core_rst_n``  core_clk    ``u_core_reset``     queue, engines, BIST state, ``STATUS``, port
+                                                 units, and the tiles three edges later through
+                                                 the two stations and the tile input register
+``reg_rst_n``   reg_clk     ``u_reg_reset``      the ``reg_clk`` side of the control port
+==============  ==========  ===================  ===============================================
+
+``test_mode`` = 1 bypasses both synchronizers through an AND-OR of kit cells,
+so the tester drives the resets directly in scan test. Keep ``test_mode`` at 0
+otherwise. The constraints bound every path from each reset pin to one core
+cycle (1.0 ns) without clock latency and drop its hold check, so the pins need
+no timing relation to either clock.
 
 1. Start both clocks.
 2. Assert both resets, and hold each for at least four cycles of its own
@@ -48,49 +179,138 @@ Either reset may also be applied alone at any time. What the ports do then is
 in ``doc/interface.rst`` ("Resets"). In short, no stream port takes or offers a
 beat while the logic behind it is in reset, scratchpad contents survive a core
 reset, and a control access cut by a core reset either ends with ``reg_ack``
-and zero data or completes once after the reset. Keep ``test_mode`` at 0
-outside scan test, or the synchronizers are bypassed.
+and zero data or completes once after the reset.
 
 Port budgets
 ------------
 
-These are the delays outside the cluster that its sign-off assumes. Your side
-of each path must fit in the outside share.
+These are the delays outside the cluster that its sign-off assumes, counted
+from the mean clock arrival at the cluster's registers. Your side of each path
+must fit in the outside share.
 
-=============================  ======  =========  ==========  ===================
-Ports                          Edge    Period     Outside     Cluster side
-=============================  ======  =========  ==========  ===================
-``dsp_in_*``, ``dsp_out_*``    north   1.0 ns     650 ps      350 ps
-``noc_ld_*``, ``noc_st_*``     south   1.0 ns     450 ps      550 ps
-``reg_*``                      west    5.0 ns     2.5 ns      2.5 ns
-``scan_*`` (shift only)        west    5.0 ns     2.5 ns      2.5 ns
-=============================  ======  =========  ==========  ===================
+==============================  ======  =========  ==========  ============  ===========
+Ports                           Edge    Period     Outside     Cluster side  Modes
+==============================  ======  =========  ==========  ============  ===========
+``dsp_in_*``, ``dsp_out_*``     north   1.0 ns     650 ps      350 ps        func, bist
+``noc_ld_*``, ``noc_st_*``      south   1.0 ns     450 ps      550 ps        func, bist
+``reg_*``                       west    5.0 ns     2.5 ns      2.5 ns        every mode
+``scan_in``, ``scan_out``       west    5.0 ns     2.5 ns      2.5 ns        shift
+==============================  ======  =========  ==========  ============  ===========
 
+The resets have no budget of this kind. Every path from ``core_rst_n`` and
+``reg_rst_n`` is bounded to 1.0 ns without clock latency, with no hold check
+(under Resets).
+
+The minimum delay outside is 0 on every port. ``scan_en`` and ``test_mode``
+are held by case analysis in every mode, so they are static and untimed.
 Sign-off drives every input with a ``BUFx4_ASAP7_75t_R`` and loads every
 output with 10 fF. Every input goes to one flop through at most a buffer,
 except ``dsp_out_ready`` and ``noc_st_ready``, which fan out through a buffer
 tree to the enables of the output stage (129 and 257 flops). Every output
-comes from a flop, and the handshake outputs pass the reset gate after it.
-The scan ports of the ``reg_clk`` chain are timed against ``reg_clk``, all
-others against ``core_clk``. The cluster's sign-off slack check passed in
-every mode with these budgets, on the routed tile's views
-(``runs/mxe_cluster/04_routed_tile_views.rst``).
+comes from a flop, and the handshake outputs pass the reset gate after it. The
+scan ports of the ``reg_clk`` chain (chain 63) are timed against ``reg_clk``,
+all others against ``core_clk``. The least slack of these paths at the slow
+corner is (figure from the final run).
 
-Memory BIST
------------
+Tile port budgets
+-----------------
 
-1. Write ``BIST_CTRL`` = 1. The run starts once every running command has
-   retired, and no command starts until it ends.
-2. Poll ``BIST_CTRL`` until bit 1 (done) reads 1.
-3. Bit 2 (pass) is 1 when every macro passed. ``BIST_FAIL`` bit 6t + m names
-   macro m of tile t that failed, and ``BIST_CYCLES`` gives the run's length
-   (2,571 ``core_clk`` cycles, against the limit of 16,000).
+Each tile is built to a budget of its own. Every tile port is a flop-to-flop
+path through a spine station, and the tile's constraints give the spine 60% of
+the period outside every tile port, from its station flop to the tile pin and
+back, with a minimum of 0. The derivation is in ``doc/plan.rst`` ("Tile
+ports"), with the steps to re-budget a tile placed elsewhere. The tables below
+compare that budget with what flat timing across both levels measures at each
+instance's pins. ``make port-budgets`` writes them.
 
-A run leaves every scratchpad word at 0. The macros are numbered A0, A1, B0,
-B1, R0, R1 (0 to 5) in each tile.
+.. include:: port_budgets.rst
 
-Test pins
----------
+Power grid and bumps
+--------------------
+
+The cluster uses VDD and VSS only, and its supply pins are the M9 straps.
+
+=======  =========================================================================
+Layer    Use
+=======  =========================================================================
+M1, M2   standard-cell rails
+M5       vertical straps in the tiles and the spine, 0.12 um on a 5.4 um pitch, and
+         over the macros on a 2.7 um pitch to their M4 supply pins
+M6       horizontal straps, 0.288 um on a 5.4 um pitch; the tile's supply pins
+M7       vertical straps of the top, 0.544 um on a 5.4 um pitch, down to the
+         tiles' M6
+M8, M9   the top's mesh, 1.6 um straps in VDD and VSS pairs on a 6 um pitch,
+         widened to 2 um over the 44 um macro bands along the west and east edges
+=======  =========================================================================
+
+The cluster's sign-off assumes flip-chip bumps over M9:
+
+=============================  =========================================
+Item                           Value
+=============================  =========================================
+Pad                            16 um
+Pitch of each rail             50 um in x and y
+First VDD bump                 (10, 17) um from the south-west corner
+VSS bumps                      offset from VDD by (25, 25) um
+Bumps on one cluster           20 VDD and 20 VSS
+Feed points on the M9 straps   165 VDD and 150 VSS
+=============================  =========================================
+
+Each bump feeds every M9 strap of its rail under its pad, at the pad's centre
+and 6 um to either side. The power grid step lists these feed points in its
+bumps report (``make pdn-cluster``, ``reports/bumps.rpt``), and they are the
+sources of the cluster's static drop analysis. A different bump plan must be
+given back to the cluster's sign-off. The drop limit of 3% per rail is shared
+as 0.5% in each tile and 2.5% in the top, because the drops of the two levels
+add.
+
+The macros are taken at 3 mW for each 256 x 64 or 128 x 64 bank and 2 mW for
+each 256 x 32 bank, 64 mW for the 24 macros of one cluster. Their power rests
+on their Liberty files and these planned figures, so every figure below is an
+estimate.
+
+==================================  ================================
+Figure                              Value
+==================================  ================================
+Power, cluster, workload at TT      (figure from the final run)
+Power, one tile                     (figure from the final run)
+Static drop, top                    (figure from the final run)
+Static drop, tile                   (figure from the final run)
+==================================  ================================
+
+Timing views
+------------
+
+``make handoff`` collects the views of both levels in ``build/handoff``, one
+folder a level. Sign-off times setup at SS and hold at SS, TT and FF, all with
+5% OCV, 30 ps of setup and 8 ps of hold uncertainty.
+
+=============================  =============================================================
+View                           Contents
+=============================  =============================================================
+``mxe_cluster_slow.lib``       timing view at SS, 0.63 V, 100 C, the corner for setup
+``mxe_cluster_typical.lib``    timing view at TT, 0.70 V, 25 C, for power and typical timing
+``mxe_cluster_fast.lib``       timing view at FF, 0.77 V, 0 C, the corner for hold
+LEF abstract                   outline, pins and obstructions
+Netlist                        final netlist, scan chains stitched, without fill and taps
+SPEF                           extracted parasitics of the final layout, one RC corner that
+                               serves all three timing corners
+SDC                            the constraints of each mode (``func``, ``shift``, ``bist``)
+GDS                            the merged layout with the tiles' layout inside. The SRAM
+                               macros are empty cells, since the kit has no drawn view.
+=============================  =============================================================
+
+The Liberty views are written from the final layout with the functional
+constraints and ideal input drivers (``constraints/views/mxe_cluster.sdc``).
+Each holds the setup and hold arcs of every port against its clock and the
+clock tree path from each clock pin. They model ``func`` only, so time
+``shift`` and ``bist`` with the netlist, the SPEF and the SDC of the mode. The
+macros have a typical view only, so their arcs carry a 10% derate at every
+corner, and timing through them is an estimate. The same views exist for the
+tile (``mxe_tile_*``), which the top's own flow uses.
+
+Test
+----
 
 =====================  =========================================================
 Pin                    Use
@@ -106,73 +326,41 @@ Pin                    Use
 Chains                 Count     Clock             Flops in each
 =====================  ========  ================  ==========================
 ``[43:0]``, tiles      44        ``core_clk``      412, one in each tile 407
-``[62:44]``, top       19        ``core_clk``      341 at most
-``[63]``, top          1         ``reg_clk``       127
+``[62:44]``, top       19        ``core_clk``      341
+``[63]``, top          1         ``reg_clk``       129
 =====================  ========  ================  ==========================
 
-Shift runs at 200 MHz on ``core_clk`` and ``reg_clk``, with ``scan_en`` = 1,
-``test_mode`` = 1 and both resets held high. The chains are stitched by
-location after placement, and the layout step writes the order of each chain
-to its scan report (``reports/scan_chains.rpt`` of each level). The figures
-above are those of ``runs/mxe_tile/01_rebuild.rst`` and
-``runs/mxe_cluster/01_first_route.rst``.
+Tile t is numbered as in ``doc/interface.rst`` (0 ``u_tile_nw``, 1
+``u_tile_ne``, 2 ``u_tile_sw``, 3 ``u_tile_se``). Shift runs at 200 MHz on
+``core_clk`` and ``reg_clk``, with ``scan_en`` = 1, ``test_mode`` = 1 and both
+resets held high. Each chain stays in one clock domain, so no chain needs a
+lockup latch, and a tile's chains enter and leave it only through its
+spine-side ports. The chains are stitched by location after placement, and the
+layout step writes the order of each chain to its scan report. The counts
+above are those of ``make check-floorplan`` and
+``make check-floorplan-cluster`` on the placed layouts of the 120.96 um high
+tile and its top (``reports/scan_chains.rpt`` of each level).
 
-Power pins and bumps
---------------------
+Memory BIST
+-----------
 
-The cluster uses VDD and VSS only. Signals route on M2 to M7, and M8 and M9
-carry the power mesh, whose straps are widened over the macro bands along the
-cluster's west and east edges. The cluster's sign-off assumes flip-chip bumps
-over M9 with 16 um pads: VDD at x = 10 + 50i um and y = 17 + 50j um from the
-cluster's south-west corner, and VSS offset from them by 25 um in both
-directions, 20 bumps of each rail on one cluster. Those bump sites are the
-sources of the cluster's static drop analysis, which allows 2.5% at the top
-and 0.5% in each tile. A different bump plan must be given back to the
-cluster's sign-off.
+The BIST controller in the spine runs March C- on all 24 macros at once, one
+operation a cycle, and is started and read from the control port:
 
-The macros are taken at 3 mW for each 256 x 64 or 128 x 64 bank and 2 mW for
-each 256 x 32 bank, 64 mW for the 24 macros of one cluster. The figures below
-are from ``runs/mxe_cluster/04_routed_tile_views.rst`` and
-``runs/mxe_tile/03_final_signoff.rst``. The macros' power in them is what
-their Liberty files and the planned figures give, so they are estimates.
+1. Write 1 to ``BIST_CTRL`` (0x10). The run starts once every running command
+   has retired, and no command starts until it ends.
+2. Poll ``BIST_CTRL`` until bit 1 (done) reads 1.
+3. Bit 2 (pass) is 1 when every macro passed. ``BIST_FAIL`` (0x14) bit 6t + m
+   names macro m of tile t that failed, and ``BIST_CYCLES`` (0x18) gives the
+   run's length in ``core_clk`` cycles.
 
-==================================  ================================
-Figure                              Value
-==================================  ================================
-Power, cluster, workload at TT      197.7 mW, 182.3 mW in the tiles
-Power, one tile                     45.6 mW, 32.9 mW in the macros
-Static drop, top                    0.93% VDD, 0.96% VSS
-Static drop, tile                   0.42% VDD, 0.40% VSS
-==================================  ================================
+The macros are numbered A0, A1, B0, B1, R0, R1 (0 to 5) in each tile. A run
+takes 2,571 cycles against the limit of 16,000 (the bench's ``test=bist`` in
+the sign-off run of ``runs/mxe_tile/04_signoff_pass.rst``, on the same RTL).
+It leaves every scratchpad word at 0, so load the scratchpads after it.
 
-Hand-off views
---------------
-
-Each view is built by make under ``build/``, never in the checkout. The
-``handoff`` target copies the final netlists, SPEF and GDS of both levels, the
-tile's LEF and Liberty and the SDC files into ``build/handoff``, one folder a
-level. Nothing builds the cluster's own LEF and Liberty yet.
-
-==============  =============================================  ===================================
-View            Contents                                       make target
-==============  =============================================  ===================================
-Netlist         synthesized netlist of each level              ``synth-tile``, ``synth-cluster``
-Netlist         final netlist of each level, chains stitched,  ``final-tile``, ``final-cluster``
-                without fill and taps (``final.v``)
-SPEF            extracted parasitics of the final layout       ``final-tile``, ``final-cluster``
-                (``final.spef``)
-GDS             merged layout of each level. The cluster's     ``gds-tile``, ``gds-cluster``
-                takes the tiles from the tile's GDS. The SRAM
-                macros are empty cells, since the kit has no
-                drawn view of them.
-LEF, Liberty    the tile's abstract and its slow, fast and     ``abstract-tile``
-                typical timing views
-SDC             constraints by level and mode                  ``constraints/`` (no build)
-                (``func``, ``shift``, ``bist``)
-Pictures        the placed and the routed layout               ``picture-tile``, ``picture-cluster``
-==============  =============================================  ===================================
-
-The runs that judge these views have targets of their own.
+Runs behind the views
+---------------------
 
 ==============================  ===============================================================
 make target                     Run
@@ -180,12 +368,10 @@ make target                     Run
 ``signoff-tile``                tile to GDS and views, then its whole sign-off run
 ``signoff-cluster``             the same for the cluster, after the tile
 ``signoff``                     both levels, then the project's own checks (``signoff-checks``)
-``check-floorplan``,            floorplan, pin and scan checks of the placed tile and top
-``check-floorplan-cluster``
-``bench``, ``rows-sweep``       bench runs at ``ROWS`` = 8, and GEMM runs at 6, 7 and 8
+``handoff``                     the views above, in ``build/handoff``
+``check-floorplan``             floorplan, pin and scan checks of the placed tile
+``check-floorplan-cluster``     the same for the placed top
+``flat-timing``                 timing of both levels flat, every mode at SS and FF
+``port-budgets``                the tile port budget tables above, from flat timing
 ``scan-shift``                  shift simulation of the stitched netlists
-``checks``, ``flat-timing``     SLVT share, SRAM slack, reset unknowns, flat timing of both
-                                levels
-``ci``                          bench, placed tile with its equivalence and floorplan checks,
-                                early sign-off of both levels and own checks
 ==============================  ===============================================================

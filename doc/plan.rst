@@ -30,24 +30,95 @@ supports ``ROWS`` from 6 to 8. ``ROWS`` = 8 was chosen because it brings the
 tile nearest to its planned 26,000 cells. Throughput scales with ``ROWS``, and
 so does the throughput limit (2,600 x 8 / ``ROWS`` cycles).
 
-=========================  =========  =================  =========  ============
+=========================  =========  =================  =========  ============================
 Level                      Instances  Synthesized cells  Registers  Final cells
-=========================  =========  =================  =========  ============
-``mxe_tile`` (hardened)    four       20,119 each        4,527      25,907 each
-``mxe_cluster`` (top)      one        19,295             6,605      27,824
-Total                                 99,771             24,713     131,452
-=========================  =========  =================  =========  ============
+=========================  =========  =================  =========  ============================
+``mxe_tile`` (hardened)    four       20,121 each        4,527      (figure from the final run)
+``mxe_cluster`` (top)      one        19,181             6,608      (figure from the final run)
+Total                                 99,665             24,716
+=========================  =========  =================  =========  ============================
 
-The tile's synthesis is that of ``runs/mxe_tile/01_rebuild.rst`` and its final
-count that of the whole sign-off run of the tile,
-``runs/mxe_tile/03_final_signoff.rst``. The top's figures, with the tiles as
-black boxes, are from ``runs/mxe_cluster/04_routed_tile_views.rst``. Final
-cells count neither fill nor taps. The tile grows from synthesis to the final
-layout mostly by hold buffers, 3,597 of them, 1,389 on scan inputs. The top came
-out above the 14,000 cells first planned for it.
+The synthesized figures are those of ``make synth-tile`` and
+``make synth-cluster`` on the frozen RTL and the present constraints
+(``synth/synth.log`` of each level), the top with the tiles as black boxes.
+Final cells count neither fill nor taps. The tile grows from synthesis to the
+final layout mostly by hold buffers. In the sign-off run of the 125.28 um high
+tile (``runs/mxe_tile/03_final_signoff.rst``) it grew from 20,119 to 25,907
+cells, 3,597 of them hold buffers and 1,389 of those on scan inputs. Its cell
+area grew by 28%, against the growth of 1.15 that the floorplan allows for,
+because the hold buffers come after placement (under Floorplan).
 
 The west tiles ``u_tile_nw`` and ``u_tile_sw`` are placed R0, and the east
 tiles ``u_tile_ne`` and ``u_tile_se`` are the same abstract placed MY.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The statement of work estimated the top at about 14,000 cells. Synthesis gives
+19,181 cells, 6,608 of them registers, so the plan now carries the top at about
+19,200 cells. The registers are set by the spine's function and by its
+floorplan, unit by unit. Nothing is added as spare, and nothing is cut to come
+nearer the estimate.
+
+=====================================  =========  ==================================================
+Unit                                   Registers  What sets the count
+=====================================  =========  ==================================================
+Store FIFO and engine (``u_store``)    2,344      12 entries of 192 bits, from the credit loop below
+Stations toward the tiles              1,151      command, load lanes, tensor beats and BIST, the
+                                                  first station shared and the second one per side
+Stations back from the tiles           830        store words, tensor results, done and fail bits,
+                                                  two stations for each tile
+Command queue (``u_queue``)            718        eight 64-bit entries and the banks of each
+Port registers                         703        DSP and NoC inputs in full, outputs with the 24
+                                                  bits of each sum, valid and counted ready
+GEMM engine (``u_gemm``)               431        one tensor result buffer for each tile
+Control port and register file         240        both sides of the ``reg_clk`` crossing
+Dispatch, BIST, load engine, resets    191
+Total                                  6,608
+=====================================  =========  ==================================================
+
+The counts are those of the synthesized netlist, grouped by instance name. The
+top has 1.9 logic cells for each register, against 3.4 in the tile, because
+most of the top is storage (stations, the FIFO and the queue) rather than
+arithmetic. The store FIFO alone holds a third of the registers. A
+shallower FIFO would slow every STORE (below), and one station fewer would
+break the tile port budget (under Port budgets), so neither is a saving.
+
+Store FIFO
+~~~~~~~~~~
+
+A STORE reads one R word a cycle in every tile, and the four words of a cycle
+leave together as one 256-bit ``noc_st`` beat. The store engine
+(``mxe_store_engine``) issues a read (``st_rd``) only while the FIFO has a free
+entry for the word beside the words already in flight. Each entry is therefore
+a credit, which comes back when the output stage pops the word. With
+``noc_st_ready`` held at 1 the NoC takes a beat every cycle, and the stream
+keeps that rate only if a credit returns in time for the read of the next
+cycle. The loop from one read to the read that reuses its entry is, from the
+RTL:
+
+=====================================================  =====
+Step                                                   Edges
+=====================================================  =====
+Read registered in the store engine                    0
+Two stations toward the tiles                          2
+Tile input register                                    1
+Tile store latency, input to output register           4
+Two return stations                                    2
+FIFO write                                             1
+Pop into the ``noc_st`` output register                1
+Next read registered into the freed entry              1
+Round trip                                             12
+=====================================================  =====
+
+The FIFO has 12 entries (``FIFO_DEPTH`` = 2 + 1 + 4 + 2 + 3 in the RTL), so a
+read issues at every edge. With N entries fewer the stream would stop N
+cycles in every 12. When ``noc_st_ready`` is low the engine stops issuing
+once all 12 credits are out, and every word in flight still finds a free
+entry, so no word is dropped. An entry holds the 48 bits of sums of each tile
+(two 24-bit sums), 192 bits in all, and the sign extension to 32 bits is
+wired at the output. The depth follows the station count, one entry more for
+each station added toward the tiles or back.
 
 Tile
 ----
@@ -328,30 +399,34 @@ most 28% of the cells of each level. The flow maps to LVT and RVT cells only,
 and the final tile has none. The constraints are in ``constraints/``, one file
 per level and mode and a common part.
 
-==========  =========================================================  ====================================
-Mode        Case analysis                                              Clocks
-==========  =========================================================  ====================================
-``func``    ``scan_en`` = 0, ``test_mode`` = 0, BIST select = 0        ``core_clk`` 1.0 GHz, ``reg_clk``
-                                                                       200 MHz
-``shift``   ``scan_en`` = 1, ``test_mode`` = 1, both resets held        both at 200 MHz
-            inactive
-``bist``    ``scan_en`` = 0, ``test_mode`` = 0, BIST select = 1        ``core_clk`` 1.0 GHz, ``reg_clk``
-                                                                       200 MHz
-==========  =========================================================  ====================================
+==========  ===================================================  ====================================
+Mode        Case analysis                                        Clocks
+==========  ===================================================  ====================================
+``func``    ``scan_en`` = 0, ``test_mode`` = 0                   ``core_clk`` 1.0 GHz, ``reg_clk``
+                                                                 200 MHz
+``shift``   ``scan_en`` = 1, ``test_mode`` = 1, both resets      both at 200 MHz
+            held inactive
+``bist``    ``scan_en`` = 0, ``test_mode`` = 0, and at the tile  ``core_clk`` 1.0 GHz, ``reg_clk``
+            ``bist_en`` = 1                                      200 MHz
+==========  ===================================================  ====================================
 
-The BIST select is the tile port ``bist_en`` and, at the top, the select
-register in ``u_bist``. In ``func`` every macro input is timed from the
-functional access registers, and in ``bist`` from the BIST broadcast. The
+The BIST select is a flop that a register write sets while the clock runs: the
+select register in ``u_bist`` at the top, and the tile's edge flop behind
+``bist_en``. No mode holds these flops, so the select of every macro input mux
+is timed as a single-cycle path in every mode, with both the functional access
+registers and the BIST broadcast behind it. The tile's ``bist`` mode holds
+only the ``bist_en`` port at 1, as it stands through a run. At the top,
+``func`` and ``bist`` therefore time the same paths. The
 paths between ``reg_clk`` and ``core_clk`` in both directions are bounded to
 one core cycle (1.0 ns) without clock latency, with their hold checks removed,
 because the two clocks have no phase relation. In ``func`` and ``bist`` the
-same bound applies to every path from each reset pin, and each reset's input delay names its clock alone,
-without the tree's mean arrival, so that the tree is not counted twice
-(``runs/mxe_cluster/02_reset_budget.rst``). Synthesis may write the
-``test_mode`` bypass of a reset synchronizer with a consensus term, through
-which the raw reset keeps an arc that case analysis cannot cut. The cluster's
-floorplan step therefore rebuilds each bypass as an AND-OR that
-``test_mode`` = 0 closes, and keeps it through repair.
+same bound applies to every path from each reset pin, and each reset's input
+delay names its clock alone, without the tree's mean arrival, so that the tree
+is not counted twice (``runs/mxe_cluster/02_reset_budget.rst``). Synthesis may
+write the ``test_mode`` bypass of a reset synchronizer with a consensus term,
+through which the raw reset keeps an arc that case analysis cannot cut. The
+bypass is therefore built from kit cells in the RTL, an inverter and an AND-OR
+that ``test_mode`` = 0 closes, and kept through repair.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -359,21 +434,32 @@ Clock structure
 ``core_clk`` and ``reg_clk`` enter at the west edge, at the mouth of the
 channel between the north and south tiles. The root buffer of the ``core_clk``
 tree (``BUFx24``) is placed where that channel crosses the spine, at
-(97.632, 129.6) um, and the tree builder balances the whole clock from the
+(97.632, 125.28) um, and the tree builder balances the whole clock from the
 port, the gated branch of the BIST controller included. Each tile's clock pin
-sits at the middle of its spine-side edge, about 20 um across and 67 um along
-the spine from the root. Two leaf buffers in the spine drive the four tile
-pins, one level with each pair, and the pins see the clock within 1.5 ps of
-each other (``runs/mxe_cluster/03_placed_tile_views.rst``).
+sits at the middle of its spine-side edge (60.16 um up the tile), about 20 um
+across and 65 um along the spine from the root. Two leaf buffers in the spine
+drive the four tile pins, one level with each pair of tiles.
 
-The tree of the top is balanced against the tiles' own insertion delay, 307 to
-350 ps at the slow corner by the tile's timing view. The tile pins see the
-clock 74 to 78 ps after the port and the top's registers up to 507 ps
-(``runs/mxe_cluster/04_routed_tile_views.rst``). Most of the top's registers
-sit in the port units and stations at the spine's two ends. ``reg_clk`` has a
-tree of six buffers and clocks only the ``reg_clk`` side of the control port,
-near the channel mouth. The tile's tree is built from LVT buffers with a skew
-target of 30 ps. The measured latencies and skews are under Measured results.
+The tree of the top is balanced against the tiles' own insertion delay, which
+the tile's timing view gives, so the tile clock pins see the clock about that
+much earlier than the top's registers. Most of the top's registers sit in the
+port units and stations at the spine's two ends. ``reg_clk`` has a tree of
+seven buffers and clocks
+only the ``reg_clk`` side of the control port, near the channel mouth. The
+tile's tree is built from LVT buffers with a skew target of 30 ps.
+
+================================================  ============================
+Clock arrival at the slow corner, after the port  Value
+================================================  ============================
+Tile insertion delay, by the tile's timing view   (figure from the final run)
+Tile clock pins                                   (figure from the final run)
+Mean arrival at the top's registers               (figure from the final run)
+Mean arrival at each tile's registers             ``doc/port_budgets.rst``
+================================================  ============================
+
+The first three figures come from the sign-off run of the top on the 120.96 um
+high tile. The last is measured by flat timing for each tile instance and
+corner (``make port-budgets``), and every tile port budget counts from it.
 
 Clock gates
 ~~~~~~~~~~~
@@ -470,7 +556,10 @@ tile output comes from a register, so each tile port lies on a flop-to-flop
 path to or from a spine station. The tile's constraints and its sign-off
 configuration (``signoff/mxe_tile.toml``) give the spine 60% of the period on
 every tile port, from its station flop to the tile pin and back, and the tile
-the remaining 40%.
+the remaining 40%. The minimum delay outside is 0, so an input may change as
+early as the tile's clock edge and the tile must hold its own inputs. Both
+shares count from the tile's clock edge, the mean clock arrival at its
+registers.
 
 ================  ==========  ===============  =============
 Mode              Period      Spine (outside)  Tile (inside)
@@ -478,6 +567,80 @@ Mode              Period      Spine (outside)  Tile (inside)
 func, bist        1.0 ns      600 ps           400 ps
 shift             5.0 ns      3.0 ns           2.0 ns
 ================  ==========  ===============  =============
+
+The tile's share is fixed by its structure. Behind every pin there is an
+input buffer, the hold buffers that the minimum delay of 0 calls for, and a
+port register. The hold buffers make up most of it. At the fast corner they
+must cover the register's hold time, the 8 ps of hold uncertainty, the
+flow's hold margin of 10 ps and any lateness of the register's clock against
+the tile's edge, some 70 ps in all, and the same buffers take about 2.4 times
+as long at the slow corner. The spine's share holds everything that depends
+on the floorplan. The station's clock may arrive later than the tile's edge,
+since one tree feeds the top's registers directly and the tiles' registers
+through the tiles' own trees. The second station of each side drives the pins
+of a north and a south tile, spread along 121 um of tile edge. The split gives
+the tile what its structure needs with margin and the spine the rest.
+
+The slowest input path at the slow corner shows both shares. It runs from a
+second station to a tensor input register of ``u_tile_se``:
+
+=================================================  ===========  =============
+Part                                               Budget (ps)  Measured (ps)
+=================================================  ===========  =============
+Spine: station clock after the tile's edge                      39
+Spine: station flop, clock to output and inverter               103
+Spine: four repeaters and wire to the tile pin                  253
+Spine, total                                       600          395
+Tile: input buffer, six hold buffers and wire                   193
+Tile: register setup                                            18
+Tile: setup uncertainty                                         30
+Tile: register clock early, net of reconvergence                15
+Tile, total                                        400          256
+=================================================  ===========  =============
+
+These figures are from flat timing on the netlists and parasitics of the
+125.28 um high tile and its top (``runs/flat_timing.rst``). The slowest output
+path, from a tensor result register of the same tile, reaches its pin 154 ps
+after the tile's edge and needs 307 ps in the spine. A 50/50 split would still
+have fitted these paths, but the spine's part was not known before the
+floorplan, and it grows with the wire while the tile's part does not.
+
+``make port-budgets`` measures every interface of every tile instance against
+these budgets with flat timing, at SS for setup and FF for hold, and writes
+``doc/port_budgets.rst``, which the integration notes include. An input that
+arrives before the tile's edge, or an output that the spine needs held past
+it, breaks the budget's minimum of 0. On inputs the station flop's own clock
+to output keeps every arrival after the edge. On outputs the spine's hold
+requirement can lie after the edge (8.5 ps for ``st_`` of ``u_tile_ne`` on
+the 125.28 um tile). The tile's own clock to output covers it, and the hold
+slack across the tile edge stayed above 45 ps there.
+
+Placing a tile elsewhere
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's abstract and timing views hold wherever the tile is placed, as long
+as its clock pin is fed from a tree balanced to the tile's insertion delay. What
+changes with the place is the spine's share. To re-budget a tile placed
+elsewhere:
+
+1. Time the new top flat with the tile's netlist and parasitics, as
+   ``scripts/port_budgets.tcl`` does for this top, or with the tile's timing
+   views. For every interface the latest input arrival must stay within
+   600 ps of the tile's edge, the earliest output required time must stay at
+   or after 400 ps, and at FF no input may arrive before the edge.
+2. Where an input path runs long, place its station nearer to the tile pins
+   first, since the station's clock to output and the wire make up most of
+   the share.
+3. Where the wire alone exceeds the share, add a station in that direction.
+   Every station adds a cycle of latency to the interfaces that pass it, and
+   the RTL's ``STATIONS`` count in the load engine, the store engine and the
+   BIST controller must follow it. The store FIFO then grows by one entry a
+   station, the BIST run by one cycle a station, and the tensor latency, 14
+   cycles against 18, keeps room for one station more each way.
+4. Only if neither fits, change the split itself: the 0.6 of the period in the
+   tile's constraints (``mxe_tile_common.sdc``) and the port percentages in
+   its sign-off configuration together, and harden the tile again, since its
+   hold buffers and port register placement follow the budget.
 
 SRAM path budget
 ~~~~~~~~~~~~~~~~
@@ -503,10 +666,14 @@ Setup slack required                           60 ps on every functional
 The read path carries the macro's 240 ps, the short wire to the register and
 its setup. The input path runs from the access register through the BIST mux
 and the hold buffers that the macro pins need (about 50 ps of hold at every
-corner). Both fit easily in 1 ns. Sign-off read at least 560.8 ps of setup
-slack on every functional SRAM path of the final tile at the slow corner
-(``runs/mxe_tile/03_final_signoff.rst``). The figure rests on the macros'
-typical view and stays an estimate.
+corner). Since the BIST select is timed in every mode, the select of each
+macro input mux is a single-cycle path from the tile's select flop as well.
+All of these fit easily in 1 ns. On the final 120.96 um high tile the least
+setup slack of a functional SRAM path at the slow corner is
+(figure from the final run). On the 125.28 um high tile, with the select
+still held by case analysis, sign-off read 560.8 ps
+(``runs/mxe_tile/03_final_signoff.rst``). Both rest on the macros' typical
+view and are estimates.
 
 Floorplan
 ---------
@@ -529,31 +696,55 @@ Macros                                            6      2,829.0
 ================================  ==============  =====  ==========
 
 The floorplan script (``flow/mxe_tile/floorplan.tcl``) derives the outline from
-the synthesized netlist. It takes the cell area, 2,964 um2 in
-``runs/mxe_tile/01_rebuild.rst``, grows it by 15% for scan, clock tree and
-repair, divides it by the target utilization and adds the macros, which gives
-a core of 9,141 um2. At an aspect of 1:1.6 and with a core margin of 0.54 um
-on each side the width is 76.7 um. It is snapped up to 45 x 1.728 = 77.76 um,
-so that the width is a whole number of sites (0.054 um) and of M4 to M7 tracks
-and the mirrored copy lands on the same tracks. The height must hold 1.6 times
-the width, 124.4 um, and also the macro stack: 105.6 um of macros, six halos of
-1.08 um, two channel mouths of 4.32 um and the margins, 121.8 um. It is snapped
-up to 29 x 4.32 = 125.28 um, a whole number of rows (0.27 um) and of M4
-tracks but not of M6 tracks (0.064 um), which the cluster outline below has to
-allow for.
+the synthesized netlist. The aspect ratio sets the width, and the area at the
+target utilization sets the height on that width, so the utilization stays at
+its target once the outline is snapped to its grids. The core margin is
+0.54 um on each side.
+
+=====================================================  ============
+Step                                                   Value
+=====================================================  ============
+Synthesized cell area                                  2,963.5 um2
+Grown by 1.15 for scan, clock tree and repair          3,408.0 um2
+Divided by the utilization of 0.54, plus the macros    9,140.2 um2
+Core width at an aspect of 1.6, sqrt(9,140.2 / 1.6)    75.58 um
+Die width, 75.58 + 1.08 snapped up to 45 x 1.728       77.76 um
+Core height for the area, 9,140.2 / 76.68              119.20 um
+Die height, 119.20 + 1.08 snapped up to 14 x 8.64      120.96 um
+Height the macro stack needs (below)                   117.48 um
+=====================================================  ============
+
+The width of 1.728 um steps is a whole number of sites (0.054 um) and of M5
+and M7 tracks (0.048 and 0.064 um), so the mirrored copy lands on the same
+tracks. A height step of 8.64 um is 32 rows (0.27 um), 180 M4 tracks
+(0.048 um) and 135 M6 tracks (0.064 um), so a tile placed at any multiple of
+8.64 um in the top sits on the top's rows and on its M4 and M6 tracks at once.
+The 4.32 um step used before gave no whole number of M6 tracks. The outline is
+1:1.56, near the planned 1:1.6, and the planned utilization after growth is
+53.6%.
+
+The macro stack holds, in each column, a result bank (21.6 um), an A bank and
+a B bank (42.0 um each), 105.6 um of macros with two halos of 1.08 um between
+each pair, 109.92 um in all. Below and above it the stack needs a halo, a
+channel mouth of at least 2.16 um and the core margin, 117.48 um in all, which
+the height of 120.96 um holds. The stack is centred in the core and rounded to
+the 2.16 um macro grid, from 6.48 to 116.40 um. That leaves a mouth of 2.94 um
+at the north end (120.42 - 116.40 - 1.08) and 4.86 um at the south end, of
+which the planned 4.32 um is kept free.
 
 ========================================  ============================  ====================================
 Figure                                    Value                         Run
 ========================================  ============================  ====================================
-Die                                       77.76 x 125.28 um             ``runs/mxe_tile/01_rebuild.rst``
-Core                                      76.68 x 124.2 um              ``runs/mxe_tile/01_rebuild.rst``
-Cell area, final                          3,802 um2                     ``runs/mxe_tile/03_final_signoff.rst``
-Utilization, this specification           51.8% placed, 57.7% final     ``runs/mxe_tile/01_rebuild.rst``,
-                                                                        ``runs/mxe_tile/03_final_signoff.rst``
-``utilisation_pct``, sign-off             70.3% final                   ``runs/mxe_tile/03_final_signoff.rst``
+Die                                       77.76 x 120.96 um             ``make floorplan-tile``
+                                                                        (``reports/floorplan.rpt``)
+Core                                      76.68 x 119.88 um             ``make floorplan-tile``
+Utilization, this specification, placed   54.4% (3,463 um2 of cells     ``make check-floorplan``
+                                          on 6,363 um2)
+Utilization, this specification, final    (figure from the final run)
+``utilisation_pct``, sign-off             (figure from the final run)
 ========================================  ============================  ====================================
 
-``make check-floorplan`` holds the placed figure between 41.0% and 54%. The
+``make check-floorplan`` holds the placed figure within one point of 54%. The
 final figure lies above the target because routing and the ECO add hold
 buffers after placement.
 
@@ -562,10 +753,11 @@ that face each other across an 8.64 um SRAM interface channel. The macros'
 pins are all on one edge (M4), so the outer column is placed MY and the inner
 column R0, and every macro pin faces the channel where its wrapper's registers
 sit. Each column holds, from north to south, a B bank, an A bank and a result
-bank. With the halos the band is 42.1 x 109.9 um, centred on the long edge,
-and the channel mouths at its two ends are kept free of cells. The PE array,
-the sequencer and the port registers fill the rest, between the band and the
-spine edge.
+bank. The band is 42.1 x 109.9 um with the halos between the macros, and a
+hard halo of 1.08 um keeps cells off every macro edge. The channel mouths at
+the band's two ends are soft blockages, kept free of cells for the routes into
+the channel. The PE array, the sequencer and the port registers fill the rest,
+between the band and the spine edge.
 
 The placer lays the array's rows as north-south stripes beside the band, row 0
 next to the macros and the last row next to the spine, so every row faces the
@@ -575,7 +767,7 @@ the middle of the band, and the result banks sit at the south end next to the
 ``st_`` and ``tout_`` pins. Of three orders taken through routing, this one
 needed 6.7% less wire than the orders with the result banks next to the B
 banks, and every order kept more than 530 ps of slack on its SRAM paths
-(``runs/mxe_tile/02_macro_order.rst``).
+(``runs/mxe_tile/02_macro_order.rst``, on the 125.28 um high tile).
 
 Cluster outline
 ~~~~~~~~~~~~~~~
@@ -591,49 +783,51 @@ Part                                              Size (um)
 Spine, 23 x 1.728                                 39.744
 Channel                                           8.64
 Width, 2 x 77.76 + 39.744                         195.264
-Height, 2 x 125.28 + 8.64                         259.2
+Height, 2 x 120.96 + 8.64                         250.56
 ================================================  =====================
 
-These are the figures of ``runs/mxe_cluster/01_first_route.rst``, where
-``make check-floorplan-cluster`` passed. The spine's width is set by the pins
-at its two ends and the buses along it. The channel between the north and
-south tile of each side carries the west pins in to the spine (DR-9).
+These are the figures of ``make floorplan-cluster`` (``reports/floorplan.rpt``).
+The spine's width is set by the pins at its two ends and the buses along it.
+The channel between the north and south tile of each side carries the west
+pins in to the spine (DR-9). A channel of 4.32 um would leave too few tracks
+for the west pins, and one of 12.96 um would break the 10 um limit.
 
-A north tile stands at y = 133.92 um, which is 0.032 um off the 0.064 um M6
-pitch, so its M6 pins lie on no M6 track of the die. The floorplan step adds a
-second M6 track pattern 0.032 um above the first, through those pins. A tile
-height that is a multiple of 8.64 um would make the second pattern
-unnecessary. A channel of 4.32 um would leave too few tracks for the west pins,
-and one of 12.96 um would break the 10 um limit.
+A north tile stands at y = 129.6 um, which is 15 steps of 8.64 um and 2,025 M6
+pitches, so its M6 pins lie on the die's own M6 tracks. The floorplan step
+still adds a second M6 track pattern, because the remainder that it computes,
+fmod(129.6, 0.064), comes out in floating point as 0.06399... um instead of 0.
+The second pattern then starts exactly one pitch above the first and repeats
+its tracks from the second on.
 
 Pins
 ~~~~
 
-=============  ==========================================  =====  ==========
-Edge           Signals                                     Pins   Layers
-=============  ==========================================  =====  ==========
-tile, spine    north half: ``ld_``, ``op_``, ``tin_``      260    M4, M6
-side           middle: ``core_clk``, ``core_rst_n``        2      M4, M6
-               south half: ``bist_``, ``scan_``,           237    M4, M6
-               ``tout_``, ``st_``
-tile, others   none                                        0
-cluster,       ``dsp_in_*``, ``dsp_out_*``, within the     260    M5, M7
-north          spine
-cluster,       ``noc_ld_*``, ``noc_st_*``, within the      516    M5, M7
-south          spine
-cluster,       control 75, scan 130 (``scan_en``,          209    M4, M6
-west           ``test_mode``, 64 in, 64 out), two clocks,
-               two resets, at the channel mouth
-cluster, east  none                                        0
-=============  ==========================================  =====  ==========
+=================  ==========================================  =====  ==========
+Edge               Signals                                     Pins   Layers
+=================  ==========================================  =====  ==========
+tile, spine side   north half: ``ld_``, ``op_``, ``tin_``      260    M4, M6
+\                  middle: ``core_clk``, ``core_rst_n``        2      M4
+\                  south half: ``bist_``, ``scan_``,           237    M4, M6
+                   ``tout_``, ``st_``
+tile, others       none                                        0
+cluster, north     ``dsp_in_*``, ``dsp_out_*``, within the     260    M5, M7
+                   spine
+cluster, south     ``noc_ld_*``, ``noc_st_*``, within the      516    M5, M7
+                   spine
+cluster, west      control 75, scan 130 (``scan_en``,          209    M4, M6
+                   ``test_mode``, 64 in, 64 out), two clocks,
+                   two resets, at the channel mouth
+cluster, east      none                                        0
+=================  ==========================================  =====  ==========
 
 The tile's long edge runs north to south, so its 499 pins use the horizontal
-layers M4 and M6, which offer about 2,600 and 1,950 tracks along 125.28 um. The
+layers M4 and M6, which offer 2,520 and 1,890 tracks along 120.96 um. The
 pins keep clear of the tile's M6 power straps. The 209 west pins of the
 cluster sit in the 8.64 um mouth of the channel. M7 runs north to south and M8
 carries power only, so those pins cannot go higher. The north and south pins
 use the vertical layers M5 and M7, 828 and 621 tracks across the 39.744 um
-spine, clear of the M7 power straps.
+spine, clear of the M7 power straps. The integration notes give each group's
+place and layers as the final layouts have them.
 The floorplan scripts of both levels place the pins, and
 ``make check-floorplan`` and ``make check-floorplan-cluster`` check their
 edges and layers.
