@@ -136,6 +136,12 @@ and bytes at and above ``ROWS`` are not used. A B word holds one INT8 for each
 of the four columns, byte c for column c. An R word holds two results, each a
 24-bit sum sign-extended to 32 bits.
 
+Each bank is one SRAM macro. A macro is enabled only in a cycle in which a
+LOAD writes it, a GEMM reads or writes it, a STORE reads it or a BIST run
+applies an operation to it. In particular no macro is enabled while the
+cluster is idle, between the operations of a BIST run and its end, or while
+its tile is in reset.
+
 Commands
 --------
 
@@ -289,12 +295,26 @@ at once, with one operation a cycle:
 
   up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)
 
-Addresses run over 0 to 255. The 128-word R banks skip addresses 128 to 255.
-Each macro compares its own read data and keeps a sticky fail bit, which the
-run clears at its start. At the end ``BIST_CTRL`` reads done = 1, with pass = 1
+An up element visits addresses 0, 1, ..., 255 in ascending order and a down
+element visits 255, 254, ..., 0, with both operations of an element on one
+address before the next address. The 128-word R banks skip addresses 128 to
+255. A macro therefore sees exactly 10 operations for each of its words,
+2,560 for an A or B bank and 1,280 for an R bank, in that order, and it is
+not enabled between the run's last operation and the end of the run. Each
+macro compares its own read data and keeps a sticky fail bit, which the run
+clears at its start. At the end ``BIST_CTRL`` reads done = 1, with pass = 1
 if no fail bit is set, and ``BIST_CYCLES`` holds the run's length in core
 cycles, under 16,000. A run leaves every word of every bank at 0. A start
 written during a run is ignored.
+
+Clock gating
+------------
+
+Two clocks are gated. The array clock of a tile runs while the tile is in
+reset and from the edge at which a GEMM starts in the tile up to its
+``op_done``. The clock of the BIST controller runs while the core domain is in
+reset and while a run is pending or running. Outside these windows neither
+gated clock has an edge, and while ``scan_en`` is 1 both pass every edge.
 
 Resets
 ------
@@ -312,6 +332,17 @@ Control port during it      An access already in progress completes once, with `
 ``reg_rst_n`` asserted      The control port goes idle and ``reg_ack`` is 0 while it lasts. An access in progress is abandoned; if it was a write, it may or may not have taken effect. The core domain keeps running its commands.
 ``reg_rst_n`` released      The next access is taken normally, the first cycle after release included.
 ==========================  ==========================================================================
+
+A core reset ends scratchpad accesses at fixed edges. Let edge E be the first
+edge of ``core_clk`` at which ``core_rst_n`` is sampled low. The tiles take the
+reset three edges after the top, so each tile still completes at edge E + 5
+the macro access that it issued before the reset reached it, and no macro is
+enabled from edge E + 6 until the core domain has left reset. A GEMM cut off
+while it writes its results therefore leaves the words written up to edge
+E + 5 with their new values and its other result words as they were, and a
+LOAD cut off likewise keeps the words written up to edge E + 5. From edge
+E + 2 on, the registers hold their reset values and take no write while the
+reset lasts.
 
 Tile ports
 ----------

@@ -964,28 +964,44 @@ give, so power and IR drop are estimates. The top takes each tile at the
 tile's own 45.6 mW. The two drops add to 1.36% at most, within the 3% of the
 specification.
 
-The bench catches 27 of 30 mutants and 17 of 20 in control logic at the tile,
-and 29 of 30 and 18 of 20 at the top. The survivors are listed here with the
-reason that no bench run reaches them.
+The mutant figures come from the bench and mutant checks of each level run on
+their own (``signoff run --only design,bench,mutants``) after the macro models
+gained their March C- and reset checks. The bench catches 28 of 30 mutants and
+19 of 20 in control logic at the tile, and 29 of 30 and 19 of 20 at the top.
+The checks in the macro models caught the earlier survivors below. Every
+mutant that still survives only changes when a gated clock has edges.
 
 .. list-table::
    :header-rows: 1
 
-   * - Survivor
-     - Reason
-   * - Clock gate enable or test enable held at 1 (tile ``u_array_gate``,
-       top ``bist_clock_enable``)
-     - Only power changes. With the array and BIST clocks always on, every
-       run still passes.
+   * - Mutant
+     - Level
+     - Caught by
    * - ``bist_addr_q[0]`` inverted in the tile
-     - BIST visits the same addresses in another order, and the SRAM models
-       have no fault that depends on the order.
-   * - R1 chip enable held at 1, extra BIST accesses (``r_ce[1]``,
-       ``bist_hit``)
-     - Extra reads that no output uses.
-   * - Reset of ``ce_q`` in the R bank wrapper lost
-     - A write already in flight lands one cycle into a core reset, which the
-       specification leaves open.
+     - tile
+     - ``test=bist_fault`` with ``+sram_march``, first write of the run at
+       address 1
+   * - R1 chip enable held at 1 (``r_ce[1]``)
+     - tile
+     - ``test=bist_fault`` with ``+sram_march``, R1 enabled as the tile leaves
+       reset
+   * - BIST select held at 1 in an A or B bank (``bist_hit``)
+     - tile
+     - ``test=bist_fault`` with ``+sram_march``, an extra write before the run
+   * - Reset of ``ce_q`` in the R bank wrapper lost (top mutant 101)
+     - top
+     - ``test=reset_core`` with ``+reset_at=220``, R0 of ``u_tile_ne``
+       enabled at edge 227, seven edges after the reset fell
+   * - Array clock enable held at 1 (``u_array_gate``, ``array_busy`` in
+       the enable, ``array_busy`` set by the reset)
+     - tile
+     - Survives. An open gate changes no output, so only a check on the
+       gated clock itself can see it, and the sign-off rules keep the bench
+       outside the design.
+   * - Test enable of a tile's array gate held at 1, BIST clock enable held
+       at 1 (``bist_clock_enable``)
+     - top
+     - Survives, for the same reason.
 
 Flat timing across both levels (``make flat-timing``) reads each level's
 final netlist and parasitics from the sign-off runs, with each tile instance

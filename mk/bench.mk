@@ -5,6 +5,10 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 1.0
 BENCH_FAULT := g_bank[0]
 
+# A core edge inside the result writes of the first GEMM of test=reset_core, and the banks it writes
+BENCH_RESET_EDGE := 220
+BENCH_RESET_BUSY := g_bank[0].u_bank_r
+
 BENCH_RTL = rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
   $(sort $(wildcard rtl/cluster/*.sv)) $(sort $(wildcard sram/*.sv))
 BENCH_TB = model/mxe_model_pkg.sv tb/mxe_tb_pkg.sv $(sort $(wildcard tb/cells/*.sv)) tb/mxe_stream_checker.sv \
@@ -19,10 +23,10 @@ BENCH_RUNS := \
   +test=modes \
   +test=short_k \
   +test=wrap \
-  +test=reset_core \
+  +test=reset_core+reset_at=$(BENCH_RESET_EDGE)+reset_busy=$(BENCH_RESET_BUSY) \
   +test=reset_reg \
   +test=bist \
-  +test=bist_fault+sram_fault=$(BENCH_FAULT) \
+  +test=bist_fault+sram_fault=$(BENCH_FAULT)+sram_march \
   +test=regs
 
 ROWS_SWEEP := 6 7 8
