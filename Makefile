@@ -159,10 +159,11 @@ $(BUILD)/$(CLUSTER)/final.gds: $(BUILD)/$(CLUSTER)/final.def flow/common/stream.
 	  STREAM_BLACK_BOXES="fakeram" \
 	  python3 flow/common/stream.py 2>&1 | tee $(BUILD)/$(CLUSTER)/logs/stream.log
 
-# Pictures, drawn by OpenROAD from the DEF, the routed tile at about 800 pixels high
-$(BUILD)/$(TILE)/final.png: PICTURE_RESOLUTION := 0.16
-$(BUILD)/$(CLUSTER)/final.png: PICTURE_RESOLUTION := 0.32
+# Pictures, drawn by OpenROAD from the DEF and cut to 64 colors, the tile at about 760 pixels high and the cluster at
+# one pixel a row
+$(BUILD)/$(TILE)/%.png: PICTURE_RESOLUTION := 0.16
 $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ ADDITIONAL_LEFS="$(MACRO_LEFS) $(wildcard $(BUILD)/$(TILE)/abstract/$(TILE).lef)" \
 	  $(if $(PICTURE_RESOLUTION),PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)) \
 	  openroad -no_splash -exit flow/common/picture.tcl
+	magick $@ -colors 64 PNG8:$@

@@ -13,6 +13,30 @@ include tools/four_state.mk
 checks: check-slvt check-sram-slack check-reset-unknowns
 checks-bad: check-slvt-bad check-sram-slack-bad check-reset-unknowns-bad flat-timing-bad
 
+# Floorplan checks on spoiled layouts, beside check-floorplan-bad
+.PHONY: check-floorplan-outline-bad check-floorplan-cluster-bad
+check-floorplan-bad: check-floorplan-outline-bad
+
+check-floorplan-outline-bad: $(BUILD)/$(TILE)/bad/old_outline.def
+	scripts/expect_failure "FAIL utilization" scripts/check_floorplan $(TILE) $<
+
+$(BUILD)/$(TILE)/bad/old_outline.def: $(BUILD)/$(TILE)/place.def tests/cases/floorplan_old_outline.tcl
+	@mkdir -p $(@D)
+	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GOOD_DEF=$< BAD_DEF=$@ openroad -no_splash -exit tests/cases/floorplan_old_outline.tcl
+
+check-floorplan-cluster-bad: $(BUILD)/$(CLUSTER)/bad/place.def
+	CHECK_BLOCK_LEFS=$(BUILD)/$(TILE)/abstract/$(TILE).lef scripts/check_floorplan $(CLUSTER) $< > $(BUILD)/$(CLUSTER)/bad/check.log || true
+	grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/$(CLUSTER)/bad/check.log
+	@for check in tiles pins scan; do \
+	  grep -q "^FAIL $$check:" $(BUILD)/$(CLUSTER)/bad/check.log || { echo "check_floorplan missed the spoiled $$check"; exit 1; }; \
+	done
+	@echo "check_floorplan failed the spoiled cluster on tiles, pins and scan, as it must"
+
+$(BUILD)/$(CLUSTER)/bad/place.def: $(BUILD)/$(CLUSTER)/place.def $(BUILD)/$(TILE)/abstract/$(TILE).lef tests/cases/floorplan_cluster_bad.tcl
+	@mkdir -p $(@D)
+	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(BUILD)/$(TILE)/abstract/$(TILE).lef" GOOD_DEF=$< BAD_DEF=$@ \
+	  openroad -no_splash -exit tests/cases/floorplan_cluster_bad.tcl
+
 # SLVT share at each level
 .PHONY: check-slvt check-slvt-tile check-slvt-cluster check-slvt-bad
 check-slvt: check-slvt-tile check-slvt-cluster
@@ -27,9 +51,16 @@ check-slvt-bad:
 .PHONY: check-sram-slack check-sram-slack-bad
 check-sram-slack: $(BUILD)/$(TILE)/$(CHECK_STAGE).def
 	CHECK_TREE=$(CHECK_TREE) scripts/check_sram_slack $(TILE) $< constraints/$(TILE)_func.sdc $(CHECK_SPEF)
+
+# Each bad case adds its lines to the functional constraints: a squeezed margin, and a macro input left untimed.
 check-sram-slack-bad: $(BUILD)/$(TILE)/$(CHECK_STAGE).def
-	CHECK_TREE=$(CHECK_TREE) scripts/expect_failure "FAIL sram_slack" \
-	  scripts/check_sram_slack $(TILE) $< tests/cases/sram_slack_squeezed.sdc $(CHECK_SPEF)
+	@mkdir -p $(CHECKS)/sram_slack
+	cat constraints/$(TILE)_func.sdc tests/cases/sram_slack_squeezed.sdc > $(CHECKS)/sram_slack/squeezed.sdc
+	CHECK_TREE=$(CHECK_TREE) scripts/expect_failure "macro sides under 60 ps" \
+	  scripts/check_sram_slack $(TILE) $< $(CHECKS)/sram_slack/squeezed.sdc $(CHECK_SPEF)
+	cat constraints/$(TILE)_func.sdc tests/cases/sram_untimed_input.sdc > $(CHECKS)/sram_slack/untimed.sdc
+	CHECK_TREE=$(CHECK_TREE) scripts/expect_failure "untimed pins without a reason" \
+	  scripts/check_sram_slack $(TILE) $< $(CHECKS)/sram_slack/untimed.sdc $(CHECK_SPEF)
 
 # Control outputs of the cluster after reset, in four states
 RESET_UNKNOWNS_FILES = rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
@@ -61,4 +92,6 @@ flat-timing:
 	for log in $(CHECKS)/flat_timing/*.log; do grep -q -E '^(PASS|FAIL) flat_timing' $$log || { echo "FAIL flat_timing: no verdict in $$log"; status=1; }; done; \
 	exit $$status
 flat-timing-bad:
-	scripts/expect_failure "FAIL flat_timing func SS" scripts/flat_timing SS func tests/cases/flat_timing_squeezed.sdc
+	@mkdir -p $(CHECKS)/flat_timing
+	cat constraints/$(CLUSTER)_func.sdc tests/cases/flat_timing_squeezed.sdc > $(CHECKS)/flat_timing/squeezed.sdc
+	scripts/expect_failure "FAIL flat_timing func SS" scripts/flat_timing SS func $(CHECKS)/flat_timing/squeezed.sdc

@@ -19,9 +19,10 @@ foreach inst $macros {
 }
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set placed [expr {$cell_area / $free_area}]
-set least [expr {$utilization / $growth - 0.06}]
-result utilization [expr {$placed <= $utilization && $placed >= $least}] \
-  "[format %.1f [expr {100 * $placed}]]% placed, plan [format %.0f [expr {100 * $utilization}]]% after growth, least [format %.1f [expr {100 * $least}]]%"
+set lowest [expr {$utilization - 0.01}]
+set highest [expr {$utilization + 0.01}]
+result utilization [expr {$placed >= $lowest && $placed <= $highest}] \
+  "[format %.1f [expr {100 * $placed}]]% placed, [format %.0f $cell_area] um2 of cells on [format %.0f $free_area] um2, window [format %.0f [expr {100 * $lowest}]]% to [format %.0f [expr {100 * $highest}]]%"
 
 # Check the die on the common grid
 set on_grid [expr {abs($width / $x_grid - round($width / $x_grid)) < 1e-6 && abs($height / $y_grid - round($height / $y_grid)) < 1e-6}]

@@ -141,3 +141,25 @@ VSS = [
   ["M9", 134, 236], ["M9", 134, 242], ["M9", 134, 248], ["M9", 140, 236], ["M9", 140, 242], ["M9", 140, 248], ["M9", 182, 236], ["M9", 182, 242], ["M9", 182, 248],
   ["M9", 188, 236], ["M9", 188, 242], ["M9", 188, 248],
 ]
+
+# Own checks, each run on the built files and failing on its planted fault
+[[fault]]
+name = "floorplan_cluster_spoiled"
+build = "rm -f build/mxe_cluster/bad/place.def && make -o build/mxe_cluster/place.def -o build/mxe_tile/abstract/mxe_tile.lef build/mxe_cluster/bad/place.def && cp build/mxe_cluster/bad/place.def build/mxe_cluster/place.def"
+command = "CHECK_BLOCK_LEFS=build/mxe_tile/abstract/mxe_tile.lef scripts/check_floorplan mxe_cluster build/mxe_cluster/place.def"
+says = "FAIL tiles"
+needs = ["build/mxe_cluster/place.def", "build/mxe_tile/abstract/mxe_tile.lef"]
+
+[[fault]]
+name = "reset_unknowns_ack_unreset"
+patch = "tests/cases/reset_unknowns_ack_unreset.patch"
+command = "make check-reset-unknowns"
+says = "FAIL reset_unknowns"
+
+# A fault's copy holds no sign-off run folders, so flat timing reads the flow's own netlists and parasitics here.
+[[fault]]
+name = "flat_timing_squeezed"
+build = "cat tests/cases/flat_timing_squeezed.sdc >> constraints/mxe_cluster_func.sdc"
+command = "FLAT_TILE_NETLIST=build/mxe_tile/final.v FLAT_TILE_SPEF=build/mxe_tile/final.spef FLAT_CLUSTER_NETLIST=build/mxe_cluster/final.v FLAT_CLUSTER_SPEF=build/mxe_cluster/final.spef scripts/flat_timing SS func"
+says = "FAIL flat_timing func SS"
+needs = ["build/mxe_tile/final.v", "build/mxe_tile/final.spef", "build/mxe_cluster/final.v", "build/mxe_cluster/final.spef"]

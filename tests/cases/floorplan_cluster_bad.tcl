@@ -1,0 +1,40 @@
+# Spoiled cluster floorplan
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(GOOD_DEF)
+set block [ord::get_db_block]
+
+# Turn the north-east tile to R0, so its pins face the die edge
+set tile [$block findInst u_tile_ne]
+lassign [$tile getLocation] x y
+$tile setPlacementStatus PLACED
+$tile setOrient R0
+$tile setLocation $x $y
+puts "spoiled: u_tile_ne turned to R0"
+
+# Put a DSP pin on the south edge
+set pin [lindex [[$block findBTerm dsp_in_valid] getBPins] 0]
+set south [lindex [[lindex [[$block findBTerm noc_ld_valid] getBPins] 0] getBoxes] 0]
+set layer [$south getTechLayer]
+foreach box [$pin getBoxes] {
+  odb::dbBox_destroy $box
+}
+set x [expr {[$south xMin] + 2000}]
+odb::dbBox_create $pin $layer $x [$south yMin] [expr {$x + [$south getDX]}] [$south yMax]
+puts "spoiled: dsp_in_valid moved to the south edge on [$layer getName]"
+
+# Cut one of the top's own chains
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+    if {[incr found] == 500} {
+      $si disconnect
+      puts "spoiled: [$inst getName]/SI cut"
+      break
+    }
+  }
+}
+
+write_def $::env(BAD_DEF)
