@@ -10,8 +10,8 @@ FLAT_MODES ?= func bist shift
 include tools/four_state.mk
 
 .PHONY: checks checks-bad
-checks: check-slvt check-sram-slack check-reset-unknowns
-checks-bad: check-slvt-bad check-sram-slack-bad check-reset-unknowns-bad flat-timing-bad
+checks: check-slvt check-sram-slack check-reset-unknowns check-clock-gating
+checks-bad: check-slvt-bad check-sram-slack-bad check-reset-unknowns-bad flat-timing-bad check-clock-gating-bad
 
 # Floorplan checks on spoiled layouts, beside check-floorplan-bad
 .PHONY: check-floorplan-outline-bad check-floorplan-cluster-bad
@@ -95,3 +95,31 @@ flat-timing-bad:
 	@mkdir -p $(CHECKS)/flat_timing
 	cat constraints/$(CLUSTER)_func.sdc tests/cases/flat_timing_squeezed.sdc > $(CHECKS)/flat_timing/squeezed.sdc
 	scripts/expect_failure "FAIL flat_timing func SS" scripts/flat_timing SS func $(CHECKS)/flat_timing/squeezed.sdc
+
+# Gated clocks of the cluster, counted edge by edge in four states
+CLOCK_GATING_FILES = rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
+  $(sort $(wildcard rtl/cluster/*.sv)) $(sort $(wildcard sram/*.sv)) $(sort $(wildcard tb/cells/*.sv)) scripts/clock_gating_tb.sv
+CLOCK_GATING_BAD = $(patsubst tests/cases/clock_gate_%.sed,check-clock-gating-bad-%,$(wildcard tests/cases/clock_gate_*.sed))
+
+.PHONY: check-clock-gating check-clock-gating-bad $(CLOCK_GATING_BAD)
+check-clock-gating:
+	@mkdir -p $(CHECKS)/clock_gating
+	printf '%s\n' $(CLOCK_GATING_FILES) > $(CHECKS)/clock_gating/files.f
+	scripts/check_clock_gating $(CHECKS)/clock_gating/run.log \
+	  $(call four_state_sim,$(CHECKS)/clock_gating/files.f,clock_gating_tb)
+
+# Each case plants one mutant into a copy of the sources and names, on its second line, the verdict it must draw.
+check-clock-gating-bad: $(CLOCK_GATING_BAD)
+$(CLOCK_GATING_BAD): check-clock-gating-bad-%: tests/cases/clock_gate_%.sed
+	@rm -rf $(CHECKS)/clock_gating/$* && mkdir -p $(CHECKS)/clock_gating/$*
+	@planted=0; for file in $(CLOCK_GATING_FILES); do \
+	  mkdir -p $(CHECKS)/clock_gating/$*/$$(dirname $$file) && sed -f $< $$file > $(CHECKS)/clock_gating/$*/$$file || exit 1; \
+	  cmp -s $$file $(CHECKS)/clock_gating/$*/$$file || { echo "check-clock-gating-bad: $* planted in $$file"; planted=1; }; \
+	done; \
+	[ $$planted = 1 ] || { echo "check-clock-gating-bad: $< changes no source"; exit 1; }
+	printf '$(CHECKS)/clock_gating/$*/%s\n' $(CLOCK_GATING_FILES) > $(CHECKS)/clock_gating/$*/files.f
+	@verdict="$$(sed -n 's/^# Expected: //p' $<)"; \
+	[ -n "$$verdict" ] || { echo "check-clock-gating-bad: $< names no expected verdict"; exit 1; }; \
+	echo "scripts/expect_failure \"$$verdict\" scripts/check_clock_gating ..."; \
+	scripts/expect_failure "$$verdict" scripts/check_clock_gating $(CHECKS)/clock_gating/$*/run.log \
+	  $(call four_state_sim,$(CHECKS)/clock_gating/$*/files.f,clock_gating_tb)
