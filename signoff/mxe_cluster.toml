@@ -163,3 +163,9 @@ build = "cat tests/cases/flat_timing_squeezed.sdc >> constraints/mxe_cluster_fun
 command = "FLAT_TILE_NETLIST=build/mxe_tile/final.v FLAT_TILE_SPEF=build/mxe_tile/final.spef FLAT_CLUSTER_NETLIST=build/mxe_cluster/final.v FLAT_CLUSTER_SPEF=build/mxe_cluster/final.spef scripts/flat_timing SS func"
 says = "FAIL flat_timing func SS"
 needs = ["build/mxe_tile/final.v", "build/mxe_tile/final.spef", "build/mxe_cluster/final.v", "build/mxe_cluster/final.spef"]
+
+[[fault]]
+name = "clock_gate_enable_high"
+build = "sed -i -f tests/cases/clock_gate_enable_high.sed rtl/tile/mxe_tile.sv"
+command = "make check-clock-gating"
+says = "FAIL clock_gating idle"
