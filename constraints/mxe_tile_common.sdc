@@ -28,7 +28,7 @@ set spine [at_mean_arrival core_clk]
 # Give the spine 60% of the period on every port, from its station flop to the tile pin and back.
 set outside [expr {0.6 * $period}]
 
-# Inputs by interface: reset, command, load, store, tensor, BIST and scan
+# Inputs by interface: reset, command, load, store, tensor and BIST, launched by the spine's stations
 set inputs [get_ports {
   core_rst_n
   op_valid op_cmd[*]
@@ -36,10 +36,19 @@ set inputs [get_ports {
   st_rd
   tin_valid tin_data[*]
   bist_en bist_valid bist_we bist_addr[*] bist_data bist_clear
-  scan_en scan_in[*]
 }]
 set_input_delay {*}$spine -max $outside $inputs
-set_input_delay {*}$spine -min 0 $inputs
+
+# Give the station inputs 25 ps of minimum delay. A station flop launches each of them, so no pin changes before
+# that flop's clock-to-output at FF (at least 39 ps from station clock to tile pin in the routed cluster).
+# The cluster's own hold check on the tile pins, through the timing view, covers any clock skew beyond that.
+set station_min 25
+set_input_delay {*}$spine -min $station_min $inputs
+
+# Scan inputs, which the cluster's chains and ports drive without a station
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$spine -max $outside $scan_inputs
+set_input_delay {*}$spine -min 0 $scan_inputs
 
 # Outputs by interface: command, store, tensor, BIST and scan
 set outputs [get_ports {

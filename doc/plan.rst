@@ -569,7 +569,7 @@ shift             5.0 ns      3.0 ns           2.0 ns
 ================  ==========  ===============  =============
 
 The tile's share is fixed by its structure. Behind every pin there is an
-input buffer, the hold buffers that the minimum delay of 0 calls for, and a
+input buffer, the hold buffers that the minimum input delay calls for, and a
 port register. The hold buffers make up most of it. At the fast corner they
 must cover the register's hold time, the 8 ps of hold uncertainty, the
 flow's hold margin of 10 ps and any lateness of the register's clock against
@@ -581,10 +581,6 @@ through the tiles' own trees. The second station of each side drives the pins
 of a north and a south tile, spread along 121 um of tile edge. The split gives
 the tile what its structure needs with margin and the spine the rest.
 
-The slowest input path at the slow corner shows both shares. It runs from a
-second station to a tensor input register of ``u_tile_se``:
-
-=================================================  ===========  =============
 Part                                               Budget (ps)  Measured (ps)
 =================================================  ===========  =============
 Spine: station clock after the tile's edge                      39
@@ -608,8 +604,8 @@ floorplan, and it grows with the wire while the tile's part does not.
 ``make port-budgets`` measures every interface of every tile instance against
 these budgets with flat timing, at SS for setup and FF for hold, and writes
 ``doc/port_budgets.rst``, which the integration notes include. An input that
-arrives before the tile's edge, or an output that the spine needs held past
-it, breaks the budget's minimum of 0. On inputs the station flop's own clock
+arrives earlier than its minimum delay after the tile's edge, or an output
+that the spine needs held past the edge, breaks the budget's minimum. On inputs the station flop's own clock
 to output keeps every arrival after the edge. On outputs the spine's hold
 requirement can lie after the edge (8.5 ps for ``st_`` of ``u_tile_ne`` on
 the 125.28 um tile). The tile's own clock to output covers it, and the hold
@@ -641,7 +637,20 @@ elsewhere:
    tile's constraints (``mxe_tile_common.sdc``) and the port percentages in
    its sign-off configuration together, and harden the tile again, since its
    hold buffers and port register placement follow the budget.
+=======
+The minimum input delay is 25 ps on every tile input that a station drives,
+because no such pin can change before the station flop's clock-to-output at
+FF. The routed cluster gives at least 39 ps from the station's clock pin to
+the tile pin (``runs/mxe_tile/05_hold_buffers.rst``). ``scan_in`` and
+``scan_en`` come from the cluster's own chains and ports and keep a minimum of
+0. The cluster's hold check on the tile pins, through the tile's timing view,
+covers the skew between the station and the tile's registers, and so does the
+flat timing across both levels.
 
+The slowest input path at the slow corner shows both shares. It runs from a
+second station to a tensor input register of ``u_tile_se``:
+
+=================================================  ===========  ======
 SRAM path budget
 ~~~~~~~~~~~~~~~~
 

@@ -29,7 +29,7 @@ proc layer_number {name} {
 # Find the next scan flop or the scan output, through buffers and inverters
 proc next_scan_load {net chain} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {

@@ -21,12 +21,19 @@ sdc = ["constraints/mxe_tile_bist.sdc"]
 
 # Port budgets: every tile port is a flop-to-flop path through a spine station, and the spine takes 60% of the
 # period from its station flop to the tile pin and back, the tile 40% from the pin to its own port flop.
+# A station input changes no earlier than the station flop's clock-to-output at FF, of which 25 ps (2.5%) is
+# budgeted as its minimum delay. The scan ports, which the cluster's chains drive without a station, keep none.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 60.0]
+input_pct = [2.5, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -232,3 +232,122 @@ proc check_scan_stitched {} {
     error "$loose scan flops are on no chain"
   }
 }
+
+# Follow a net through buffers and inverters to the next scan flop on its chain, or to nothing at the chain's end.
+proc next_scan_input {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Name the cell that drives the clock pin of a flop.
+proc clock_leaf {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+
+# Stitch each chain again in the order of its clock leaves, so that most links launch and capture on one leaf buffer
+# and meet hold without padding. A chain keeps its flops and its two ends. Its leaf groups follow one another in the
+# order of their mean place on the old chain, and the flops of a group keep their old order.
+proc restitch_by_clock_leaf {chains in_prefix report} {
+  set block [ord::get_db_block]
+  set summary [open $report a]
+  set links 0
+  set crossings_before 0
+  set crossings_after 0
+  foreach chain $chains {
+    set order {}
+    set in_net [[$block findBTerm "$in_prefix\[$chain\]"] getNet]
+    set inst [next_scan_input $in_net]
+    while {$inst ne ""} {
+      lappend order $inst
+      set inst [next_scan_input [output_net $inst QN]]
+    }
+    if {[llength $order] < 4} {
+      continue
+    }
+    set first [lindex $order 0]
+    set last [lindex $order end]
+    set groups [dict create]
+    set index 0
+    foreach inst $order {
+      set leaf [clock_leaf $inst]
+      if {$index > 0 && $leaf ne [clock_leaf [lindex $order [expr {$index - 1}]]]} {
+        incr crossings_before
+      }
+      if {$inst ne $first && $inst ne $last} {
+        dict lappend groups $leaf [list $index $inst]
+      }
+      incr index
+    }
+    set ranked {}
+    dict for {leaf members} $groups {
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      set mean [expr {double($sum) / [llength $members]}]
+      if {$leaf eq [clock_leaf $first]} {
+        set mean -1
+      } elseif {$leaf eq [clock_leaf $last]} {
+        set mean [llength $order]
+      }
+      lappend ranked [list $mean $members]
+    }
+    set middle {}
+    foreach group [lsort -real -index 0 $ranked] {
+      foreach member [lindex $group 1] {
+        lappend middle [lindex $member 1]
+      }
+    }
+    set new_order [concat [list $first] $middle [list $last]]
+
+    # Take the old links off, then link each flop to the one before it
+    set old_nets {}
+    foreach inst [lrange $new_order 1 end] {
+      set scan_input [$inst findITerm SI]
+      lappend old_nets [[$scan_input getNet] getName]
+      $scan_input disconnect
+    }
+    set previous [lindex $new_order 0]
+    foreach inst [lrange $new_order 1 end] {
+      [$inst findITerm SI] connect [output_net $previous QN]
+      if {[clock_leaf $inst] ne [clock_leaf $previous]} {
+        incr crossings_after
+      }
+      set previous $inst
+      incr links
+    }
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        remove_dead_drivers $net
+      }
+    }
+    puts $summary "chain $chain restitched by clock leaf: [llength $new_order] flops, [[lindex $new_order 0] getName] to [[lindex $new_order end] getName]"
+  }
+  close $summary
+  puts "scan: $links links stitched again by clock leaf, $crossings_before links between leaves before, $crossings_after after"
+}

@@ -1,6 +1,7 @@
 # Cluster clock tree
 
 source $::env(MXE_FLOW)/common/procs.tcl
+source $::env(MXE_FLOW)/common/scan.tcl
 source $::env(MXE_FLOW)/mxe_cluster/setup.tcl
 read_stage place
 read_sdc $::env(SDC_FILE)
@@ -32,6 +33,15 @@ puts "clock root [$root getName] at $root_x $root_y um"
 # Build both trees, core_clk through the held root, balanced against the tiles' own insertion delay
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# Stitch the top's own chains again along the clock leaves; a chain into a tile has no flop here and stays
+set chains {}
+foreach name [ports_with_prefix scan_in] {
+  regexp {\[([0-9]+)\]} $name -> chain
+  lappend chains $chain
+}
+file delete [report_file scan_restitch.rpt]
+restitch_by_clock_leaf $chains scan_in [report_file scan_restitch.rpt]
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1

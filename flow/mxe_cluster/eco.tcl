@@ -7,9 +7,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Free scan_en, which the functional constraints hold, so that every chain link also meets hold as in shift.
-# The scan flops ask more hold of their scan input with scan_en at 1.
-unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -26,6 +23,10 @@ foreach corner {slow fast} {
 }
 report_timing_summary eco_before
 set setup_before [sta::worst_slack -max]
+
+# Free scan_en for hold only, so that every chain link also meets hold as in shift, where the scan flops ask more
+# hold of their scan input. Setup stays functional, since scan_en timed at 1 GHz is no functional path.
+unset_case_analysis [get_ports scan_en]
 set hold_before [sta::worst_slack -min]
 
 # Repair only what the extracted wires still miss, and leave a clean database alone
@@ -37,7 +38,9 @@ if {$setup_before < 0 || $hold_before < $eco_hold_target} {
   }
   global_route -start_incremental
   if {$setup_before < 0} {
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup
+    unset_case_analysis [get_ports scan_en]
   }
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

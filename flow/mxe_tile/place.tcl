@@ -4,13 +4,16 @@ source $::env(MXE_FLOW)/common/procs.tcl
 source $::env(MXE_FLOW)/mxe_tile/setup.tcl
 read_stage scan
 
-# Build the scan_en tree by the library's limits before the constraints are read.
-# Repair leaves a net under case analysis with all its loads, and the constraints hold scan_en at 0.
+# Build the scan_en tree with scan_en free of case analysis, then hold it at 0 again.
+# Repair leaves a net under case analysis with all its loads. The clocks must be known here, or repair buffers the
+# clock nets behind the port and the clock gate as data, and the tree then starts deep and uneven.
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
-read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Place for timing
