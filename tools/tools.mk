@@ -59,12 +59,12 @@ endef
 
 # Views of a hardened block, one corner a session: $(1) level, $(2) corner
 define abstract_rules
-$(BUILD)/$(1)/stamps/views_$(2).sha: $(BUILD)/$(1)/final.odb $($(1)_SDC_views) $(wildcard constraints/$(1)_*.sdc) flow/$(1)/abstract.tcl flow/common/procs.tcl FORCE
+$(BUILD)/$(1)/stamps/views_$(2).sha: $(BUILD)/$(1)/final.odb $(BUILD)/handoff/$(1)/$(1).spef $($(1)_SDC_views) $(wildcard constraints/$(1)_*.sdc) flow/$(1)/abstract.tcl flow/common/procs.tcl FORCE
 	$$(call stamp,$($(1)_LEFS) $($(1)_LIBS_$(2)))
 $(BUILD)/$(1)/abstract/$(1)_$(2).lib: $(BUILD)/$(1)/stamps/views_$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/abstract
 	@echo "views: $(1) $(2)"
-	@$(call layout_env,$(1),$(2)) CORNER=$(2) SDC_FILE=$($(1)_SDC_views) \
+	@$(call layout_env,$(1),$(2)) CORNER=$(2) SDC_FILE=$($(1)_SDC_views) VIEWS_SPEF=$(BUILD)/handoff/$(1)/$(1).spef \
 	  $(LAYPNR_RUN) flow/$(1)/abstract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/abstract_$(2).log
 	$(call log_gate,$(BUILD)/$(1)/logs/abstract_$(2).log)
 endef
