@@ -8,7 +8,7 @@ read_stage final
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef [stage_file final spef]
+read_spef $::env(VIEWS_SPEF)
 
 # Write the timing view of this corner
 set view [file join $::env(RESULTS_DIR) abstract $::env(DESIGN_NAME)_$::env(CORNER).lib]

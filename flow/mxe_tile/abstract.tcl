@@ -6,7 +6,7 @@ read_stage final
 
 # Time the final layout with its built tree and extracted wires, and keep the arcs of the BIST select for the top's other modes
 read_built_constraints $free_case_objects
-read_spef [stage_file final spef]
+read_spef $::env(VIEWS_SPEF)
 
 # Write the timing view of this corner
 set view [file join $::env(RESULTS_DIR) abstract $::env(DESIGN_NAME)_$::env(CORNER).lib]

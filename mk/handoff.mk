@@ -1,0 +1,135 @@
+# Hand-off views of both levels
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift bist
+HANDOFF_THREADS ?= 4
+HANDOFF_RUN = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
+
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.txt
+	@echo "handoff: views of $(TILE) and $(CLUSTER) in $(HANDOFF)"
+
+$(HANDOFF)/manifest.txt: $(call handoff_views,$(TILE)) $(call handoff_views,$(CLUSTER))
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > $(@F)
+	cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$^)
+
+# Extract the wires of a final layout as sign-off does, with the kit's via resistances on the cut layers.
+# The kit's rules hold one RC corner, so this one SPEF serves the slow, typical and fast timing alike.
+define handoff_extraction_tcl
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
+read_def $::env(HANDOFF_DEF)
+
+# Take each via's resistance from the platform's RC settings, in kilohms there
+set settings [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $settings]] {
+  set ohms [format %.6g [expr {1000.0 * $kilohms}]]
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  puts "extraction: $layer $ohms ohm a cut"
+}
+close $settings
+
+define_process_corner -ext_model_index 0 rc
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(HANDOFF_OUT).raw
+
+# Declare '|' the divider where flat names hold a slash (a kept module's cells), so that a reader takes each name whole
+set block [ord::get_db_block]
+set divider /
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[string first / [$object getName]] >= 0} {
+    set divider |
+    break
+  }
+}
+set raw [open $::env(HANDOFF_OUT).raw]
+set spef [open $::env(HANDOFF_OUT) w]
+while {[gets $raw line] >= 0} {
+  if {[string match {\*DIVIDER *} $line]} {
+    puts $spef "*DIVIDER $divider"
+    break
+  }
+  puts $spef $line
+}
+fcopy $raw $spef
+close $raw
+close $spef
+file delete $::env(HANDOFF_OUT).raw
+puts "extraction: divider $divider"
+endef
+
+# Write a mode's constraints as the timer reads them on the final layout, with the clock tree built. The sourced
+# files and the port budgets' helper are then resolved, so the SDC stands alone; each budget names the register
+# nearest the mean clock arrival as its reference pin. The written reasons stay in the committed SDC.
+define handoff_constraints_tcl
+suppress_message STA 1212
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_TOP)
+read_spef $::env(HANDOFF_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(HANDOFF_OUT)
+endef
+
+# Views of one level: $(1) level
+define handoff_rules
+$(HANDOFF)/$(1) $(HANDOFF)/logs/$(1):
+	mkdir -p $$@
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds | $(HANDOFF)/$(1)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb | $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final.v $$@
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract/$(1).lef | $(HANDOFF)/$(1)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib | $(HANDOFF)/$(1)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.def $(filter $(BUILD)/%,$($(1)_LEFS)) mk/handoff.mk | $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
+	$$(file >$(HANDOFF)/logs/$(1)/$$(@F).tcl,$$(value handoff_extraction_tcl))
+	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $($(1)_LEFS)" HANDOFF_DEF=$$< HANDOFF_OUT=$$@ \
+	  $(HANDOFF_RUN) $(HANDOFF)/logs/$(1)/$$(@F).tcl > $(HANDOFF)/logs/$(1)/$$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)/$$(@F).log; exit 1; }
+	grep -E 'RCX-0045|extraction:' $(HANDOFF)/logs/$(1)/$$(@F).log
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).v constraints/$(1)_%.sdc $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow)) mk/handoff.mk | $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
+	$$(file >$(HANDOFF)/logs/$(1)/$$(@F).tcl,$$(value handoff_constraints_tcl))
+	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $($(1)_LEFS)" HANDOFF_LIBS="$($(1)_LIBS_slow)" HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_TOP=$(1) \
+	  HANDOFF_SPEF=$$< HANDOFF_SDC=constraints/$(1)_$$*.sdc HANDOFF_OUT=$$@ \
+	  $(HANDOFF_RUN) $(HANDOFF)/logs/$(1)/$$(@F).tcl > $(HANDOFF)/logs/$(1)/$$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)/$$(@F).log; exit 1; }
+	$(call log_gate,$(HANDOFF)/logs/$(1)/$$(@F).log)
+	@echo "$$@: $$$$(grep -c -E '^set_(input|output)_delay' $$@) port delays, $$$$(grep -c -E '^set_(false_path|max_delay|multicycle_path|case_analysis)' $$@) exceptions and cases"
+endef
+
+$(foreach level,$(TILE) $(CLUSTER),$(eval $(call handoff_rules,$(level))))
+
+# Checks of the hand-off views
+VIEWS_CHECKS := $(BUILD)/checks/views
+views_env = VIEWS_HANDOFF=$(HANDOFF) VIEWS_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+  VIEWS_LIBS_slow="$(SLOW_LIB_FILES)" VIEWS_LIBS_typical="$(TYPICAL_LIB_FILES)" VIEWS_LIBS_fast="$(FAST_LIB_FILES)" \
+  VIEWS_CLUSTER_DEF=$(BUILD)/$(CLUSTER)/final.def VIEWS_OUT=$(1)
+
+.PHONY: check-views check-views-bad
+check-views: handoff
+	@$(call views_env,$(VIEWS_CHECKS)) scripts/check_views all
+
+# Spoil one view for each check, which must then fail
+check-views-bad: handoff tests/cases/views_pin_off_track.awk tests/cases/views_arc_slower.awk tests/cases/views_output_unbudgeted.sed
+	@mkdir -p $(VIEWS_CHECKS)/bad/sdc
+	@awk -f tests/cases/views_pin_off_track.awk $(HANDOFF)/$(TILE)/$(TILE).lef > $(VIEWS_CHECKS)/bad/$(TILE).lef
+	@$(call views_env,$(VIEWS_CHECKS)/bad/pins) VIEWS_TILE_LEF=$(VIEWS_CHECKS)/bad/$(TILE).lef \
+	  scripts/expect_failure "op_valid on M4" scripts/check_views pins
+	@awk -f tests/cases/views_arc_slower.awk $(HANDOFF)/$(TILE)/$(TILE)_slow.lib > $(VIEWS_CHECKS)/bad/$(TILE)_slow.lib
+	@$(call views_env,$(VIEWS_CHECKS)/bad/ports) VIEWS_CORNERS=slow VIEWS_TILE_LIBERTY_DIR=$(VIEWS_CHECKS)/bad \
+	  scripts/expect_failure "outside op_valid setup" scripts/check_views ports
+	@sed -f tests/cases/views_output_unbudgeted.sed $(HANDOFF)/$(CLUSTER)/$(CLUSTER)_func.sdc > $(VIEWS_CHECKS)/bad/sdc/$(CLUSTER)_func.sdc
+	@$(call views_env,$(VIEWS_CHECKS)/bad/modes) VIEWS_CORNERS=slow VIEWS_MODES=func VIEWS_CLUSTER_SDC_DIR=$(VIEWS_CHECKS)/bad/sdc \
+	  scripts/expect_failure "FAIL views_modes func slow" scripts/check_views modes
+	@echo "check_views failed each spoiled view, as it must"
