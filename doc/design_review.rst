@@ -3,15 +3,16 @@ Design review
 
 The plan was reviewed against the statement of work before design work began.
 The reviewers worked concrete cases through the plan and reported only faults
-that they could show. A second review added DR-12 to DR-14. Each row gives the
-failing case, the fix that the specification now carries, and the bench run or
-flow run that covers it. A run is named by its bench plusargs (``test=...``)
-or by its make target. The Status column says whether that run has been made
-and what it gave. Tile sign-off is the whole sign-off run of the tile recorded
-in ``runs/mxe_tile/04_signoff_pass.rst``, whose bench and gate-simulation
+that they could show. A second review added DR-12 to DR-14, and a review of
+the laid-out design DR-15 to DR-20. Each row gives the failing case, the fix
+that the specification now carries, and the bench run or flow run that covers
+it. A run is named by its bench plusargs (``test=...``) or by its make target.
+The Status column says whether that run has been made and what it gave. Tile
+sign-off is the whole sign-off run of the tile recorded in
+``runs/mxe_tile/06_outline_signoff.rst``, whose bench and gate-simulation
 checks run the cluster's bench with the tile inside, and cluster sign-off is
-that of the top in ``runs/mxe_cluster/06_signoff_pass.rst``. Both gave
-SIGNOFF PASS. The run records in ``runs/`` have the figures.
+that of the top in ``runs/mxe_cluster/08_outline_signoff.rst``. The run
+records in ``runs/`` have the figures.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +183,74 @@ SIGNOFF PASS. The run records in ``runs/`` have the figures.
        is idle, then a GEMM whose results are checked)
      - Passed in tile sign-off, in the bench and in gate simulation of the
        synthesized and final netlists.
+   * - DR-15
+     - moderate
+     - The tile was laid out at 77.76 x 125.28 um, which is 51.8% placed
+       utilization against the 54% of the statement of work, because the
+       height was snapped up to a 4.32 um grid to hold the macro stack. The
+       floorplan check allowed anything down to 41%.
+     - The height follows the core area on the aspect-derived width and is
+       snapped to 8.64 um, 120.96 um, and the channel mouths take what the
+       macro stack leaves. ``make check-floorplan`` holds placed
+       utilization to 53% to 55%.
+     - ``make check-floorplan`` (54.2%) and its failing case
+       ``make check-floorplan-outline-bad`` (51.7% on the old outline); the
+       ``goals`` check of both sign-off runs (die area)
+     - Passed, ``runs/mxe_tile/06_outline_signoff.rst``.
+   * - DR-16
+     - moderate
+     - The BIST select flops were held by case analysis in every mode, so the
+       select of every macro input mux was timed in no mode.
+     - The select flops are left free in every mode, so their paths are
+       timed as single-cycle paths. Only ports driven by the tester stay
+       under case analysis.
+     - ``slack`` and ``exceptions`` of both sign-off runs, and
+       ``make flat-timing``
+     - Passed, ``runs/mxe_tile/06_outline_signoff.rst`` and
+       ``runs/mxe_cluster/08_outline_signoff.rst``.
+   * - DR-17
+     - moderate
+     - The specification left open whether a scratchpad write in flight at a
+       core reset lands. Without the reset of ``ce_q`` in the R bank wrapper
+       a result write still happened seven edges into the reset, and no run
+       noticed.
+     - The interface now fixes the edges: the last access completes at edge
+       E + 5 after the reset is sampled, and no macro is enabled from E + 6
+       until the reset ends.
+     - ``test=reset_core`` with ``+reset_at=220``, checked in the macro
+       models
+     - Passed in both sign-off runs' bench, gate simulation and mutant
+       checks.
+   * - DR-18
+     - moderate
+     - Hold repair added about 3,400 buffers to the tile and 5,400 to the
+       top. The tile's placement step repaired nets before the clocks were
+       defined and buffered ``core_clk`` as data, so its tree was 15 levels
+       deep, and 5% OCV on 400 ps of unshared clock path cost some 40 ps on
+       every hold check between leaves.
+     - The clocks are defined before that repair, the chains are stitched
+       again by clock leaf after the tree, and station-driven tile inputs
+       get their 25 ps minimum delay.
+     - The tile and top layouts (``runs/mxe_tile/05_hold_buffers.rst``,
+       ``runs/mxe_cluster/07_cell_growth.rst``) and both sign-off runs
+     - Passed: 978 and 1,662 hold buffers, hold met at every corner.
+   * - DR-19
+     - minor
+     - The SRAM slack check passed with macro pins that no path reached, the
+       very fault it exists to catch.
+     - The check fails on any untimed macro signal pin not listed with its
+       reason. None is listed.
+     - ``make check-sram-slack`` and its failing case
+       ``tests/cases/sram_untimed_input.sdc``
+     - Passed on the final tile; the case fails as it must.
+   * - DR-20
+     - minor
+     - A clock gate held open changes no output, so the bench could not tell
+       an always-on array or BIST clock from a gated one, and five mutants
+       survived.
+     - The interface states when each gated clock runs. An own simulation,
+       which may probe inside the design as the sign-off bench may not,
+       counts the gated edges.
+     - ``make check-clock-gating`` and ``make check-clock-gating-bad`` (each
+       of the five mutants and one more)
+     - Passed; each case fails as it must.
