@@ -20,4 +20,4 @@ ci-early: place-tile abstract-tile synth-cluster
 
 # Own checks that need no routed layout, each with its failing case
 ci-checks: place-tile
-	$(MAKE) check-slvt-tile check-slvt-bad check-reset-unknowns check-reset-unknowns-bad scan-shift-tile scan-shift-bad SCAN_STAGE=place
+	$(MAKE) check-slvt-tile check-slvt-bad check-reset-unknowns check-reset-unknowns-bad check-clock-gating check-clock-gating-bad scan-shift-tile scan-shift-bad SCAN_STAGE=place
