@@ -5,20 +5,20 @@ mxe_cluster,bench_gemm64_end_ns,3529
 mxe_cluster,bench_gemm64_start_ns,1218
 mxe_cluster,bench_rows,8
 mxe_cluster,bench_tensor_latency_cycles,14
-mxe_cluster,cell_area_um2,4367.76
-mxe_cluster,core_area_um2,50507
-mxe_cluster,die_area_um2,50612.4
+mxe_cluster,cell_area_um2,4055.89
+mxe_cluster,core_area_um2,48819.9
+mxe_cluster,die_area_um2,48925.3
 mxe_cluster,excepted_endpoints,466
-mxe_cluster,exceptions,17
+mxe_cluster,exceptions,15
 mxe_cluster,gemm64_cycles_at_8_rows,2311
-mxe_cluster,hold_slack_ns,0.013153
+mxe_cluster,hold_slack_ns,0.009064
 mxe_cluster,max_delays_ns,1
 mxe_cluster,period_ns,1
-mxe_cluster,power_mw,197.606
-mxe_cluster,setup_slack_ns,0.009788
-mxe_cluster,synth_cells,19177
-mxe_cluster,timed_endpoints,44356
-mxe_cluster,wire_length_um,281597
+mxe_cluster,power_mw,189.607
+mxe_cluster,setup_slack_ns,0.065211
+mxe_cluster,synth_cells,19207
+mxe_cluster,timed_endpoints,44359
+mxe_cluster,wire_length_um,281656
 mxe_tile,bench_bist_cycles,2571
 mxe_tile,bench_gemm64_cycles,2311
 mxe_tile,bench_gemm64_end_ns,3529
