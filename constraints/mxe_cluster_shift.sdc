@@ -11,8 +11,15 @@ set dsp_budget [expr {0.5 * $core_period}]
 set noc_budget [expr {0.5 * $core_period}]
 set test_mode 1
 
-# Hold the scan enable at 1, so the flops take their scan inputs.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan enable of every scan flop at 1, so the flops take their scan inputs. The BIST clock gate's test
+# enable stays free: held at 1 it would pass no edge in the timer, which would leave the registers behind it untimed.
+# Before scan insertion no scan flop exists, and the port itself is held.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # Hold test_mode at 1, as the tester does, which bypasses both reset synchronizers.
 set_case_analysis $test_mode [get_ports test_mode]
