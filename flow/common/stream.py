@@ -61,5 +61,8 @@ boxes = sorted(name for name in placed if black_box(name))
 print(f"stream: {len(placed) - len(boxes)} masters drawn, black boxes {' '.join(boxes)}")
 
 # Write the GDS
-layout.write(os.environ["STREAM_OUT"])
+# Write no time stamps, so that the same layout always streams to the same bytes
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.environ["STREAM_OUT"], save)
 print(f"stream: wrote {os.environ['STREAM_OUT']}")
