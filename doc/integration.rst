@@ -10,9 +10,10 @@ resets, a power mesh fed from the bumps above it, and the three interfaces that
 ``doc/interface.rst`` specifies. The design itself, its floorplan, its budgets
 and the measured results are in ``doc/plan.rst``.
 
-The outline changed to the 120.96 um high tile after the last whole sign-off
-run. Figures that only the sign-off run of the new outline gives are marked
-*(figure from the final run)* until that run is recorded.
+The measured figures below are those of the layouts that the whole sign-off
+runs passed at this outline, unless the text names another run. The runs are
+recorded in ``runs/mxe_tile/06_outline_signoff.rst`` for the tile and in
+``runs/mxe_cluster/08_outline_signoff.rst`` for the cluster.
 
 Outline and placement
 ---------------------
@@ -133,15 +134,15 @@ each clock pin as the cell's clock tree path, so your timer sees it.
 =================================================  ============================
 Figure, at the slow corner                         Value
 =================================================  ============================
-``core_clk``, mean arrival at the registers        (figure from the final run)
-``core_clk``, skew                                 (figure from the final run)
-``core_clk``, port registers from the mean         (figure from the final run)
-``reg_clk``, mean arrival at the registers         (figure from the final run)
+``core_clk``, mean arrival at the registers        275 ps
+``core_clk``, skew                                 9.4 ps
+``core_clk``, port registers from the mean         3.4 ps at most
+``reg_clk``, mean arrival at the registers         85 ps
 =================================================  ============================
 
-The figures will come from the sign-off run of the top on the 120.96 um high
-tile. The mean arrival at each tile's registers, seen from the cluster's
-``core_clk`` pin, is in the tile port budgets below.
+The figures are those of the cluster's sign-off run. The mean arrival at each
+tile's registers, seen from the cluster's ``core_clk`` pin, is in the tile
+port budgets below.
 
 Resets
 ------
@@ -209,8 +210,10 @@ except ``dsp_out_ready`` and ``noc_st_ready``, which fan out through a buffer
 tree to the enables of the output stage (129 and 257 flops). Every output
 comes from a flop, and the handshake outputs pass the reset gate after it. The
 scan ports of the ``reg_clk`` chain (chain 63) are timed against ``reg_clk``,
-all others against ``core_clk``. The least slack of these paths at the slow
-corner is (figure from the final run).
+all others against ``core_clk``. The least setup slack of these paths at the
+slow corner is +65.2 ps, from ``dsp_out_ready`` into the enables of the DSP
+output register, and the least slack of an output is +88.4 ps
+(``dsp_in_ready``).
 
 Tile port budgets
 -----------------
@@ -267,15 +270,17 @@ add.
 The macros are taken at 3 mW for each 256 x 64 or 128 x 64 bank and 2 mW for
 each 256 x 32 bank, 64 mW for the 24 macros of one cluster. Their power rests
 on their Liberty files and these planned figures, so every figure below is an
-estimate.
+estimate. The power is that of the bench's ``test=workload`` at TT in each
+level's sign-off run, and the cluster takes each tile at the tile's own
+figure.
 
 ==================================  ================================
 Figure                              Value
 ==================================  ================================
-Power, cluster, workload at TT      (figure from the final run)
-Power, one tile                     (figure from the final run)
-Static drop, top                    (figure from the final run)
-Static drop, tile                   (figure from the final run)
+Power, cluster, workload at TT      189.6 mW, 174.5 mW in the tiles
+Power, one tile                     43.6 mW, 32.9 mW in the macros
+Static drop, top                    0.87% VDD, 0.87% VSS
+Static drop, tile                   0.42% VDD, 0.40% VSS
 ==================================  ================================
 
 Timing views
@@ -356,7 +361,7 @@ operation a cycle, and is started and read from the control port:
 
 The macros are numbered A0, A1, B0, B1, R0, R1 (0 to 5) in each tile. A run
 takes 2,571 cycles against the limit of 16,000 (the bench's ``test=bist`` in
-the sign-off run of ``runs/mxe_tile/04_signoff_pass.rst``, on the same RTL).
+the sign-off runs of both levels).
 It leaves every scratchpad word at 0, so load the scratchpads after it.
 
 Runs behind the views

@@ -30,23 +30,25 @@ supports ``ROWS`` from 6 to 8. ``ROWS`` = 8 was chosen because it brings the
 tile nearest to its planned 26,000 cells. Throughput scales with ``ROWS``, and
 so does the throughput limit (2,600 x 8 / ``ROWS`` cycles).
 
-=========================  =========  =================  =========  ============================
+=========================  =========  =================  =========  ============
 Level                      Instances  Synthesized cells  Registers  Final cells
-=========================  =========  =================  =========  ============================
-``mxe_tile`` (hardened)    four       20,121 each        4,527      (figure from the final run)
-``mxe_cluster`` (top)      one        19,181             6,608      (figure from the final run)
-Total                                 99,665             24,716
-=========================  =========  =================  =========  ============================
+=========================  =========  =================  =========  ============
+``mxe_tile`` (hardened)    four       20,115 each        4,527      22,362 each
+``mxe_cluster`` (top)      one        19,207             6,608      25,337
+Total                                 99,667             24,716     114,785
+=========================  =========  =================  =========  ============
 
-The synthesized figures are those of ``make synth-tile`` and
-``make synth-cluster`` on the frozen RTL and the present constraints
-(``synth/synth.log`` of each level), the top with the tiles as black boxes.
-Final cells count neither fill nor taps. The tile grows from synthesis to the
-final layout mostly by hold buffers. In the sign-off run of the 125.28 um high
-tile (``runs/mxe_tile/03_final_signoff.rst``) it grew from 20,119 to 25,907
-cells, 3,597 of them hold buffers and 1,389 of those on scan inputs. Its cell
-area grew by 28%, against the growth of 1.15 that the floorplan allows for,
-because the hold buffers come after placement (under Floorplan).
+The figures are those of the whole sign-off runs at the 54% outline, the
+tile's (``runs/mxe_tile/06_outline_signoff.rst``) and the top's
+(``runs/mxe_cluster/08_outline_signoff.rst``), which read the synthesized
+netlists of the frozen RTL and the final layouts. The top is counted with the
+tiles as black boxes. Final cells count neither fill nor taps. The tile grows
+from synthesis to the final layout by repeaters, port buffers, the clock tree
+and hold buffers, of which the final tile has 732. Its cell area grew from
+2,963.5 um2 to 3,493.0 um2, by 18% against the growth of 1.15 that the
+floorplan allows for, because hold repair comes after placement (under
+Floorplan). Before the clock nets were kept out of the early repair the tile
+took 3,392 hold buffers (``runs/mxe_tile/05_hold_buffers.rst``).
 
 The west tiles ``u_tile_nw`` and ``u_tile_sw`` are placed R0, and the east
 tiles ``u_tile_ne`` and ``u_tile_se`` are the same abstract placed MY.
@@ -55,7 +57,7 @@ Size of the top
 ~~~~~~~~~~~~~~~
 
 The statement of work estimated the top at about 14,000 cells. Synthesis gives
-19,181 cells, 6,608 of them registers, so the plan now carries the top at about
+19,207 cells, 6,608 of them registers, so the plan now carries the top at about
 19,200 cells. The registers are set by the spine's function and by its
 floorplan, unit by unit. Nothing is added as spare, and nothing is cut to come
 nearer the estimate.
@@ -331,8 +333,9 @@ counts from the acknowledge of the write that releases the hold.
 6         3,383             3,467                    ``make rows-sweep``
 ========  ================  =======================  =============================
 
-The figure at ``ROWS`` = 8 is that of the whole sign-off run of the tile
-(``runs/mxe_tile/03_final_signoff.rst``). ``make rows-sweep`` runs
+The figure at ``ROWS`` = 8 is that of the whole sign-off runs of both levels
+(``runs/mxe_tile/06_outline_signoff.rst`` and
+``runs/mxe_cluster/08_outline_signoff.rst``). ``make rows-sweep`` runs
 ``test=workload``, ``short_k``, ``wrap`` and ``loadstore`` at each ``ROWS``
 against the model, and all twelve passed. That sweep has no record in
 ``runs/``.
@@ -451,15 +454,22 @@ tile's tree is built from LVT buffers with a skew target of 30 ps.
 ================================================  ============================
 Clock arrival at the slow corner, after the port  Value
 ================================================  ============================
-Tile insertion delay, by the tile's timing view   (figure from the final run)
-Tile clock pins                                   (figure from the final run)
-Mean arrival at the top's registers               (figure from the final run)
+Tile insertion delay, by the tile's timing view   145 to 201 ps
+Tile clock pins                                   about 104 to 108 ps
+Mean arrival at the top's registers               275 ps, 9.4 ps of skew
 Mean arrival at each tile's registers             ``doc/port_budgets.rst``
 ================================================  ============================
 
-The first three figures come from the sign-off run of the top on the 120.96 um
-high tile. The last is measured by flat timing for each tile instance and
-corner (``make port-budgets``), and every tile port budget counts from it.
+The insertion delay is the early and late clock tree path, rising edge, by
+input slew, of the tile's slow view that the top's sign-off run read. The
+top's mean arrival and skew are those of that run
+(``runs/mxe_cluster/08_outline_signoff.rst``). Seen from its own clock pin,
+the tile's tree has a mean arrival of 178 ps with 14.2 ps of skew in the
+tile's sign-off run (``runs/mxe_tile/06_outline_signoff.rst``). The mean
+arrival at each tile's registers is measured by flat timing for each tile
+instance and corner (``make port-budgets``), 282 to 286 ps at SS, and every
+tile port budget counts from it. The tile clock pins are derived from it,
+less the tile's own 178 ps.
 
 Clock gates
 ~~~~~~~~~~~
@@ -545,8 +555,9 @@ Input               Enables         Time for the tree (estimate)
 
 The enables are the output register's data and valid flops. The time is the
 inside share less 30 ps of uncertainty and about 40 ps of setup. The top's
-sign-off slack check, which times these paths with the rest, passed on the
-routed tile's views (``runs/mxe_cluster/04_routed_tile_views.rst``).
+sign-off run times these paths with the rest, and its least setup slack,
++65.2 ps at SS, is on ``dsp_out_ready`` into the DSP output register
+(``runs/mxe_cluster/08_outline_signoff.rst``).
 
 Tile ports
 ~~~~~~~~~~
@@ -581,6 +592,25 @@ through the tiles' own trees. The second station of each side drives the pins
 of a north and a south tile, spread along 121 um of tile edge. The split gives
 the tile what its structure needs with margin and the spine the rest.
 
+The minimum input delay is 25 ps on every tile input that a station drives,
+taken from the least delay from a station's clock pin to a tile pin in the
+routed cluster at FF, 39 ps (``runs/mxe_tile/05_hold_buffers.rst``).
+``scan_in`` and ``scan_en`` come from the cluster's own chains and ports and
+keep a minimum of 0. Measured from the tile's edge rather than from the
+station's clock pin, the figure is smaller, because the stations are clocked
+up to 22 ps ahead of the tiles' registers: the earliest ``ld_`` input reaches
+its pin 16.6 ps after the edge at FF and the earliest ``tin_`` input 24.7 ps
+after it (``doc/port_budgets.rst``). Both lie inside the 25 ps minimum. The
+tile's hold margin covers the difference, which the cluster's hold check on
+the tile pins, through the tile's timing view, and the flat timing across both
+levels show (+9.1 ps at FF). A tile hardened again should take 10 ps as its
+station-input minimum.
+
+The slowest input path at the slow corner shows both shares. On the previous
+outline it ran from a second station to a tensor input register of
+``u_tile_se``:
+
+=================================================  ===========  =============
 Part                                               Budget (ps)  Measured (ps)
 =================================================  ===========  =============
 Spine: station clock after the tile's edge                      39
@@ -595,9 +625,12 @@ Tile, total                                        400          256
 =================================================  ===========  =============
 
 These figures are from flat timing on the netlists and parasitics of the
-125.28 um high tile and its top (``runs/flat_timing.rst``). The slowest output
-path, from a tensor result register of the same tile, reaches its pin 154 ps
-after the tile's edge and needs 307 ps in the spine. A 50/50 split would still
+previous outline's tile and top, and were not taken apart again on the final
+layouts. The final margin of every interface is in the tile port budget
+tables of the integration notes ("Tile port budgets"). On the previous
+outline the slowest output path, from a tensor result register of the same
+tile, reached its pin 154 ps after the tile's edge and needed 307 ps in the
+spine. A 50/50 split would still
 have fitted these paths, but the spine's part was not known before the
 floorplan, and it grows with the wire while the tile's part does not.
 
@@ -605,11 +638,14 @@ floorplan, and it grows with the wire while the tile's part does not.
 these budgets with flat timing, at SS for setup and FF for hold, and writes
 ``doc/port_budgets.rst``, which the integration notes include. An input that
 arrives earlier than its minimum delay after the tile's edge, or an output
-that the spine needs held past the edge, breaks the budget's minimum. On inputs the station flop's own clock
-to output keeps every arrival after the edge. On outputs the spine's hold
-requirement can lie after the edge (8.5 ps for ``st_`` of ``u_tile_ne`` on
-the 125.28 um tile). The tile's own clock to output covers it, and the hold
-slack across the tile edge stayed above 45 ps there.
+that the spine needs held past the edge, breaks the budget's minimum. On the
+final layouts the ``ld_`` and ``tin_`` inputs break the 25 ps minimum by up to
+8.4 ps, as described above. On outputs the spine's hold requirement lies after
+the edge by up to 6.2 ps (``tout_``), and by 8.5 ps on the previous outline,
+where the budget allows 0. The tile's own clock to output, 41 ps or more,
+covers it, and flat hold stays at +9.1 ps or more in every mode
+(``runs/flat_timing.rst``). A tile hardened again should hold its outputs for
+10 ps past the edge (``set_output_delay -min -10``).
 
 Placing a tile elsewhere
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -637,20 +673,7 @@ elsewhere:
    tile's constraints (``mxe_tile_common.sdc``) and the port percentages in
    its sign-off configuration together, and harden the tile again, since its
    hold buffers and port register placement follow the budget.
-=======
-The minimum input delay is 25 ps on every tile input that a station drives,
-because no such pin can change before the station flop's clock-to-output at
-FF. The routed cluster gives at least 39 ps from the station's clock pin to
-the tile pin (``runs/mxe_tile/05_hold_buffers.rst``). ``scan_in`` and
-``scan_en`` come from the cluster's own chains and ports and keep a minimum of
-0. The cluster's hold check on the tile pins, through the tile's timing view,
-covers the skew between the station and the tile's registers, and so does the
-flat timing across both levels.
 
-The slowest input path at the slow corner shows both shares. It runs from a
-second station to a tensor input register of ``u_tile_se``:
-
-=================================================  ===========  ======
 SRAM path budget
 ~~~~~~~~~~~~~~~~
 
@@ -677,12 +700,12 @@ its setup. The input path runs from the access register through the BIST mux
 and the hold buffers that the macro pins need (about 50 ps of hold at every
 corner). Since the BIST select is timed in every mode, the select of each
 macro input mux is a single-cycle path from the tile's select flop as well.
-All of these fit easily in 1 ns. On the final 120.96 um high tile the least
-setup slack of a functional SRAM path at the slow corner is
-(figure from the final run). On the 125.28 um high tile, with the select
-still held by case analysis, sign-off read 560.8 ps
-(``runs/mxe_tile/03_final_signoff.rst``). Both rest on the macros' typical
-view and are estimates.
+All of these fit in 1 ns. On the final tile the least setup slack of a
+functional SRAM path at the slow corner is 256.6 ps, into R1
+(``make check-sram-slack CHECK_STAGE=final`` on the layout and the SS
+parasitics of ``runs/mxe_tile/06_outline_signoff.rst``, estimate). The
+previous outline gave 584.0 ps with the select still held by case analysis
+(``runs/make_signoff.rst``). Both rest on the macros' typical view.
 
 Floorplan
 ---------
@@ -747,11 +770,17 @@ Figure                                    Value                         Run
 Die                                       77.76 x 120.96 um             ``make floorplan-tile``
                                                                         (``reports/floorplan.rpt``)
 Core                                      76.68 x 119.88 um             ``make floorplan-tile``
-Utilization, this specification, placed   54.4% (3,463 um2 of cells     ``make check-floorplan``
+Utilization, this specification, placed   54.2% (3,452 um2 of cells     ``make check-floorplan`` on the
+                                          on 6,363 um2)                 placed layout that was signed off
+Utilization, this specification, final    55.8% (3,551 um2 of cells     final DEF that was signed off
                                           on 6,363 um2)
-Utilization, this specification, final    (figure from the final run)
-``utilisation_pct``, sign-off             (figure from the final run)
+``utilisation_pct``, sign-off             69.4%                         tile's sign-off run
 ========================================  ============================  ====================================
+
+The layout that was signed off is that of the tile's whole sign-off run
+(``runs/mxe_tile/06_outline_signoff.rst``), whose fault check ran the
+floorplan check on it as its clean case. The final figure counts the cells
+and the taps of the final DEF.
 
 ``make check-floorplan`` holds the placed figure within one point of 54%. The
 final figure lies above the target because routing and the ECO add hold
@@ -776,7 +805,7 @@ the middle of the band, and the result banks sit at the south end next to the
 ``st_`` and ``tout_`` pins. Of three orders taken through routing, this one
 needed 6.7% less wire than the orders with the result banks next to the B
 banks, and every order kept more than 530 ps of slack on its SRAM paths
-(``runs/mxe_tile/02_macro_order.rst``, on the 125.28 um high tile).
+(``runs/mxe_tile/02_macro_order.rst``, on the previous outline).
 
 Cluster outline
 ~~~~~~~~~~~~~~~
@@ -888,8 +917,10 @@ Scan
 ~~~~
 
 Scan flops are swapped in after the power grid, and the chains are stitched by
-location after a first global placement. A chain holds at most 450 flops and
-stays within one clock domain, so no chain needs a lockup latch. No chain ends
+location after a first global placement. After the clock tree each chain is
+stitched again by clock leaf, keeping its flops and both ends, so that few
+links cross between leaves (``runs/mxe_tile/05_hold_buffers.rst``). A chain
+holds at most 450 flops and stays within one clock domain, so no chain needs a lockup latch. No chain ends
 on the first stage of a synchronizer.
 
 ==============  ===============================  =================================  ======
@@ -897,10 +928,10 @@ Level           Chains                           Ports                          
 ==============  ===============================  =================================  ======
 each tile       11, ten of 412 flops and one     ``scan_in[10:0]``,                 4,527
                 of 407, all on ``core_clk``      ``scan_out[10:0]``, spine side
-top             20, 19 on ``core_clk`` of up to  ``scan_in[63:44]``,                6,605
-                341 flops and one on             ``scan_out[63:44]``
-                ``reg_clk`` of 127
-cluster         64                               ``scan_in[63:0]``,                 24,713
+top             20, 19 on ``core_clk`` of 341    ``scan_in[63:44]``,                6,608
+                flops and one on ``reg_clk`` of  ``scan_out[63:44]``
+                129
+cluster         64                               ``scan_in[63:0]``,                 24,716
                                                  ``scan_out[63:0]``, west
 ==============  ===============================  =================================  ======
 
@@ -910,9 +941,12 @@ chain enters and leaves only through the tile's spine-side ports, and the top
 wires those ports to the cluster's west scan pins. Each tile chain covers one
 horizontal band of the tile, from the spine edge out and back. The chains in
 the RTL are open (``scan_out`` at 0) until the layout stitches them. The
-figures are those of ``runs/mxe_tile/01_rebuild.rst`` and
-``runs/mxe_cluster/01_first_route.rst``, where ``make check-floorplan`` and
-``make check-floorplan-cluster`` passed their scan checks.
+figures are those of ``make check-floorplan`` and
+``make check-floorplan-cluster`` on the placed layouts of both whole sign-off
+runs (``runs/mxe_tile/06_outline_signoff.rst``,
+``runs/mxe_cluster/08_outline_signoff.rst``). The shift simulation of both
+levels' netlists at commit 6b03c7b passed on every chain
+(``runs/scan_shift.rst``).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -939,46 +973,56 @@ The broadcast reaches all four tiles through the spine stations. The 128-word
 R banks ignore addresses 128 to 255. The data background is one bit, written
 to every bit of the word and expected on every bit of a read. ``BIST_FAIL``
 shows the sticky fail bit of each macro. The bench's ``test=bist`` read
-2,571 from ``BIST_CYCLES`` in the whole sign-off run of the tile, as counted
-above.
+2,571 from ``BIST_CYCLES`` in the whole sign-off runs of both levels, as
+counted above (``runs/signoff.csv``).
 
 Measured results
 ----------------
 
-The figures are those of the whole sign-off run of each level, which gave
-SIGNOFF PASS for the tile (``runs/mxe_tile/04_signoff_pass.rst``) and then for
-the top on the same RTL and GDS (``runs/mxe_cluster/06_signoff_pass.rst``).
-Slacks are at the slow corner for setup and at the worst corner for hold.
+The figures are those of the whole sign-off runs at the 54% outline, which
+gave SIGNOFF PASS for the tile (``runs/mxe_tile/06_outline_signoff.rst``) and
+then for the top on the tile's GDS and views
+(``runs/mxe_cluster/08_outline_signoff.rst``). Both runs wrote their figures
+to ``runs/signoff.csv``. Slacks are at the slow corner for setup and at the
+worst corner for hold.
 
 =========================================  ============================  ============================
 Figure                                     ``mxe_tile``                  ``mxe_cluster``
 =========================================  ============================  ============================
-Setup WNS, ``func`` and ``bist``           +34.5 ps                      +9.8 ps
-Hold, every mode                           +11.2 ps (FF)                 +13.2 ps (FF)
+Outline                                    77.76 x 120.96 um             195.264 x 250.56 um
+Die area (goal)                            9,405.8 um2 (9,550)           48,925 um2 (49,800)
+Setup WNS, ``func`` and ``bist``           +49.4 ps                      +65.2 ps
+Hold, every mode                           +11.2 ps (FF)                 +9.1 ps (FF)
 TNS, every mode and corner                 0                             0
-Clock latency and skew (SS)                352 ps, 30.2 ps               464 ps, 11.5 ps
-Port registers from the mean arrival       15.9 ps at most               4.5 ps at most
-SRAM path setup slack, ``func``            560.8 ps at least (estimate)
-Static IR drop, VDD and VSS (limit)        0.42%, 0.40% (0.5%),          0.93%, 0.96% (2.5%),
+Clock latency and skew (SS)                178 ps, 14.2 ps               275 ps, 9.4 ps
+Port registers from the mean arrival       5.9 ps at most                3.4 ps at most
+SRAM path setup slack, ``func``            256.6 ps at least (estimate)
+Static IR drop, VDD and VSS (limit)        0.42%, 0.40% (0.5%),          0.87%, 0.87% (2.5%),
                                            estimate                      estimate
-Power, ``test=workload`` at TT             45.6 mW, 32.9 mW of it in     197.6 mW with the four
+Power, ``test=workload`` at TT             43.6 mW, 32.9 mW of it in     189.6 mW with the four
                                            the macros (estimate)         tiles (estimate)
-Routed wire                                149,745 um                    281,597 um
+Routed wire                                151,183 um                    281,656 um
 Router violations                          0                             0
-DRC, LVS                                   pass, macros as black boxes   pass, macros as black boxes
+DRC, LVS                                   pass, macros as black boxes   pass, tiles traced to pins
+Mutants caught, all and control            28 of 30, 19 of 20            29 of 30, 19 of 20
 =========================================  ============================  ============================
 
 The macros' power is what their Liberty files and the figures planned above
-give, so power and IR drop are estimates. The top takes each tile at the
-tile's own 45.6 mW. The two drops add to 1.36% at most, within the 3% of the
-specification.
+give, so power and IR drop are estimates, and so are the paths through the
+macros. The top takes each tile at the tile's own 43.6 mW. The two drops add
+to 1.29% at most, within the 3% of the specification. The SRAM path slack is
+that of ``make check-sram-slack CHECK_STAGE=final`` on the signed-off tile
+with the run's SS parasitics. The DRC deck ran on 36 of the tile's 104
+windows and on 104 of the top's 520, as the sign-off command draws them.
 
-The mutant figures come from the bench and mutant checks of each level run on
-their own (``signoff run --only design,bench,mutants``) after the macro models
-gained their March C- and reset checks. The bench catches 28 of 30 mutants and
-19 of 20 in control logic at the tile, and 29 of 30 and 19 of 20 at the top.
-The checks in the macro models caught the earlier survivors below. Every
-mutant that still survives only changes when a gated clock has edges.
+The mutant figures are those of the same two runs. The checks in the macro
+models caught the earlier survivors in the first rows below. The five
+mutants that still survive change only when a gated clock has edges. An open
+gate changes no output, and the sign-off rules keep the bench outside the
+design, so the sign-off bench cannot see them. ``make check-clock-gating``
+counts the edges of every gated clock in its own simulation, and
+``make check-clock-gating-bad`` plants each survivor (``tests/cases``) and
+must see the check fail.
 
 .. list-table::
    :header-rows: 1
@@ -1001,24 +1045,29 @@ mutant that still survives only changes when a gated clock has edges.
      - top
      - ``test=reset_core`` with ``+reset_at=220``, R0 of ``u_tile_ne``
        enabled at edge 227, seven edges after the reset fell
-   * - Array clock enable held at 1 (``u_array_gate``, ``array_busy`` in
-       the enable, ``array_busy`` set by the reset)
+   * - Array clock enable held at 1 at the gate (tile survivor 7),
+       ``array_busy`` set by the reset (17), ``array_busy`` held at 1 in the
+       enable (91)
      - tile
-     - Survives. An open gate changes no output, so only a check on the
-       gated clock itself can see it, and the sign-off rules keep the bench
-       outside the design.
-   * - Test enable of a tile's array gate held at 1, BIST clock enable held
-       at 1 (``bist_clock_enable``)
+     - Survive in sign-off. ``make check-clock-gating``, the array clock
+       runs while idle (``clock_gate_enable_high``,
+       ``clock_gate_busy_reset_set``, ``clock_gate_busy_in_enable``)
+   * - Test enable of ``u_tile_ne``'s array gate held at 1 (top survivor
+       21), ``bist_active`` held at 1 in ``bist_clock_enable`` (104)
      - top
-     - Survives, for the same reason.
+     - Survive in sign-off. ``make check-clock-gating``, the gated clock runs
+       while idle (``clock_gate_ne_test_enable_high``,
+       ``clock_gate_bist_enable_high``)
 
 Flat timing across both levels (``make flat-timing``) reads each level's
-final netlist and parasitics from the sign-off runs, with each tile instance
-annotated by ``read_spef -path``, and times every mode at SS and FF. It
-passed with +13.9 ps of setup at SS and +5.2 ps of hold at FF
-(``runs/flat_timing.rst``). Hold across the tile edge is 6 to 8 ps worse flat
-than at either level alone, which is why each level keeps a hold margin of
-its own.
+final netlist and parasitics, with each tile instance annotated by
+``read_spef -path``, and times every mode at SS and FF. On the layouts of the
+two sign-off runs it passed with +49.4 ps of setup at SS and +9.1 ps of hold
+at FF (``runs/flat_timing.rst``), the same worst paths as the levels' own
+runs. Paths across the tile edge meet the variation of both trees at once.
+On the previous outline, with the tile's deep tree, that made flat hold 6 to
+8 ps worse than either level alone, which is why each level keeps a hold
+margin of its own.
 
 RTL freeze
 ----------
@@ -1027,6 +1076,8 @@ The RTL is frozen at commit 86336c6, the RTL on which both levels passed
 their whole sign-off runs. From then on, an RTL change needs a reason from a
 report, a review or a failing test, stated in its commit, and the CI run adds
 coverage to the bench and mutant checks. The tile outline that 54%
-utilization gives on this RTL is 77.76 x 125.28 um (51.8% placed, 57.7% with
-the tree, the hold buffers and the fill's taps), and the cluster outline that
-follows from it is 195.264 x 259.2 um.
+utilization gives on this RTL is 77.76 x 120.96 um (54.2% placed, 55.8% in
+the final layout, taps included), and the cluster outline that follows from
+it is 195.264 x 250.56 um. Both levels were signed off again at that outline
+on the frozen RTL (``runs/mxe_tile/06_outline_signoff.rst``,
+``runs/mxe_cluster/08_outline_signoff.rst``).

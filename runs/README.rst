@@ -57,6 +57,24 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0
      - 3,802 um2 of cells, 57.7% utilization
+   * - ``mxe_tile/05_hold_buffers``: clock nets out of the early repair,
+       chains by clock leaf, station minimum delay
+     - final, partial sign-off
+     - +46.6
+     - 0
+     - +13.2
+     -
+     - not run
+     - 978 hold buffers against 3,392, 3,582 um2 of cells
+   * - ``mxe_tile/06_outline_signoff``: 54% outline, M5 every 2.7 um, whole
+       sign-off
+     - sign-off, SIGNOFF PASS
+     - +49.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 77.76 x 120.96 um, 9,405.8 um2, 3,493 um2 of cells
    * - ``mxe_cluster/01_first_route``: first routed top
      - route
      - see record
@@ -105,14 +123,58 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0
      - 28,867 cells, 4,368 um2
-   * - ``flat_timing``: both levels flat, every mode at SS and FF
-     - flat timing
-     - +13.9
+   * - ``mxe_cluster/07_cell_growth``: the top's growth by kind, the tile's
+       hold fix applied to the top
+     - final, partial sign-off
+     - +49.6
      - 0
-     - +5.2
+     - +12.8
+     -
+     - not run
+     - 1,662 hold buffers against 5,366, 29,985 cells
+   * - ``mxe_cluster/08_outline_signoff``: top around the 120.96 um tile,
+       whole sign-off
+     - sign-off, SIGNOFF PASS
+     - +65.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 195.264 x 250.56 um, 48,925 um2, 25,337 cells
+   * - ``flat_timing``: both levels flat at the 54% outline, every mode at
+       SS and FF
+     - flat timing
+     - +49.4
+     - 0
+     - +9.1
      -
      -
      -
+   * - ``bist``: March C- from the control port, RTL and synthesized
+       netlists
+     - simulation, pass
+     -
+     -
+     -
+     -
+     -
+     - 2,571 cycles, fail bits as planted
+   * - ``scan_shift``: shift simulation of both levels' final netlists
+     - simulation, PASS at both levels
+     -
+     -
+     -
+     -
+     -
+     - 11 and 64 chains, 4,527 and 24,716 flops
+   * - ``handoff``: views of both levels and their checks
+     - hand-off views, 13 of 17 checks passed
+     -
+     -
+     -
+     -
+     -
+     - port times pass on the sign-off extraction, shift SDC open
    * - ``make_signoff``: both levels from a clean checkout
      - sign-off, SIGNOFF PASS at both levels
      - +9.8

@@ -4,6 +4,11 @@ set folder $::env(PORT_BUDGETS_DIR)
 set target $::env(PORT_BUDGETS_RST)
 set root [file normalize [file join [file dirname [info script]] ..]]
 set share 0.6
+
+# Minimum delays of the tile's constraints: station inputs change no earlier than 25 ps after the tile's edge,
+# scan inputs at the edge, and outputs may change at the edge
+set station_min 25.0
+set output_hold 0.0
 set tiles {
   u_tile_nw north-west R0
   u_tile_sw south-west R0
@@ -128,7 +133,8 @@ foreach {tile place orientation} $tiles {
         }
         set setup_budget $outside
         set setup_margin [expr {$setup_budget - $setup}]
-        set hold_margin $hold
+        set hold_budget [expr {$group eq "scan_" ? 0.0 : $station_min}]
+        set hold_margin [expr {$hold - $hold_budget}]
       } else {
         set setup Inf
         foreach item $slow {
@@ -148,7 +154,8 @@ foreach {tile place orientation} $tiles {
         }
         set setup_budget [expr {$period($mode,SS) - $outside}]
         set setup_margin [expr {$setup - $setup_budget}]
-        set hold_margin [expr {-$hold}]
+        set hold_budget $output_hold
+        set hold_margin [expr {$hold_budget - $hold}]
       }
       if {!$setup_pins || !$hold_pins} {
         lappend failures "$tile $group $direction: $setup_pins pins timed at SS and $hold_pins at FF, of $total"
@@ -156,7 +163,7 @@ foreach {tile place orientation} $tiles {
       }
       set timed [expr {$setup_pins == $hold_pins ? "$setup_pins of $total" : "$setup_pins (SS), $hold_pins (FF) of $total"}]
       lappend rows [list $tile $group $direction $timed $mode \
-        [ps $setup_budget] [ps $setup] [signed $setup_margin] 0.0 [ps $hold] [signed $hold_margin]]
+        [ps $setup_budget] [ps $setup] [signed $setup_margin] [ps $hold_budget] [ps $hold] [signed $hold_margin]]
     }
     if {!$found} {
       lappend failures "$tile $group: no pin"

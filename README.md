@@ -13,51 +13,70 @@ by a mode bit in its command.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit that
-records that run in `runs/`. Figures that involve the SRAM macros rest on their
-typical-only views and are estimates.
+Figures from commit e4818cd, at which the whole sign-off runs of both levels
+at the 54% outline are recorded, `runs/mxe_tile/06_outline_signoff.rst` and
+`runs/mxe_cluster/08_outline_signoff.rst`. The flat timing row is from commit
+d1d7eee. Figures that involve the SRAM macros rest on their typical-only views
+and planned power, and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +34.5 ps, cluster +9.8 ps | whole sign-off runs, `runs/mxe_tile/04_signoff_pass.rst` and `runs/mxe_cluster/06_signoff_pass.rst` |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | tile +11.2 ps, cluster +13.2 ps (FF) | as above |
-| Modes | func, shift (200 MHz), bist | all three timed at SS, TT and FF | as above |
-| Tensor latency, last operand beat in to first result out | at most 18 cycles | 14 cycles | bench `test=tensor_real`, `test=tensor_complex` |
-| 64 x 64 x 64 GEMM from loaded scratchpads | at most 2,600 cycles at 8 rows | 2,311 cycles | bench `test=workload` |
-| March C- over all 24 macros | under 16,000 cycles | 2,571 cycles | bench `test=bist` |
-| Tile outline | about 1:1.6 | 77.76 x 125.28 um (1:1.61) | `runs/mxe_tile/01_rebuild.rst` |
-| Tile utilization (cells and taps over core less macros) | 54% | 51.8% placed, 57.7% final; sign-off's `utilisation_pct` (macros counted) 70.3% | `make check-floorplan`, tile sign-off |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +49.4 ps, cluster +65.2 ps | whole sign-off runs |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | tile +11.2 ps, cluster +9.1 ps (FF) | whole sign-off runs |
+| Modes | func, shift (200 MHz), bist | all three timed at SS, TT and FF | whole sign-off runs |
+| Tensor latency, last operand beat in to first result out | at most 18 cycles | 14 cycles | bench `test=tensor_real`, `test=tensor_complex` in both sign-off runs |
+| 64 x 64 x 64 GEMM from loaded scratchpads | at most 2,600 cycles at 8 rows | 2,311 cycles | bench `test=workload` in both sign-off runs |
+| March C- over all 24 macros | under 16,000 cycles | 2,571 cycles | bench `test=bist` in both sign-off runs |
+| Die area | tile at most 9,550 um2, cluster at most 49,800 um2 | 9,405.8 um2, 48,925 um2 | sign-off `goals` at both levels |
+| Tile outline | about 1:1.6 | 77.76 x 120.96 um (1:1.56) | `make floorplan-tile`, tile sign-off |
+| Tile utilization (cells and taps over core less macros) | 54% | 54.2% placed, 55.8% final; sign-off's `utilisation_pct` (macros counted) 69.4% | `make check-floorplan` on the signed-off layout, final DEF |
 | Tile pins | all on the spine-side long edge | 499 signal pins on the east edge, M4 and M6 | `make check-floorplan` |
 | Channel between tiles | at most 10 um | 8.64 um | `make check-floorplan-cluster` |
 | Cluster edges | DSP north, NoC south, control and test west | as specified | `make check-floorplan-cluster` |
 | Routing layers | tile M1 to M6, top M7, M8 and M9 power | as specified | sign-off `routing` at both levels |
-| SLVT share | at most 28% at each level | 0% at both | `make check-slvt` |
-| Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42% VDD, 0.40% VSS; top 0.93% VDD, 0.96% VSS; 1.36% in all (estimate) | sign-off `ir` at both levels |
-| Functional SRAM path setup slack | at least 60 ps | 584.0 ps (estimate) | `make check-sram-slack CHECK_STAGE=final`, `runs/make_signoff.rst` |
-| Scan chains | at most 450 flops | tile 11 chains of 412 at most; top 20 chains of 341 at most | `make check-floorplan`, `make check-floorplan-cluster` |
-| Flat timing across both levels, every mode at SS and FF | no violation | setup +13.9 ps, hold +5.2 ps | `make flat-timing`, `runs/flat_timing.rst` |
+| SLVT share | at most 28% at each level | 0% at both | `make check-slvt CHECK_STAGE=final` |
+| Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42% VDD, 0.40% VSS; top 0.87% VDD, 0.87% VSS; 1.29% in all (estimate) | sign-off `ir` at both levels |
+| Functional SRAM path setup slack | at least 60 ps | 256.6 ps (estimate) | `make check-sram-slack CHECK_STAGE=final` with the tile sign-off's SS parasitics |
+| Scan chains | at most 450 flops | tile 11 chains of 412 at most; top 20 chains of 341 at most | `make check-floorplan`, `make check-floorplan-cluster`, `runs/scan_shift.rst` |
+| Flat timing across both levels, every mode at SS and FF | no violation | setup +49.4 ps, hold +9.1 ps | `make flat-timing`, `runs/flat_timing.rst` |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS `mxe_tile`, SIGNOFF PASS `mxe_cluster` | whole sign-off runs, figures in `runs/signoff.csv` |
 
 ## Status
 
-Both levels are signed off: the whole sign-off run gave SIGNOFF PASS for
-`mxe_tile` and then for `mxe_cluster` on the same RTL and GDS, with no
-pending item. The RTL is frozen at commit 86336c6. Since then an RTL change
-needs a reason from a report, a review or a failing test, stated in its
-commit. What the sign-off command does not measure is held by the project's
-own checks (`make checks`, `make scan-shift`, `make flat-timing`,
-`make check-floorplan`), and `doc/design_review.rst` lists each finding of
-the review with the run that covers it. The mutants that survive, each with
-its reason, are listed in `doc/plan.rst`. `make signoff` from a clean
-checkout rebuilt both levels, passed the tile and, once a Makefile fault in
-streaming the top's GDS was mended, the top and every one of the project's own
-checks (`runs/make_signoff.rst`).
+Closed: both levels are signed off at the 54% outline on the RTL frozen at
+commit 86336c6. The whole sign-off run gave SIGNOFF PASS for `mxe_tile` and
+then for `mxe_cluster` on the tile's GDS and views. The floorplan, SLVT and
+SRAM slack checks and flat timing passed on the signed-off layouts, and the
+scan shift simulation on the netlists of commit 6b03c7b.
+`doc/design_review.rst` lists each finding of the review with the run that
+covers it. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, stated in its commit.
+
+Open:
+
+- Five mutants survive the sign-off bench, three in the tile and two at the
+  top. Each holds a clock gate open, which changes no output.
+  `make check-clock-gating` counts the gated edges in its own simulation, and
+  `make check-clock-gating-bad` shows that it catches every one of them.
+- The top places three groups of stations away from their data flow (the
+  south tiles' second data station, the first NoC load station and the south
+  tiles' first return stations), which costs repeaters across the spine.
+  Placement regions for them were not tried
+  (`runs/mxe_cluster/07_cell_growth.rst`).
+- The DRC deck ran on a sample of windows, 36 of 104 in the tile and 104 of
+  520 at the top, with the macros as black boxes. LVS traces metal to the
+  cells' pins, since the kit has no LVS deck.
+- Power, IR drop and the SRAM paths are estimates, because the macros have
+  typical-only views and planned power.
+- The hand-off shift SDC leaves the BIST controller's gated registers
+  without a clock in an integrator's timer (`runs/handoff.rst`).
 
 ## Using the repository
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the four tools listed in `tools/README.rst`, which also says which tool runs
-each step. Everything else is built from this checkout.
+each step. `make signoff` also needs ImageMagick's `magick` for the layout
+pictures. Everything else is built from this checkout.
 
 | Command | What it does |
 |---|---|
