@@ -105,7 +105,7 @@ records in ``runs/`` have the figures.
      - The sign-off ``ir`` check at both levels, with the bump sites as
        sources and the required macro powers
      - Tile passed in tile sign-off, 0.42% on VDD and 0.40% on VSS against
-       0.5%. Top passed in cluster sign-off, 0.93% and 0.96% against 2.5%.
+       0.5%. Top passed in cluster sign-off, 0.87% on each against 2.5%.
        Both are estimates on the planned macro power.
    * - DR-8
      - minor
@@ -114,7 +114,7 @@ records in ``runs/`` have the figures.
      - These paths have their own line in the port budget.
      - Sign-off setup at SS on the paths from both inputs
      - Passed at the top in every mode and corner in cluster sign-off,
-       +9.8 ps worst setup at SS.
+       +65.2 ps worst setup at SS, on ``dsp_out_ready``.
    * - DR-9
      - minor
      - Two 76 um tiles and a 40 um spine need 192 um, not 190, and a 250 um
@@ -122,8 +122,8 @@ records in ``runs/`` have the figures.
      - The outline is derived from its parts, about 194 x 254 um with a
        10 um channel, and the west pins are listed with their layers.
      - ``make check-floorplan`` (die size, channel width and pin sides)
-     - Passed, 195.264 x 259.2 um with an 8.64 um channel and 209 west pins
-       (``runs/mxe_cluster/01_first_route.rst``).
+     - Passed, 195.264 x 250.56 um with an 8.64 um channel and 209 west pins
+       (``runs/mxe_cluster/08_outline_signoff.rst``).
    * - DR-10
      - minor
      - The plan's utilization excluded the macros, while the sign-off
@@ -131,10 +131,10 @@ records in ``runs/`` have the figures.
      - Utilization is defined once in the specification, and the README
        reports both figures.
      - ``make check-floorplan`` and the sign-off placement figure
-     - ``make check-floorplan`` passed, 51.8% placed
-       (``runs/mxe_tile/01_rebuild.rst``). Sign-off ``placement`` passed in
-       tile sign-off, ``utilisation_pct`` 70.3% against 57.7% by the
-       specification.
+     - ``make check-floorplan`` passed, 54.2% placed
+       (``runs/mxe_tile/06_outline_signoff.rst``). Sign-off ``placement``
+       passed in tile sign-off, ``utilisation_pct`` 69.4% against 55.8% by
+       the specification, final.
    * - DR-11
      - minor
      - A systolic GEMM with K = 512 and every operand at -128 sums to 2^23,
