@@ -168,13 +168,13 @@ estimates. The record of each run is in the folder of its level.
      -
      - 11 and 64 chains, 4,527 and 24,716 flops
    * - ``handoff``: views of both levels and their checks
-     - hand-off views, 13 of 17 checks passed
+     - hand-off views, 17 of 17 checks passed
      -
      -
      -
      -
      -
-     - port times pass on the sign-off extraction, shift SDC open
+     - tile Liberty within 0.58 ps of its own port timing
    * - ``make_signoff``: both levels from a clean checkout
      - sign-off, SIGNOFF PASS at both levels
      - +9.8
@@ -183,3 +183,11 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0
      - as the whole runs above
+   * - ``release``: release run from a clean checkout, ``--release``
+     - sign-off, SIGNOFF PASS at both levels
+     - +49.4, +65.2
+     - 0
+     - +11.2, +9.1
+     - 0
+     - 0
+     - 9,405.8 and 48,925 um2

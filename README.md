@@ -13,11 +13,13 @@ by a mode bit in its command.
 
 ## Targets and results
 
-Figures from commit e4818cd, at which the whole sign-off runs of both levels
-at the 54% outline are recorded, `runs/mxe_tile/06_outline_signoff.rst` and
-`runs/mxe_cluster/08_outline_signoff.rst`. The flat timing row is from commit
-d1d7eee. Figures that involve the SRAM macros rest on their typical-only views
-and planned power, and are estimates.
+Figures are those of the whole sign-off runs recorded at commit e4818cd
+(`runs/mxe_tile/06_outline_signoff.rst`, `runs/mxe_cluster/08_outline_signoff.rst`,
+`runs/signoff.csv`), which the release run of commit 5a9a01d reproduced
+exactly from a clean checkout (`runs/release.rst`). Flat timing is from commit
+d1d7eee and the release run. Figures that
+involve the SRAM macros rest on their typical-only views and planned power,
+and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,40 +38,43 @@ and planned power, and are estimates.
 | Routing layers | tile M1 to M6, top M7, M8 and M9 power | as specified | sign-off `routing` at both levels |
 | SLVT share | at most 28% at each level | 0% at both | `make check-slvt CHECK_STAGE=final` |
 | Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42% VDD, 0.40% VSS; top 0.87% VDD, 0.87% VSS; 1.29% in all (estimate) | sign-off `ir` at both levels |
-| Functional SRAM path setup slack | at least 60 ps | 256.6 ps (estimate) | `make check-sram-slack CHECK_STAGE=final` with the tile sign-off's SS parasitics |
+| Functional SRAM path setup slack | at least 60 ps | 256.6 ps on the tile sign-off's SS parasitics, 274.9 ps on the flow's (estimate) | `make check-sram-slack CHECK_STAGE=final`, with and without the sign-off SPEF; the second in the release run |
 | Scan chains | at most 450 flops | tile 11 chains of 412 at most; top 20 chains of 341 at most | `make check-floorplan`, `make check-floorplan-cluster`, `runs/scan_shift.rst` |
 | Flat timing across both levels, every mode at SS and FF | no violation | setup +49.4 ps, hold +9.1 ps | `make flat-timing`, `runs/flat_timing.rst` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS `mxe_tile`, SIGNOFF PASS `mxe_cluster` | whole sign-off runs, figures in `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS `mxe_tile`, SIGNOFF PASS `mxe_cluster`, with the release bars | release run, `runs/release.rst`, figures in `runs/signoff.csv` |
 
 ## Status
 
-Closed: both levels are signed off at the 54% outline on the RTL frozen at
-commit 86336c6. The whole sign-off run gave SIGNOFF PASS for `mxe_tile` and
-then for `mxe_cluster` on the tile's GDS and views. The floorplan, SLVT and
-SRAM slack checks and flat timing passed on the signed-off layouts, and the
-scan shift simulation on the netlists of commit 6b03c7b.
-`doc/design_review.rst` lists each finding of the review with the run that
-covers it. From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, stated in its commit.
+Release 1.0 (tag `v1.0`). Both levels are signed off at the 54% outline on
+the RTL frozen at commit 86336c6. `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout into an empty build folder rebuilt both levels from RTL to GDS
+and gave SIGNOFF PASS for `mxe_tile` and then for `mxe_cluster` with the
+release bars, and every project check passed (`runs/release.rst`). The
+review's findings are listed with the run that covers each in
+`doc/design_review.rst`. From the freeze on, an RTL change needs a reason from
+a report, a review or a failing test, stated in its commit.
 
-Open:
+Open, and not blocking sign-off:
 
 - Five mutants survive the sign-off bench, three in the tile and two at the
-  top. Each holds a clock gate open, which changes no output.
-  `make check-clock-gating` counts the gated edges in its own simulation, and
-  `make check-clock-gating-bad` shows that it catches every one of them.
+  top. Each holds a clock gate open, which changes no output, and the sign-off
+  bench may not look inside the design. `make check-clock-gating` counts the
+  gated edges in its own simulation and catches every one of them.
 - The top places three groups of stations away from their data flow (the
   south tiles' second data station, the first NoC load station and the south
-  tiles' first return stations), which costs repeaters across the spine.
+  tiles' first return stations), which costs repeaters along the spine.
   Placement regions for them were not tried
   (`runs/mxe_cluster/07_cell_growth.rst`).
+- The tile's hold budgets do not match what the top delivers: the earliest
+  `ld_` input arrives 16.6 ps after the tile's edge against a 25 ps minimum,
+  and the spine needs some outputs held 6.2 ps past the edge against 0. The
+  tile's hold margin covers both, as the top's sign-off and flat timing show
+  (`doc/port_budgets.rst`); a new hardening should budget 10 ps each way.
 - The DRC deck ran on a sample of windows, 36 of 104 in the tile and 104 of
-  520 at the top, with the macros as black boxes. LVS traces metal to the
-  cells' pins, since the kit has no LVS deck.
+  520 at the top, with the SRAM macros as black boxes. LVS traces metal to
+  the cells' pins, since the kit has no LVS deck.
 - Power, IR drop and the SRAM paths are estimates, because the macros have
   typical-only views and planned power.
-- The hand-off shift SDC leaves the BIST controller's gated registers
-  without a clock in an integrator's timer (`runs/handoff.rst`).
 
 ## Using the repository
 
@@ -83,8 +88,11 @@ pictures. Everything else is built from this checkout.
 | `make ci` | the test command: bench, mutants and design checks at both levels, the tile's flow through placement with its equivalence check, early sign-off of both levels and the floorplan and scan checks |
 | `make bench` | the twelve bench runs of the cluster testbench |
 | `make rows-sweep` | the GEMM runs against the model at 6, 7 and 8 rows |
-| `make signoff` | every level from RTL to GDS, the sign-off command on each, and the project's own checks |
+| `make signoff` | every level from RTL to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_ARGS=--release` for a release |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make check-views` | the hand-off views read back: pins and grid in both orientations, the tile's Liberty against its own timing, the top's constraints |
+| `make flat-timing`, `make port-budgets` | flat timing across both levels, and the tile port budget tables in `doc/port_budgets.rst` |
+| `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its failing case |
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
