@@ -407,11 +407,17 @@ Mode        Case analysis                                        Clocks
 ==========  ===================================================  ====================================
 ``func``    ``scan_en`` = 0, ``test_mode`` = 0                   ``core_clk`` 1.0 GHz, ``reg_clk``
                                                                  200 MHz
-``shift``   ``scan_en`` = 1, ``test_mode`` = 1, both resets      both at 200 MHz
-            held inactive
+``shift``   every scan flop's ``SE`` = 1, ``test_mode`` = 1,     both at 200 MHz
+            both resets held inactive
 ``bist``    ``scan_en`` = 0, ``test_mode`` = 0, and at the tile  ``core_clk`` 1.0 GHz, ``reg_clk``
             ``bist_en`` = 1                                      200 MHz
 ==========  ===================================================  ====================================
+
+In ``shift`` the scan flops' own enables are held, not the ``scan_en`` port,
+because the port is also the test enable of the two clock gates. Held at 1 it
+would leave the gates with a constant enable, through which an OpenSTA-based
+timer passes no edge, and the registers behind them would go untimed. Before
+scan insertion, where no scan flop exists, the port itself is held.
 
 The BIST select is a flop that a register write sets while the clock runs: the
 select register in ``u_bist`` at the top, and the tile's edge flop behind
