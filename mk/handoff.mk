@@ -63,7 +63,7 @@ puts "extraction: divider $divider"
 endef
 
 # Write a mode's constraints as the timer reads them on the final layout, with the clock tree built. The sourced
-# files and the port budgets' helper are then resolved, so the SDC stands alone; each budget names the register
+# files and the port budgets' procedure are then resolved, so the SDC stands alone; each budget names the register
 # nearest the mean clock arrival as its reference pin. The written reasons stay in the committed SDC.
 define handoff_constraints_tcl
 suppress_message STA 1212

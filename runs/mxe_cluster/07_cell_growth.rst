@@ -4,7 +4,7 @@ Cell growth of the top
 The top of ``56f143a`` (195.26 x 250.56 um, the four tiles as blocks) was
 synthesized to 19,181 cells and grew to 28,050 placed cells and 32,310 final
 cells, fill and tiles left out. The previous outline's top
-(``/var/cache/mxe-old``) grew alike, to 28,200 and 31,354. The cells were
+grew alike, to 28,200 and 31,354. The cells were
 sorted by the names that the flow gives them, and the hold buffers by the worst
 hold path through the first buffer of each tree, on the final layout with
 extracted wires and ``scan_en`` free, as the ECO times it.

@@ -31,7 +31,7 @@ staging registers. The station inputs (every input but ``scan_en`` and
 ``op_cmd`` (177). The macro inputs were the write data and address pins
 of all six banks. The flop-to-flop paths were the drain chain and the
 accumulators into ``tout_data``. The previous outline's final tile
-(``/var/cache/mxe-old``) had 3,597 hold buffers in the same proportions.
+had 3,597 hold buffers in the same proportions.
 
 Cause
 -----
