@@ -45,6 +45,9 @@ proc finite {value} {
 
 proc shown {path} {
   global root
+  if {[file pathtype $path] eq "relative"} {
+    return $path
+  }
   set path [file normalize $path]
   if {[string first $root/ $path] == 0} {
     return [string range $path [string length $root/] end]
