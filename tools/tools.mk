@@ -8,14 +8,17 @@ LAYPNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 # Timing session of the layout tool on a script: $(1) script
 timing_session = $(LAYPNR_RUN) $(1)
 
+# Layout tool session for the project checks, which read it from the environment: $(1) threads
+check_session = $(LAYPNR) -threads $(1) -no_splash -exit
+
 # Fail a step whose log shows a constraint that matched nothing or was not read
 define log_gate
 	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)|\[SDC-002\].*(nothing is named|names nothing|couldn.t read)' $(1); then \
 	  echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-# Environment of a layout step: $(1) level, $(2) corner
-layout_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
+# Environment of a layout step: $(1) level, $(2) corner; ROUTE_CHECK is the wiring and rule check of a routed database
+layout_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports ROUTE_CHECK=$(CURDIR)/tools/route_check.tcl \
   NETLIST=$(BUILD)/$(1)/synth/synth.v SDC_FILE=$($(1)_SDC_func) \
   ADDITIONAL_LEFS="$($(1)_LEFS)" LIB_FILES="$($(1)_LIBS_$(2))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
@@ -35,8 +38,8 @@ endef
 
 # Layout step: $(1) level, $(2) stage, $(3) previous product, $(4) corners beside the slow one, $(5) script if not the stage's
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha: $(3) $($(1)_SDC_func) $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow)) flow/$(1)/$(or $(5),$(2)).tcl flow/$(1)/setup.tcl $(wildcard flow/common/*.tcl) FORCE
-	$$(call stamp,$(THREADS) $(DONT_USE_CELLS) $($(1)_LEFS) $($(1)_LIBS_slow))
+$(BUILD)/$(1)/stamps/$(2).sha: $(3) $($(1)_SDC_func) $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow) $(if $(4),$($(1)_LIBS_fast))) flow/$(1)/$(or $(5),$(2)).tcl flow/$(1)/setup.tcl $(wildcard flow/common/*.tcl) tools/route_check.tcl FORCE
+	$$(call stamp,$(THREADS) $(DONT_USE_CELLS) $($(1)_LEFS) $($(1)_LIBS_slow) $(if $(4),$($(1)_LIBS_fast)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "layout: $(1) $(2)"
@@ -47,7 +50,7 @@ endef
 
 # Timing of one mode: $(1) level, $(2) stage, $(3) mode
 define timing_rules
-$(BUILD)/$(1)/stamps/$(2)_$(3).sha: $(BUILD)/$(1)/$(2).odb $($(1)_SDC_$(3)) $(wildcard constraints/$(1)_*.sdc) flow/common/timing.tcl flow/common/procs.tcl FORCE
+$(BUILD)/$(1)/stamps/$(2)_$(3).sha: $(BUILD)/$(1)/$(2).odb $($(1)_SDC_$(3)) $(wildcard constraints/$(1)_*.sdc) flow/common/timing.tcl flow/common/procs.tcl flow/common/rc.tcl FORCE
 	$$(call stamp,$($(1)_LEFS) $($(1)_LIBS_slow))
 $(BUILD)/$(1)/reports/$(2)_$(3).rpt: $(BUILD)/$(1)/stamps/$(2)_$(3).sha
 	@mkdir -p $(BUILD)/$(1)/logs
