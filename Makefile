@@ -116,13 +116,14 @@ abstract-cluster: $(BUILD)/$(CLUSTER)/abstract/$(CLUSTER).lef $(foreach corner,s
 
 .PHONY: check-floorplan check-floorplan-cluster check-floorplan-bad
 check-floorplan: $(BUILD)/$(TILE)/place.def
-	scripts/check_floorplan $(TILE) $(BUILD)/$(TILE)/place.def
+	CHECK_SESSION="$(call check_session,$(THREADS))" scripts/check_floorplan $(TILE) $(BUILD)/$(TILE)/place.def
 
 check-floorplan-cluster: $(BUILD)/$(CLUSTER)/place.def
-	CHECK_BLOCK_LEFS=$(BUILD)/$(TILE)/abstract/$(TILE).lef scripts/check_floorplan $(CLUSTER) $(BUILD)/$(CLUSTER)/place.def
+	CHECK_SESSION="$(call check_session,$(THREADS))" CHECK_BLOCK_LEFS=$(BUILD)/$(TILE)/abstract/$(TILE).lef \
+	  scripts/check_floorplan $(CLUSTER) $(BUILD)/$(CLUSTER)/place.def
 
 check-floorplan-bad: $(BUILD)/$(TILE)/bad/place.def
-	scripts/check_floorplan $(TILE) $< > $(BUILD)/$(TILE)/bad/check.log || true
+	CHECK_SESSION="$(call check_session,$(THREADS))" scripts/check_floorplan $(TILE) $< > $(BUILD)/$(TILE)/bad/check.log || true
 	grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/$(TILE)/bad/check.log
 	@for check in macros keepouts pins scan; do \
 	  grep -q "^FAIL $$check:" $(BUILD)/$(TILE)/bad/check.log || { echo "check_floorplan missed the spoiled $$check"; exit 1; }; \
@@ -132,7 +133,7 @@ check-floorplan-bad: $(BUILD)/$(TILE)/bad/place.def
 
 $(BUILD)/$(TILE)/bad/place.def: $(BUILD)/$(TILE)/place.def tests/cases/floorplan_bad.tcl
 	@mkdir -p $(@D)
-	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GOOD_DEF=$< BAD_DEF=$@ openroad -no_splash -exit tests/cases/floorplan_bad.tcl
+	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GOOD_DEF=$< BAD_DEF=$@ $(call check_session,$(THREADS)) tests/cases/floorplan_bad.tcl
 
 .PHONY: ci-flow
 ci-flow: place-tile equivalence-tile check-floorplan-bad check-floorplan

@@ -14,28 +14,36 @@ checks: check-slvt check-sram-slack check-reset-unknowns check-clock-gating
 checks-bad: check-slvt-bad check-sram-slack-bad check-reset-unknowns-bad flat-timing-bad check-clock-gating-bad
 
 # Floorplan checks on spoiled layouts, beside check-floorplan-bad
-.PHONY: check-floorplan-outline-bad check-floorplan-cluster-bad
-check-floorplan-bad: check-floorplan-outline-bad
+.PHONY: check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-cluster-bad
+check-floorplan-bad: check-floorplan-outline-bad check-floorplan-spares-bad
 
 check-floorplan-outline-bad: $(BUILD)/$(TILE)/bad/old_outline.def
-	scripts/expect_failure "FAIL utilization" scripts/check_floorplan $(TILE) $<
+	CHECK_SESSION="$(call check_session,$(THREADS))" scripts/expect_failure "FAIL utilization" scripts/check_floorplan $(TILE) $<
 
 $(BUILD)/$(TILE)/bad/old_outline.def: $(BUILD)/$(TILE)/place.def tests/cases/floorplan_old_outline.tcl
 	@mkdir -p $(@D)
-	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GOOD_DEF=$< BAD_DEF=$@ openroad -no_splash -exit tests/cases/floorplan_old_outline.tcl
+	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GOOD_DEF=$< BAD_DEF=$@ $(call check_session,$(THREADS)) tests/cases/floorplan_old_outline.tcl
+
+check-floorplan-spares-bad: $(BUILD)/$(TILE)/bad/no_spares.def
+	CHECK_SESSION="$(call check_session,$(THREADS))" scripts/expect_failure "FAIL spares" scripts/check_floorplan $(TILE) $<
+
+$(BUILD)/$(TILE)/bad/no_spares.def: $(BUILD)/$(TILE)/place.def tests/cases/floorplan_no_spares.tcl
+	@mkdir -p $(@D)
+	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GOOD_DEF=$< BAD_DEF=$@ $(call check_session,$(THREADS)) tests/cases/floorplan_no_spares.tcl
 
 check-floorplan-cluster-bad: $(BUILD)/$(CLUSTER)/bad/place.def
-	CHECK_BLOCK_LEFS=$(BUILD)/$(TILE)/abstract/$(TILE).lef scripts/check_floorplan $(CLUSTER) $< > $(BUILD)/$(CLUSTER)/bad/check.log || true
+	CHECK_SESSION="$(call check_session,$(THREADS))" CHECK_BLOCK_LEFS=$(BUILD)/$(TILE)/abstract/$(TILE).lef \
+	  scripts/check_floorplan $(CLUSTER) $< > $(BUILD)/$(CLUSTER)/bad/check.log || true
 	grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/$(CLUSTER)/bad/check.log
-	@for check in tiles pins scan; do \
+	@for check in tiles pins scan spare_reach stations; do \
 	  grep -q "^FAIL $$check:" $(BUILD)/$(CLUSTER)/bad/check.log || { echo "check_floorplan missed the spoiled $$check"; exit 1; }; \
 	done
-	@echo "check_floorplan failed the spoiled cluster on tiles, pins and scan, as it must"
+	@echo "check_floorplan failed the spoiled cluster on tiles, pins, scan, spare reach and stations, as it must"
 
 $(BUILD)/$(CLUSTER)/bad/place.def: $(BUILD)/$(CLUSTER)/place.def $(BUILD)/$(TILE)/abstract/$(TILE).lef tests/cases/floorplan_cluster_bad.tcl
 	@mkdir -p $(@D)
 	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(BUILD)/$(TILE)/abstract/$(TILE).lef" GOOD_DEF=$< BAD_DEF=$@ \
-	  openroad -no_splash -exit tests/cases/floorplan_cluster_bad.tcl
+	  $(call check_session,$(THREADS)) tests/cases/floorplan_cluster_bad.tcl
 
 # SLVT share at each level
 .PHONY: check-slvt check-slvt-tile check-slvt-cluster check-slvt-bad
@@ -50,16 +58,16 @@ check-slvt-bad:
 # Setup slack of the tile's SRAM paths in the functional mode
 .PHONY: check-sram-slack check-sram-slack-bad
 check-sram-slack: $(BUILD)/$(TILE)/$(CHECK_STAGE).def
-	CHECK_TREE=$(CHECK_TREE) scripts/check_sram_slack $(TILE) $< constraints/$(TILE)_func.sdc $(CHECK_SPEF)
+	CHECK_SESSION="$(call check_session,$(THREADS))" CHECK_TREE=$(CHECK_TREE) scripts/check_sram_slack $(TILE) $< constraints/$(TILE)_func.sdc $(CHECK_SPEF)
 
 # Each bad case adds its lines to the functional constraints: a squeezed margin, and a macro input left untimed.
 check-sram-slack-bad: $(BUILD)/$(TILE)/$(CHECK_STAGE).def
 	@mkdir -p $(CHECKS)/sram_slack
 	cat constraints/$(TILE)_func.sdc tests/cases/sram_slack_squeezed.sdc > $(CHECKS)/sram_slack/squeezed.sdc
-	CHECK_TREE=$(CHECK_TREE) scripts/expect_failure "macro sides under 60 ps" \
+	CHECK_SESSION="$(call check_session,$(THREADS))" CHECK_TREE=$(CHECK_TREE) scripts/expect_failure "macro sides under 60 ps" \
 	  scripts/check_sram_slack $(TILE) $< $(CHECKS)/sram_slack/squeezed.sdc $(CHECK_SPEF)
 	cat constraints/$(TILE)_func.sdc tests/cases/sram_untimed_input.sdc > $(CHECKS)/sram_slack/untimed.sdc
-	CHECK_TREE=$(CHECK_TREE) scripts/expect_failure "untimed pins without a reason" \
+	CHECK_SESSION="$(call check_session,$(THREADS))" CHECK_TREE=$(CHECK_TREE) scripts/expect_failure "untimed pins without a reason" \
 	  scripts/check_sram_slack $(TILE) $< $(CHECKS)/sram_slack/untimed.sdc $(CHECK_SPEF)
 
 # Control outputs of the cluster after reset, in four states
@@ -123,3 +131,19 @@ $(CLOCK_GATING_BAD): check-clock-gating-bad-%: tests/cases/clock_gate_%.sed
 	echo "scripts/expect_failure \"$$verdict\" scripts/check_clock_gating ..."; \
 	scripts/expect_failure "$$verdict" scripts/check_clock_gating $(CHECKS)/clock_gating/$*/run.log \
 	  $(call four_state_sim,$(CHECKS)/clock_gating/$*/files.f,clock_gating_tb)
+
+# Flow against sign-off: the flow's extraction and timing of the final layout beside the sign-off run's, each mode at SS
+# and FF; RC_SIGNOFF_OUT names the sign-off runs' folder
+RC_SIGNOFF_OUT ?= $(BUILD)/signoff
+.PHONY: rc-correlation
+rc-correlation: rc-correlation-$(TILE) rc-correlation-$(CLUSTER)
+define rc_correlation_rule
+.PHONY: rc-correlation-$(1)
+rc-correlation-$(1): $(BUILD)/$(1)/final.odb
+	@mkdir -p $(CHECKS)/rc_correlation
+	@$(call layout_env,$(1),slow) FAST_LIB_FILES="$($(1)_LIBS_fast)" RC_SESSION="$(call timing_session,)" \
+	  RC_SIGNOFF=$(RC_SIGNOFF_OUT)/$(1) RC_EXTRACT_ARGS="-context_depth 1" \
+	  scripts/rc_correlation $(1) $(CHECKS)/rc_correlation/$(1) > $(CHECKS)/rc_correlation/$(1).log 2>&1; \
+	  status=$$$$?; cat $(CHECKS)/rc_correlation/$(1).log; exit $$$$status
+endef
+$(foreach level,$(TILE) $(CLUSTER),$(eval $(call rc_correlation_rule,$(level))))

@@ -4,6 +4,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift bist
 HANDOFF_THREADS ?= 4
+
+# Extract and write the SDCs in OpenROAD, as the sign-off does. The layout tool gave 9% more wire capacitance and
+# other reference registers for the port budgets.
 HANDOFF_RUN = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
@@ -112,7 +115,7 @@ $(foreach level,$(TILE) $(CLUSTER),$(eval $(call handoff_rules,$(level))))
 
 # Checks of the hand-off views
 VIEWS_CHECKS := $(BUILD)/checks/views
-views_env = VIEWS_HANDOFF=$(HANDOFF) VIEWS_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+views_env = VIEWS_SESSION="$(call check_session,1)" VIEWS_HANDOFF=$(HANDOFF) VIEWS_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
   VIEWS_LIBS_slow="$(SLOW_LIB_FILES)" VIEWS_LIBS_typical="$(TYPICAL_LIB_FILES)" VIEWS_LIBS_fast="$(FAST_LIB_FILES)" \
   VIEWS_CLUSTER_DEF=$(BUILD)/$(CLUSTER)/final.def VIEWS_OUT=$(1)
 
