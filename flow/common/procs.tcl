@@ -13,7 +13,7 @@ proc write_stage {stage} {
 proc read_stage {stage} {
   source [file join $::env(MXE_FLOW) common read.tcl]
   read_db [stage_file $stage odb]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(MXE_FLOW)/common/rc.tcl
 }
 
 proc report_file {name} {

@@ -12,7 +12,7 @@ write_stage final
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] [stage_file final v]
 
 # Report timing on extracted wires, read into each corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -context_depth 1
 write_spef [stage_file final spef]
 foreach corner {slow fast} {
   read_spef -corner $corner [stage_file final spef]

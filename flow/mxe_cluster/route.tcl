@@ -31,5 +31,5 @@ check_supplies
 write_stage route
 
 # Report timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -context_depth 1
 report_timing_summary route

@@ -30,7 +30,7 @@ write_stage route
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] [stage_file route v]
 
 # Report timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -context_depth 1
 write_spef [stage_file route spef]
 read_spef [stage_file route spef]
 report_timing_summary route
