@@ -154,6 +154,9 @@ proc check_scan {chains clocks all_flops} {
   set plain 0
   foreach inst [$::block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[regexp {^SDF[HL]x} $name]} {
       incr scan_flops
     }

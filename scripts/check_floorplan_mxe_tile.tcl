@@ -155,3 +155,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 check_scan $chains [list $scan_clock] 1
+
+# Check the spare cells: whole groups, tied and placed, spread over the logic
+set spare_clock core_clk
+set spare_regions_x 2
+set spare_regions_y 4
+set spare_region_min_cells 200
+set spare_share_min 0.005
+set spare_share_max 0.012
+set spare_reach_max 25
+source [file join [file dirname [info script]] check_spares.tcl]

@@ -37,10 +37,16 @@ proc swap_scan_flops {} {
         lappend nets [[$iterm getMTerm] getName] $net
       }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
     foreach {pin net} $nets {
       [$scan_inst findITerm $pin] connect $net
+    }
+
+    # Keep the flop in its placement group
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
     }
     incr swapped
   }

@@ -6,7 +6,7 @@ source $::env(MXE_FLOW)/common/read.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(MXE_FLOW)/common/rc.tcl
 set block [ord::get_db_block]
 
 # Measure the synthesized netlist
@@ -36,7 +36,7 @@ foreach master $macro_masters {
 }
 
 # Derive the outline
-set core_area [expr {$cell_area * $growth / $utilization + $macro_area}]
+set core_area [expr {$cell_area * $growth * (1 + $spare_share) / $utilization + $macro_area}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set die_width [format %.3f [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]]
 # The width follows the aspect ratio, the height the core area on that width, so the utilization stays at its target.
@@ -44,12 +44,13 @@ set area_height [expr {$core_area / ($die_width - 2 * $core_margin) + 2 * $core_
 set stack_room [expr {$stack_height + 2 * ($core_margin + $macro_halo + $min_mouth_depth)}]
 set die_height [format %.3f [snap_up [expr {max($area_height, $stack_room)}] $y_grid]]
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-set planned_utilization [expr {$cell_area * $growth / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $macro_area)}]
+set planned_utilization [expr {$cell_area * $growth * (1 + $spare_share) / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $macro_area)}]
 set derivation [report_file floorplan.rpt]
 set summary [open $derivation w]
 puts $summary "synthesized cell area [format %.1f $cell_area] um2"
 puts $summary "macro area [format %.1f $macro_area] um2"
 puts $summary "growth $growth"
+puts $summary "spare share $spare_share"
 puts $summary "utilization $utilization"
 puts $summary "core area needed [format %.1f $core_area] um2"
 puts $summary "height for the area [format %.3f $area_height] um, for the macro stack [format %.3f $stack_room] um"

@@ -57,12 +57,28 @@ set scan_end_exclude {*first_q*}
 # Placement
 set place_density 0.62
 
+# Spare cells, one group at each point of the grid: a scan flop on the clock, a mux, two NANDs, two NORs, two
+# inverters, a buffer and a tie-high, tied low by the group's own tie cell
+set spare_pitch_x 19.44
+set spare_pitch_y 19.44
+set spare_keepout 1.0
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_flop_cell SDFHx1_ASAP7_75t_L
+set spare_cells [list $spare_flop_cell AO22x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R TIEHIx1_ASAP7_75t_R]
+
+# Reserve the spares' share of the cell area in the outline
+set spare_share 0.0075
+
 # Clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set hold_margin 10
+
+# The ECO repairs hold on the routed database only where it is below this target
+set eco_hold_target 0
 
 # Repair
 # Objects that the functional constraints hold but repair and the timing views must see free: none, since the
