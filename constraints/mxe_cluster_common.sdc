@@ -104,3 +104,8 @@ if {$test_mode} {
   # reg_rst_n has no phase relation to reg_clk, so its hold check means nothing.
   set_false_path -hold -from [get_ports reg_rst_n]
 }
+
+# Time the tile pins against the tiles' own budgets as well, where the layout flow asks for it
+if {[info exists ::tile_budgets] && $::tile_budgets} {
+  source [file join $here mxe_cluster_budgets.sdc]
+}

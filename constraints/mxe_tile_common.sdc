@@ -45,18 +45,30 @@ set_input_delay {*}$spine -max $outside $inputs
 set station_min 25
 set_input_delay {*}$spine -min $station_min $inputs
 
-# Scan inputs, which the cluster's chains and ports drive without a station
+# Scan inputs, which the cluster's ports drive without a station. The port takes half the shift period outside the
+# cluster, and the wire across the top and the enable's tree about 0.7 ns more at SS, so the spine gets 70% of the
+# period on these inputs and the tile 30%, which its own enable tree and first scan flops need well under.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$spine -max $outside $scan_inputs
+set scan_outside [expr {0.7 * $period}]
+set_input_delay {*}$spine -max $scan_outside $scan_inputs
 set_input_delay {*}$spine -min 0 $scan_inputs
 
-# Outputs by interface: command, store, tensor, BIST and scan
+# Outputs by interface: command, store, tensor and BIST, captured by the spine's stations
 set outputs [get_ports {
   op_done
   st_valid st_data[*]
   tout_valid tout_data[*]
   bist_fail[*]
-  scan_out[*]
 }]
 set_output_delay {*}$spine -max $outside $outputs
-set_output_delay {*}$spine -min 0 $outputs
+
+# Hold the station outputs for 30 ps after the edge. Every output register gives that with its clock-to-output and
+# output buffer at FF: the earliest output changed 39 ps after the edge, clock variation included, on the first layout
+# of release 1.1, which leaves the flow's 10 ps of hold margin. The spine's hold repair counts on it.
+set station_hold 30
+set_output_delay {*}$spine -min [expr {-$station_hold}] $outputs
+
+# Scan outputs, which the cluster's chains and ports take without a station
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$spine -max $outside $scan_outputs
+set_output_delay {*}$spine -min 0 $scan_outputs

@@ -25,7 +25,8 @@ port-budgets:
 	done; done
 	PORT_BUDGETS_DIR=$(PORT_BUDGETS) PORT_BUDGETS_RST=doc/port_budgets.rst tclsh scripts/port_budgets_table.tcl
 
-# The same with the BIST interface cut, which must fail and write no table
+# The same with the BIST interface cut, which must fail and write no table, and with a spine too fast for the
+# tiles' minimum delays, which must fail
 port-budgets-bad:
 	@test -n "$(call timing_session,-)" || { echo "port-budgets: the tool layer defines no timing_session"; exit 1; }
 	@rm -rf $(PORT_BUDGETS)/bad && mkdir -p $(PORT_BUDGETS)/bad
@@ -39,3 +40,8 @@ port-budgets-bad:
 	PORT_BUDGETS_DIR=$(PORT_BUDGETS)/bad PORT_BUDGETS_RST=$(PORT_BUDGETS)/bad/port_budgets.rst \
 	  scripts/expect_failure "FAIL port_budgets" tclsh scripts/port_budgets_table.tcl
 	@test ! -e $(PORT_BUDGETS)/bad/port_budgets.rst || { echo "port-budgets-bad: a table was written"; exit 1; }
+	@rm -rf $(PORT_BUDGETS)/fast && mkdir -p $(PORT_BUDGETS)/fast
+	@cp $(PORT_BUDGETS)/*.txt $(PORT_BUDGETS)/fast/
+	$(call port_budgets_measure,func,FF,tests/cases/port_budgets_fast_spine.sdc,$(PORT_BUDGETS)/fast)
+	PORT_BUDGETS_DIR=$(PORT_BUDGETS)/fast PORT_BUDGETS_RST=$(PORT_BUDGETS)/fast/port_budgets.rst \
+	  scripts/expect_failure "FAIL port_budgets: .* budgets broken" tclsh scripts/port_budgets_table.tcl

@@ -17,7 +17,8 @@ signoff-cluster: signoff-tile final-cluster gds-cluster picture-cluster
 	signoff run signoff/mxe_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-checks: signoff-cluster
-	$(MAKE) check-floorplan check-floorplan-cluster
+	$(MAKE) check-floorplan check-floorplan-cluster check-floorplan-bad check-floorplan-cluster-bad
 	$(MAKE) checks CHECK_STAGE=final
 	$(MAKE) scan-shift scan-shift-bad
 	$(MAKE) flat-timing
+	$(MAKE) port-budgets port-budgets-bad

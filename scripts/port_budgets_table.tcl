@@ -5,10 +5,13 @@ set target $::env(PORT_BUDGETS_RST)
 set root [file normalize [file join [file dirname [info script]] ..]]
 set share 0.6
 
-# Minimum delays of the tile's constraints: station inputs change no earlier than 25 ps after the tile's edge,
-# scan inputs at the edge, and outputs may change at the edge
+# The scan inputs come from the cluster's own ports, and their budget gives the spine 70% of the period
+set scan_input_share 0.7
+
+# Minimum delays of the tile's constraints: station inputs change no earlier than 25 ps after the tile's edge, scan
+# inputs at the edge, station outputs no earlier than 30 ps after it, and scan outputs at the edge
 set station_min 25.0
-set output_hold 0.0
+set station_hold 30.0
 set tiles {
   u_tile_nw north-west R0
   u_tile_sw south-west R0
@@ -116,7 +119,7 @@ foreach {tile place orientation} $tiles {
       set total [llength $slow]
       set setup_pins 0
       set hold_pins 0
-      set outside [expr {$share * $period($mode,SS)}]
+      set outside [expr {($group eq "scan_" && $direction eq "input" ? $scan_input_share : $share) * $period($mode,SS)}]
       if {$direction eq "input"} {
         set setup -Inf
         foreach item $slow {
@@ -157,7 +160,7 @@ foreach {tile place orientation} $tiles {
         }
         set setup_budget [expr {$period($mode,SS) - $outside}]
         set setup_margin [expr {$setup - $setup_budget}]
-        set hold_budget $output_hold
+        set hold_budget [expr {$group eq "scan_" ? 0.0 : $station_hold}]
         set hold_margin [expr {$hold_budget - $hold}]
       }
       if {!$setup_pins || !$hold_pins} {
@@ -228,8 +231,8 @@ lappend text "output's setup figure is the earliest required time at SS, the lat
 lappend text "figure the latest time at FF that the spine needs the old value held. A positive margin means that the"
 lappend text "spine uses less than the tile's budget. Pins that no path reaches are not timed: the command bits that the"
 lappend text "tile ignores, the sign extension of ``st_data`` and ``tout_data``, which the top does not read, ``st_valid``"
-lappend text "of every tile but ``u_tile_nw``, since the tiles store in lockstep, and ``scan_en``, which case analysis"
-lappend text "holds in every mode."
+lappend text "of every tile but ``u_tile_nw``, since the tiles store in lockstep. ``scan_en`` is timed in shift mode alone,"
+lappend text "as a scan input, since the functional and BIST modes hold it."
 lappend text ""
 
 # Show the clock edges of one mode where every mode has the same
@@ -283,3 +286,22 @@ puts $channel [join $text "\n"]
 close $channel
 file rename -force $target.new $target
 puts "port_budgets: [llength $rows] rows for [expr {[llength $tiles] / 3}] instances written to $target"
+
+# Fail on any budget that the spine breaks
+set broken 0
+foreach row $rows {
+  lassign $row tile group direction timed mode setup_budget setup setup_margin hold_budget hold hold_margin
+  if {$setup_margin < 0} {
+    puts "FAIL port_budgets: $tile $group $direction uses $setup ps at SS against a budget of $setup_budget ps"
+    incr broken
+  }
+  if {$hold_margin < 0} {
+    puts "FAIL port_budgets: $tile $group $direction holds $hold ps at FF against a budget of $hold_budget ps"
+    incr broken
+  }
+}
+if {$broken} {
+  puts "FAIL port_budgets: $broken budgets broken"
+  exit 1
+}
+puts "port_budgets: every budget met"

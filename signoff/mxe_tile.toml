@@ -22,7 +22,8 @@ sdc = ["constraints/mxe_tile_bist.sdc"]
 # Port budgets: every tile port is a flop-to-flop path through a spine station, and the spine takes 60% of the
 # period from its station flop to the tile pin and back, the tile 40% from the pin to its own port flop.
 # A station input changes no earlier than the station flop's clock-to-output at FF, of which 25 ps (2.5%) is
-# budgeted as its minimum delay. The scan ports, which the cluster's chains drive without a station, keep none.
+# budgeted as its minimum delay. The scan ports, which the cluster's chains drive without a station, keep none, and
+# their inputs give the spine 70% of the period, since they come from the cluster's own ports.
 [[timing.port]]
 name = "*"
 input_pct = [2.5, 60.0]
@@ -32,7 +33,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = "scan_*"
-input_pct = [0.0, 60.0]
+input_pct = [0.0, 70.0]
 output_pct = [0.0, 60.0]
 
 [[macro]]
@@ -62,15 +63,22 @@ reason = "the tile takes the whole command word, but bits [9:6] hold only the LO
 [[fault]]
 name = "floorplan_old_outline"
 build = "rm -f build/mxe_tile/bad/old_outline.def && make -o build/mxe_tile/place.def build/mxe_tile/bad/old_outline.def && cp build/mxe_tile/bad/old_outline.def build/mxe_tile/place.def"
-command = "scripts/check_floorplan mxe_tile build/mxe_tile/place.def"
+command = "make -o build/mxe_tile/place.def check-floorplan"
 says = "FAIL utilization"
 needs = ["build/mxe_tile/place.def"]
 
 [[fault]]
 name = "floorplan_spoiled"
 build = "rm -f build/mxe_tile/bad/place.def && make -o build/mxe_tile/place.def build/mxe_tile/bad/place.def && cp build/mxe_tile/bad/place.def build/mxe_tile/place.def"
-command = "scripts/check_floorplan mxe_tile build/mxe_tile/place.def"
+command = "make -o build/mxe_tile/place.def check-floorplan"
 says = "FAIL macros"
+needs = ["build/mxe_tile/place.def"]
+
+[[fault]]
+name = "floorplan_no_spares"
+build = "rm -f build/mxe_tile/bad/no_spares.def && make -o build/mxe_tile/place.def build/mxe_tile/bad/no_spares.def && cp build/mxe_tile/bad/no_spares.def build/mxe_tile/place.def"
+command = "make -o build/mxe_tile/place.def check-floorplan"
+says = "FAIL spares"
 needs = ["build/mxe_tile/place.def"]
 
 [[fault]]
@@ -90,13 +98,13 @@ needs = ["build/mxe_tile/final.v"]
 [[fault]]
 name = "sram_untimed_input"
 build = "cat tests/cases/sram_untimed_input.sdc >> constraints/mxe_tile_func.sdc"
-command = "CHECK_TREE=1 scripts/check_sram_slack mxe_tile build/mxe_tile/final.def constraints/mxe_tile_func.sdc"
+command = "make -o build/mxe_tile/final.def check-sram-slack CHECK_STAGE=final"
 says = "untimed pins without a reason"
 needs = ["build/mxe_tile/final.def"]
 
 [[fault]]
 name = "sram_slack_squeezed"
 build = "cat tests/cases/sram_slack_squeezed.sdc >> constraints/mxe_tile_func.sdc"
-command = "CHECK_TREE=1 scripts/check_sram_slack mxe_tile build/mxe_tile/final.def constraints/mxe_tile_func.sdc"
+command = "make -o build/mxe_tile/final.def check-sram-slack CHECK_STAGE=final"
 says = "macro sides under 60 ps"
 needs = ["build/mxe_tile/final.def"]

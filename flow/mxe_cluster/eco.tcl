@@ -4,6 +4,7 @@ source $::env(MXE_FLOW)/common/procs.tcl
 source $::env(MXE_FLOW)/mxe_cluster/setup.tcl
 read_stage route
 set ::clock_tree_built 1
+set ::tile_budgets 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -16,7 +17,7 @@ proc net_pins {net} {
 
 # Time the routed wires at both corners.
 # The extracted wires are read back from SPEF into each corner, because the incremental router drops those of extract_parasitics.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -context_depth 1
 write_spef [stage_file route spef]
 foreach corner {slow fast} {
   read_spef -corner $corner [stage_file route spef]
