@@ -146,7 +146,7 @@ VSS = [
 [[fault]]
 name = "floorplan_cluster_spoiled"
 build = "rm -f build/mxe_cluster/bad/place.def && make -o build/mxe_cluster/place.def -o build/mxe_tile/abstract/mxe_tile.lef build/mxe_cluster/bad/place.def && cp build/mxe_cluster/bad/place.def build/mxe_cluster/place.def"
-command = "CHECK_BLOCK_LEFS=build/mxe_tile/abstract/mxe_tile.lef scripts/check_floorplan mxe_cluster build/mxe_cluster/place.def"
+command = "make -o build/mxe_cluster/place.def -o build/mxe_tile/abstract/mxe_tile.lef check-floorplan-cluster"
 says = "FAIL tiles"
 needs = ["build/mxe_cluster/place.def", "build/mxe_tile/abstract/mxe_tile.lef"]
 

@@ -6,7 +6,7 @@ source $::env(MXE_FLOW)/common/read.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(MXE_FLOW)/common/rc.tcl
 set block [ord::get_db_block]
 
 # Derive the outline from two tiles, the spine and the channel
@@ -105,6 +105,128 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "pins: [llength $north] north, [llength $south] south, [llength $west] west"
+
+# Hold each spine station near the pins that it serves, in a band across the spine
+set spine_left [expr {$tile_width + $tile_halo}]
+set spine_right [expr {$die_width - $tile_width - $tile_halo}]
+set rows_bottom 1e9
+set rows_top 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set rows_bottom [expr {min($rows_bottom, [um [$box yMin]])}]
+  set rows_top [expr {max($rows_top, [um [$box yMax]])}]
+}
+set centres [dict create north $die_height south 0.0]
+set bands {}
+foreach {name prefixes place} $station_groups {
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach member $prefixes {
+      lassign $member prefix low high
+      if {![string equal -length [string length $prefix] $prefix $inst_name]} {
+        continue
+      }
+      # A prefix with a bit range takes only the bits of that range
+      if {$low ne ""} {
+        if {![regexp {^([0-9]+)\]} [string range $inst_name [string length $prefix] end] -> bit] || $bit < $low || $bit > $high} {
+          continue
+        }
+      }
+      lappend members $inst
+      set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+      break
+    }
+  }
+  if {![llength $members]} {
+    error "station group $name matches no cell"
+  }
+
+  # Take in the inverter or buffer that each station flop drives, since the scan flop has only QN and the placer closes
+  # the band to cells outside its groups
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && [regexp {^_[0-9]+_$} [$cell getName]] && [regexp {^(INV|BUF)} [[$cell getMaster] getName]] \
+              && [$cell getGroup] eq "NULL" && [lsearch -exact $members $cell] < 0} {
+          lappend members $cell
+          set area [expr {$area + [um [[$cell getMaster] getWidth]] * [um [[$cell getMaster] getHeight]]}]
+        }
+      }
+    }
+  }
+  lassign $place kind what other
+  switch $kind {
+    edge {
+      set centre [dict get $centres $what]
+    }
+    drives - takes {
+      set sum 0.0
+      set pins 0
+      foreach tile $what {
+        foreach iterm [[$block findInst $tile] getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {[string match scan_* $pin] || $pin eq "core_clk" || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          if {($kind eq "drives" && [$iterm isInputSignal]) || ($kind eq "takes" && [$iterm isOutputSignal])} {
+            set box [$iterm getBBox]
+            set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set sum [expr {$sum + $pin_y}]
+            incr pins
+          }
+        }
+      }
+      set centre [expr {$sum / $pins}]
+    }
+    between {
+      set centre [expr {([dict get $centres $what] + [dict get $centres $other]) / 2}]
+    }
+    at {
+      lassign $other from to
+      set centre [expr {[dict get $centres $from] + $what * ([dict get $centres $to] - [dict get $centres $from])}]
+    }
+  }
+  dict set centres $name $centre
+  set height [expr {max($station_min_height, $area / (($spine_right - $spine_left) * $station_density))}]
+  set low [expr {max($rows_bottom, min($centre - $height / 2, $rows_top - $height))}]
+  lappend bands [list $low [expr {$low + $height}] $name $members $centre]
+}
+
+# Join overlapping bands into one region
+set regions {}
+foreach band [lsort -real -index 0 $bands] {
+  lassign $band low high
+  if {[llength $regions] && $low < [lindex $regions end 1]} {
+    set last [lindex $regions end]
+    lset regions end [list [lindex $last 0] [expr {max([lindex $last 1], $high)}] [concat [lindex $last 2] [list $band]]]
+  } else {
+    lappend regions [list $low $high [list $band]]
+  }
+}
+set summary [open [report_file stations.rpt] w]
+set index 0
+foreach region $regions {
+  lassign $region low high members
+  set box [odb::dbRegion_create $block stations_$index]
+  odb::dbBox_create $box [dbu $spine_left] [dbu $low] [dbu $spine_right] [dbu $high]
+  foreach band $members {
+    lassign $band band_low band_high name cells centre
+    set group [odb::dbGroup_create $box $name]
+    foreach inst $cells {
+      $group addInst $inst
+    }
+    puts $summary [format "%-12s %4d cells, centre %6.1f um, region %d from %6.1f to %6.1f um" $name [llength $cells] $centre $index $low $high]
+  }
+  incr index
+}
+close $summary
+puts "stations: [llength $bands] groups in $index regions across the spine"
 
 # Insert taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $tile_halo -halo_width_y $tile_halo

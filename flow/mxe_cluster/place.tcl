@@ -2,6 +2,7 @@
 
 source $::env(MXE_FLOW)/common/procs.tcl
 source $::env(MXE_FLOW)/mxe_cluster/setup.tcl
+source $::env(MXE_FLOW)/common/spares.tcl
 read_stage scan
 
 # Build the scan_en tree by the library's limits before the constraints are read.
@@ -22,6 +23,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # Place for timing
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Add the spare cells
+insert_spares $spare_pitch_x $spare_pitch_y $spare_cells $spare_tie_cell $spare_flop_cell core_clk $spare_keepout
 
 # Repair slew, load and fan-out
 estimate_parasitics -placement

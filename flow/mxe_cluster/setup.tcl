@@ -17,6 +17,18 @@ set tile_places {
   u_tile_se east south MY
 }
 
+# Spine stations held in bands across the spine: at the mean place of the tile pins that a group drives or takes, at
+# a port edge, or at a fraction of the way between the places of two others. A member with a bit range takes only those
+# bits of a station. The placer closes a band to every cell outside its groups, the stations' own gates and buffers
+# among them. Every group held so cost wire, repeaters and hold buffers against the free placement, which keeps each
+# station between its source and its destinations (doc/plan.rst, Spine stations), so none is held. An entry reads:
+#   south_down2 {g_side[1].u_down2_} {drives {u_tile_sw u_tile_se}}
+#   noc_ld      {u_noc_ld.}          {at 0.33 {south south_down2}}
+#   south_up1_st {{g_return[2].u_up1_data.q[ 102 149} ...} {takes {u_tile_sw u_tile_se}}
+set station_groups {}
+set station_density 0.3
+set station_min_height 8.64
+
 # Pins
 set pins_north {dsp_}
 set pins_south {noc_}
@@ -81,6 +93,15 @@ set scan_end_exclude {*first_q*}
 
 # Placement
 set place_density 0.55
+
+# Spare cells as in the tile, on a grid of 10 x 11 that puts two columns into the spine and its middle row into the channels
+set spare_pitch_x 19.53
+set spare_pitch_y 22.78
+set spare_keepout 1.0
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_flop_cell SDFHx1_ASAP7_75t_L
+set spare_cells [list $spare_flop_cell AO22x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R TIEHIx1_ASAP7_75t_R]
 
 # Clock tree
 set clock_wire_layer M5

@@ -37,4 +37,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move the south tiles' second stations to the north end of the spine, beyond the first stations that feed them
+set moved 0
+set top [expr {[[$block getDieArea] yMax] - [ord::microns_to_dbu 10]}]
+foreach inst [$block getInsts] {
+  if {[string first {g_side[1].u_down2_} [string map {\\ {}} [$inst getName]]] == 0} {
+    $inst setLocation [lindex [$inst getLocation] 0] $top
+    incr moved
+  }
+}
+puts "spoiled: $moved cells of the south tiles' second stations moved to the north end"
+
+# Take out the spare groups of the two southmost grid levels, which leaves the NoC stations without spares nearby
+set removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_[0-9]+_} [$inst getName] -> level] && $level < 2} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "spoiled: $removed spare cells of the two southmost levels removed"
+
 write_def $::env(BAD_DEF)
