@@ -147,3 +147,12 @@ rc-correlation-$(1): $(BUILD)/$(1)/final.odb
 	  status=$$$$?; cat $(CHECKS)/rc_correlation/$(1).log; exit $$$$status
 endef
 $(foreach level,$(TILE) $(CLUSTER),$(eval $(call rc_correlation_rule,$(level))))
+
+# Leakage power of each level's final layout at SS, an estimate since the macros' views carry planned figures
+.PHONY: leakage
+leakage: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(CLUSTER)/final.odb
+	@for level in $(TILE) $(CLUSTER); do \
+	  $(MAKE) --no-print-directory leakage-$$level || exit 1; \
+	done
+leakage-%:
+	@$(call layout_env,$*,slow) $(call timing_session,scripts/leakage.tcl) 2>&1 | grep -E '^(leakage|FAIL)' | tee /dev/stderr | grep -q '^leakage'
