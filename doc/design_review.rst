@@ -3,15 +3,18 @@ Design review
 
 The plan was reviewed against the statement of work before design work began.
 The reviewers worked concrete cases through the plan and reported only faults
-that they could show. A second review added DR-12 to DR-14, and a review of
-the laid-out design DR-15 to DR-20. Each row gives the failing case, the fix
+that they could show. A second review added DR-12 to DR-14, a review of
+the laid-out design DR-15 to DR-20, and the review of release 1.0 DR-21 to
+DR-25. Each row gives the failing case, the fix
 that the specification now carries, and the bench run or flow run that covers
 it. A run is named by its bench plusargs (``test=...``) or by its make target.
 The Status column says whether that run has been made and what it gave. Tile
-sign-off is the whole sign-off run of the tile recorded in
-``runs/mxe_tile/06_outline_signoff.rst``, whose bench and gate-simulation
-checks run the cluster's bench with the tile inside, and cluster sign-off is
-that of the top in ``runs/mxe_cluster/08_outline_signoff.rst``. The run
+sign-off is the whole sign-off run of the tile, whose bench and
+gate-simulation checks run the cluster's bench with the tile inside, and
+cluster sign-off is that of the top. For DR-1 to DR-20 these are the runs
+recorded in ``runs/mxe_tile/06_outline_signoff.rst`` and
+``runs/mxe_cluster/08_outline_signoff.rst`` (release 1.0); for DR-21 to DR-25
+they are the runs of release 1.1 (``runs/release_1_1.rst``). The run
 records in ``runs/`` have the figures.
 
 .. list-table::
@@ -254,3 +257,65 @@ records in ``runs/`` have the figures.
      - ``make check-clock-gating`` and ``make check-clock-gating-bad`` (each
        of the five mutants and one more)
      - Passed; each case fails as it must.
+   * - DR-21
+     - moderate
+     - ``tools/README.rst`` ran the floorplan check, the views check and the
+       hand-off extraction and SDCs in OpenROAD, and flat timing in OpenSTA,
+       with no reason given, where the open tools may stand in only for a
+       step that the project's tools were seen to fail at.
+     - Each of these steps, and the SRAM slack check, was run in the layout
+       tool. The floorplan check, the views check's pins and ports and the
+       SRAM slack check now run there; for the hand-off extraction, the
+       hand-off SDCs, the views check's modes, flat timing and the layout
+       pictures, ``tools/README.rst`` records the command and what the layout
+       tool did wrong.
+     - ``make check-floorplan``, ``make check-floorplan-cluster``,
+       ``make check-views``, ``make check-sram-slack`` and their failing
+       cases; ``tools/README.rst``, "Open tools"
+     - Passed on the 1.1 layouts with the checks in laypnr; each failing case
+       fails as it must.
+   * - DR-22
+     - minor
+     - A clone of ``main`` carries no tag, so the README's "tag v1.0" named
+       nothing that a reader of the repository could find.
+     - ``doc/releases.rst`` keeps each release's commit, changes, verdicts
+       and known limits, and the README names the current release and its
+       commit.
+     - ``doc/releases.rst``
+     - Written for 1.0 and 1.1.
+   * - DR-23
+     - minor
+     - The release run's layouts were identical to the recorded ones; a later
+       release must show the same.
+     - The release record compares the rebuilt final DEFs and GDS of both
+       levels with those of the recorded sign-off runs by their SHA-256.
+     - The release run of 1.1, ``runs/release_1_1.rst``
+     - Made in the release run of 1.1 (``runs/release_1_1.rst``).
+   * - DR-24
+     - moderate
+     - The top met the tile's budgets only through the tile's real timing:
+       ``ld_`` inputs arrived 16.6 ps after the tile's edge against the
+       tile's 25 ps minimum, and the spine needed tile outputs held 6.2 ps
+       past the edge against 0. A tile ECO within its budgets could break the
+       top without either level's sign-off seeing it.
+     - The top's ECO times every station pin of every tile against the
+       budgets' maximum and minimum delays as well as through the tile's
+       timing view, and repairs hold on the spine's side; the tile holds its
+       station outputs for 30 ps, and its scan inputs give the spine 70% of
+       the shift period. The budget check fails on any negative margin.
+     - ``make port-budgets`` (``doc/port_budgets.rst``) and
+       ``make port-budgets-bad`` (``tests/cases/port_budgets_fast_spine.sdc``)
+     - Passed on the 1.1 layouts: every margin 0 or more (least +190.5 ps
+       setup, +15.7 ps hold); both bad cases fail as they must.
+   * - DR-25
+     - moderate
+     - The flow's extraction gave 9% more wire capacitance than sign-off's,
+       so the flow repaired against wires that sign-off does not see, and its
+       setup slack read 6 ps (tile) and 13.5 ps (top) below sign-off's.
+     - The flow's layer and via RC is fitted to sign-off's extraction
+       (``flow/common/rc.tcl``), and the flow extracts with one layer of
+       surroundings.
+     - ``make rc-correlation`` on the final layouts against the sign-off runs
+     - Made on the 1.1 layouts: capacitance +3.1% (tile) and +1.1% (top);
+       setup and hold within 3.1 ps of sign-off's but for two paths that
+       ``doc/plan.rst`` explains (7.2 and 5.8 ps).

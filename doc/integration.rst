@@ -10,10 +10,10 @@ resets, a power mesh fed from the bumps above it, and the three interfaces that
 ``doc/interface.rst`` specifies. The design itself, its floorplan, its budgets
 and the measured results are in ``doc/plan.rst``.
 
-The measured figures below are those of the layouts that the whole sign-off
-runs passed at this outline, unless the text names another run. The runs are
-recorded in ``runs/mxe_tile/06_outline_signoff.rst`` for the tile and in
-``runs/mxe_cluster/08_outline_signoff.rst`` for the cluster.
+The measured figures below are those of the layouts of release 1.1, which the
+whole sign-off runs passed, unless the text names another run. The runs are
+recorded in ``runs/release_1_1.rst``, and the releases in
+``doc/releases.rst``.
 
 Outline and placement
 ---------------------
@@ -134,13 +134,13 @@ each clock pin as the cell's clock tree path, so your timer sees it.
 =================================================  ============================
 Figure, at the slow corner                         Value
 =================================================  ============================
-``core_clk``, mean arrival at the registers        275 ps
-``core_clk``, skew                                 9.4 ps
-``core_clk``, port registers from the mean         3.4 ps at most
-``reg_clk``, mean arrival at the registers         85 ps
+``core_clk``, mean arrival at the registers        294 ps
+``core_clk``, skew                                 11.9 ps
+``core_clk``, port registers from the mean         7.4 ps at most
+``reg_clk``, mean arrival at the registers         72 ps
 =================================================  ============================
 
-The figures are those of the cluster's sign-off run. The mean arrival at each
+The figures are those of the cluster's sign-off run of release 1.1. The mean arrival at each
 tile's registers, seen from the cluster's ``core_clk`` pin, is in the tile
 port budgets below.
 
@@ -213,20 +213,27 @@ tree to the enables of the output stage (129 and 257 flops). Every output
 comes from a flop, and the handshake outputs pass the reset gate after it. The
 scan ports of the ``reg_clk`` chain (chain 63) are timed against ``reg_clk``,
 all others against ``core_clk``. The least setup slack of these paths at the
-slow corner is +65.2 ps, from ``dsp_out_ready`` into the enables of the DSP
-output register, and the least slack of an output is +88.4 ps
-(``dsp_in_ready``).
+slow corner is +37.9 ps, from ``dsp_out_ready`` into the enables of the DSP
+output register, and the least slack of an output in ``func`` is +97.0 ps
+(``scan_out[50]``; ``dsp_in_ready`` +100.2 ps, timed in OpenSTA on the
+sign-off run's netlist and SS parasitics).
 
 Tile port budgets
 -----------------
 
-Each tile is built to a budget of its own. Every tile port is a flop-to-flop
-path through a spine station, and the tile's constraints give the spine 60% of
-the period outside every tile port, from its station flop to the tile pin and
-back, with a minimum of 0. The derivation is in ``doc/plan.rst`` ("Tile
-ports"), with the steps to re-budget a tile placed elsewhere. The tables below
-compare that budget with what flat timing across both levels measures at each
-instance's pins. ``make port-budgets`` writes them.
+Each tile is built to a budget of its own. Every station port of a tile is a
+flop-to-flop path through a spine station, and the tile's constraints give the
+spine 60% of the period outside it, from its station flop to the tile pin and
+back. A station input changes no earlier than 25 ps after the tile's edge, and
+the tile holds its station outputs until 30 ps after it. The scan inputs,
+which come from the cluster's ports, give the spine 70% of the shift period,
+and the scan ports keep a minimum of 0. The top's ECO times every station pin
+against these budgets as well as through the tile's timing view, so a tile
+that keeps its budgets fits the top whatever its own timing. The derivation
+is in ``doc/plan.rst`` ("Tile ports"), with the steps to re-budget a tile
+placed elsewhere. The tables below compare each budget with what flat timing
+across both levels measures at each instance's pins. ``make port-budgets``
+writes them and fails on a negative margin.
 
 .. include:: port_budgets.rst
 
@@ -279,9 +286,9 @@ figure.
 ==================================  ================================
 Figure                              Value
 ==================================  ================================
-Power, cluster, workload at TT      189.6 mW, 174.5 mW in the tiles
-Power, one tile                     43.6 mW, 32.9 mW in the macros
-Static drop, top                    0.87% VDD, 0.87% VSS
+Power, cluster, workload at TT      190.8 mW, 175.5 mW in the tiles
+Power, one tile                     43.9 mW, 32.9 mW in the macros
+Static drop, top                    0.88% VDD, 0.87% VSS
 Static drop, tile                   0.42% VDD, 0.40% VSS
 ==================================  ================================
 
@@ -365,6 +372,77 @@ The macros are numbered A0, A1, B0, B1, R0, R1 (0 to 5) in each tile. A run
 takes 2,571 cycles against the limit of 16,000 (the bench's ``test=bist`` in
 the sign-off runs of both levels).
 It leaves every scratchpad word at 0, so load the scratchpads after it.
+
+Metal-only changes
+------------------
+
+Both levels carry spare cells in their base layers, so that a late fix can be
+made in metal and vias alone. Each group has one cell of each kind below, all
+of the same row, and a tie cell that holds every input low. The plan derives
+the mix, count and spacing (``doc/plan.rst``, "Spare cells").
+
+==============  =======================  ==============================================================================
+Instance        Cell                     Pins as delivered
+==============  =======================  ==============================================================================
+``_0``          ``SDFHx1_ASAP7_75t_L``   ``CLK`` on the level's ``core_clk`` tree; ``D``, ``SI``, ``SE`` on the tie net
+``_1``          ``AO22x1_ASAP7_75t_R``   inputs on the tie net
+``_2``, ``_3``  ``NAND2x1_ASAP7_75t_R``  inputs on the tie net
+``_4``, ``_5``  ``NOR2x1_ASAP7_75t_R``   inputs on the tie net
+``_6``, ``_7``  ``INVx2_ASAP7_75t_R``    input on the tie net
+``_8``          ``BUFx4_ASAP7_75t_R``    input on the tie net
+``_9``          ``TIEHIx1_ASAP7_75t_R``  output open, a constant 1
+``_tie``        ``TIELOx1_ASAP7_75t_R``  output on the tie net ``spare_L_C_lo``
+==============  =======================  ==============================================================================
+
+A group's instances are ``spare_L_C_N``, L and C being its row and column on
+the grid, counted from the south-west corner. Every output but the tie cell's
+is open. The tile has 22 groups on a 4 x 6 grid. The top has 26 groups on a
+10 x 11 grid, two columns in the spine and the middle row in the west
+channel; the grid points with no logic within their pitch, over the tiles and
+in the east channel, have none. No logic cell lies more than 25 um from a
+group (``make check-floorplan``, ``make check-floorplan-cluster``). The
+gates, tie cells and tie nets are ``dont_touch`` in the databases. The spare
+flops are on no scan chain, and their clock pins are leaves of the level's
+tree like any other register's.
+
+A change is made on the final database of the level that it touches
+(``build/LEVEL/final.odb`` after ``make final-tile`` or ``make
+final-cluster``), with the constraints, parasitics and sign-off of that
+level:
+
+1. Work out the change as gates and registers, from the RTL change
+   synthesized alone, and pick a group near the nets that it touches.
+2. In a layout session on the final database, disconnect each spare input
+   that the change uses from its tie net and connect it to its new net,
+   connect the spare outputs, and disconnect the old driver or load where the
+   change replaces one. Place, size or move no cell: ``detailed_placement``,
+   repair and fill are not run, so every cell stays where it is.
+3. Start an incremental route (``global_route -start_incremental``), destroy
+   the wires of every net whose pins changed (``odb::dbWire_destroy``), end
+   it (``global_route -end_incremental``) and run ``detailed_route`` between
+   the level's routing layers only.
+4. Extract, time every mode at SS and FF, write the final database, netlist,
+   GDS and views again, and run the level's whole sign-off. A tile change
+   needs the top's sign-off again too, on the new tile views, since the top
+   times the tile pins against the views as well as the budgets.
+5. Compare the new GDS with the old one: an XOR of every layer up to and
+   including M1 must be empty.
+
+======================  ================================  ================================
+Layer                   Tile                              Top
+======================  ================================  ================================
+May change              V1, M2 to M6 and the vias         V1, M2 to M7 and the vias
+                        between them                      between them
+Must not change         M1 and every layer below it, the  M1 and every layer below it, the
+                        M5 and M6 supply straps           M7 straps, M8 and M9
+======================  ================================  ================================
+
+M1 holds the cells' own pins and rails and carries no routing, so a change
+reaches a spare's pins through V1 from M2. The router keeps to the level's
+signal layers, M2 to M6 in the tile and M2 to M7 at the top, the same as
+the first route. A change that needs more than a few groups, a new clock
+branch or a changed macro connection is a base-layer change: lay the level
+out again from the new RTL.
 
 Runs behind the views
 ---------------------

@@ -467,15 +467,18 @@ Mean arrival at each tile's registers             ``doc/port_budgets.rst``
 ================================================  ============================
 
 The insertion delay is the early and late clock tree path, rising edge, by
-input slew, of the tile's slow view that the top's sign-off run read. The
-top's mean arrival and skew are those of that run
+input slew, of the tile's slow view that the top's sign-off run of release
+1.0 read. The top's mean arrival and skew are those of that run
 (``runs/mxe_cluster/08_outline_signoff.rst``). Seen from its own clock pin,
-the tile's tree has a mean arrival of 178 ps with 14.2 ps of skew in the
+the tile's tree had a mean arrival of 178 ps with 14.2 ps of skew in the
 tile's sign-off run (``runs/mxe_tile/06_outline_signoff.rst``). The mean
 arrival at each tile's registers is measured by flat timing for each tile
 instance and corner (``make port-budgets``), 282 to 286 ps at SS, and every
 tile port budget counts from it. The tile clock pins are derived from it,
-less the tile's own 178 ps.
+less the tile's own 178 ps. In the sign-off runs of release 1.1 the top's
+mean arrival is 294 ps with 11.9 ps of skew, the tile's own 177 ps with
+12.4 ps, and the mean arrival at each tile's registers 283 to 286 ps at SS
+(``runs/release_1_1.rst``, ``doc/port_budgets.rst``).
 
 Clock gates
 ~~~~~~~~~~~
@@ -561,9 +564,10 @@ Input               Enables         Time for the tree (estimate)
 
 The enables are the output register's data and valid flops. The time is the
 inside share less 30 ps of uncertainty and about 40 ps of setup. The top's
-sign-off run times these paths with the rest, and its least setup slack,
-+65.2 ps at SS, is on ``dsp_out_ready`` into the DSP output register
-(``runs/mxe_cluster/08_outline_signoff.rst``).
+sign-off run times these paths with the rest, and its least setup slack is
+on ``dsp_out_ready`` into the DSP output register: +65.2 ps at SS in release
+1.0 (``runs/mxe_cluster/08_outline_signoff.rst``) and +37.9 ps in release 1.1
+(``runs/release_1_1.rst``).
 
 Tile ports
 ~~~~~~~~~~
@@ -572,18 +576,25 @@ Every tile input but ``scan_en`` is registered at the tile edge and every
 tile output comes from a register, so each tile port lies on a flop-to-flop
 path to or from a spine station. The tile's constraints and its sign-off
 configuration (``signoff/mxe_tile.toml``) give the spine 60% of the period on
-every tile port, from its station flop to the tile pin and back, and the tile
-the remaining 40%. The minimum delay outside is 0, so an input may change as
-early as the tile's clock edge and the tile must hold its own inputs. Both
-shares count from the tile's clock edge, the mean clock arrival at its
-registers.
+every station port, from its station flop to the tile pin and back, and the
+tile the remaining 40%. The scan inputs come from the cluster's own ports
+with no station between, and give the spine 70%. Every share counts from the
+tile's clock edge, the mean clock arrival at its registers.
 
-================  ==========  ===============  =============
-Mode              Period      Spine (outside)  Tile (inside)
-================  ==========  ===============  =============
-func, bist        1.0 ns      600 ps           400 ps
-shift             5.0 ns      3.0 ns           2.0 ns
-================  ==========  ===============  =============
+================  ==========  ===============  =============  ==================
+Mode              Period      Spine (outside)  Tile (inside)  Minimum outside
+================  ==========  ===============  =============  ==================
+func, bist        1.0 ns      600 ps           400 ps         inputs 25 ps,
+                                                              outputs held 30 ps
+shift, scan       5.0 ns      3.5 ns (70%)     1.5 ns         0
+inputs
+shift, scan       5.0 ns      3.0 ns           2.0 ns         0
+outputs
+================  ==========  ===============  =============  ==================
+
+A station input changes no earlier than 25 ps after the tile's edge, and a
+station output holds its old value until 30 ps after the edge, so the spine
+may capture it as late as that. The scan ports keep a minimum of 0.
 
 The tile's share is fixed by its structure. Behind every pin there is an
 input buffer, the hold buffers that the minimum input delay calls for, and a
@@ -598,19 +609,51 @@ through the tiles' own trees. The second station of each side drives the pins
 of a north and a south tile, spread along 121 um of tile edge. The split gives
 the tile what its structure needs with margin and the spine the rest.
 
-The minimum input delay is 25 ps on every tile input that a station drives,
-taken from the least delay from a station's clock pin to a tile pin in the
-routed cluster at FF, 39 ps (``runs/mxe_tile/05_hold_buffers.rst``).
-``scan_in`` and ``scan_en`` come from the cluster's own chains and ports and
-keep a minimum of 0. Measured from the tile's edge rather than from the
-station's clock pin, the figure is smaller, because the stations are clocked
-up to 22 ps ahead of the tiles' registers: the earliest ``ld_`` input reaches
-its pin 16.6 ps after the edge at FF and the earliest ``tin_`` input 24.7 ps
-after it (``doc/port_budgets.rst``). Both lie inside the 25 ps minimum. The
-tile's hold margin covers the difference, which the cluster's hold check on
-the tile pins, through the tile's timing view, and the flat timing across both
-levels show (+9.1 ps at FF). A tile hardened again should take 10 ps as its
-station-input minimum.
+The minimum input delay of 25 ps on the station inputs is taken from the
+least delay from a station's clock pin to a tile pin in the routed cluster at
+FF, 39 ps (``runs/mxe_tile/05_hold_buffers.rst``), less a margin. The 30 ps
+that the tile holds its station outputs is what its output registers give
+with their clock to output and the output buffer at FF: on the first layout
+of release 1.1, with 20 ps held, the tile's hold check on its outputs kept
+19.3 ps of slack at FF, so the outputs could be held for 39.3 ps, and 30 ps
+leaves the tile's flow about its hold margin of 10 ps. The 70% on the scan inputs follows from the cluster's scan ports,
+which take half the shift period outside the cluster, and the wire and
+buffers of the enable's tree across the top, which took 0.54 to 0.81 ns
+from the port's budget to the tiles' ``scan_en`` pins at SS on the first
+layout of release 1.1, past the 0.5 ns that 60% would leave; the tile's own
+enable tree and first scan flops used all but 464.6 ps of its 1.5 ns in the
+tile's shift sign-off at SS.
+
+Release 1.0 met these minimums only through the tile's real timing: the top
+timed the tile pins through the tile's timing view, whose arcs carry the
+tile's actual clock to output and input hold, so a tile changed within its
+budgets could break the top. Since release 1.1 the top's ECO also times every
+station pin of every tile against the budgets
+(``constraints/mxe_cluster_budgets.sdc``, read where ``::tile_budgets`` is
+set) and repairs hold on the spine's side:
+
+- An output delay at each tile input: at most the tile's 40% before the next
+  edge, and a minimum of 25 ps. It takes the place of the view's own check
+  there, which the budget contains.
+- An input delay at each tile output: the spine's 60% at most, and the 30 ps
+  hold as its minimum. It launches beside the view's own arc.
+- Both count from the top's mean clock arrival, the tile's edge, through a
+  reference register, and count the clock uncertainty once: the budget's
+  maximum gives back the 30 ps of setup uncertainty and its minimum the 8 ps
+  of hold uncertainty, which the top's own checks subtract again.
+
+The reference register's clock path shares nothing with the station's in the
+timer, so the hold check of a budget carries the on-chip variation of both
+trees: on the routed top of release 1.1, before its ECO, the reference
+register's early clock and a north return station's late clock lay 47.2 ps
+apart at SS, on the check from ``u_tile_nw/tout_data[38]`` to
+``g_return[0].u_up1_data.q[36]``, which missed by 25.1 ps. The ECO spends
+1,380 hold buffers on these checks
+(``runs/mxe_cluster/09_spine_stations.rst``). The tree and route steps do not
+read the budgets, because their hold repair before the wires are extracted
+inserted over 6,000 buffers for the same checks. Sign-off times the tile pins
+through the views, as before, and ``make port-budgets`` measures every
+interface against the budgets with flat timing.
 
 The slowest input path at the slow corner shows both shares. On the previous
 outline it ran from a second station to a tensor input register of
@@ -641,17 +684,20 @@ have fitted these paths, but the spine's part was not known before the
 floorplan, and it grows with the wire while the tile's part does not.
 
 ``make port-budgets`` measures every interface of every tile instance against
-these budgets with flat timing, at SS for setup and FF for hold, and writes
-``doc/port_budgets.rst``, which the integration notes include. An input that
-arrives earlier than its minimum delay after the tile's edge, or an output
-that the spine needs held past the edge, breaks the budget's minimum. On the
-final layouts the ``ld_`` and ``tin_`` inputs break the 25 ps minimum by up to
-8.4 ps, as described above. On outputs the spine's hold requirement lies after
-the edge by up to 6.2 ps (``tout_``), and by 8.5 ps on the previous outline,
-where the budget allows 0. The tile's own clock to output, 41 ps or more,
-covers it, and flat hold stays at +9.1 ps or more in every mode
-(``runs/flat_timing.rst``). A tile hardened again should hold its outputs for
-10 ps past the edge (``set_output_delay -min -10``).
+these budgets with flat timing, at SS for setup and FF for hold, writes
+``doc/port_budgets.rst``, which the integration notes include, and fails when
+any margin is negative. An input that arrives earlier than its minimum delay
+after the tile's edge, or an output that the spine needs held past the
+tile's 30 ps, breaks the budget's minimum. On the layouts of release 1.1
+every margin is 0 or more. The least setup margin is +190.5 ps, on the
+``tin_`` inputs of ``u_tile_se``, and the least hold margin +15.7 ps, on the
+``op_`` and ``tin_`` inputs of ``u_tile_ne``, which arrive 40.7 ps after the
+tile's edge against the 25 ps minimum. The spine needs no tile output held
+past the edge; the budget allows 30 ps.
+``make port-budgets-bad`` shows the check failing, once on a mode whose tile
+interface is cut and once on timing with the top's cells sped up by an early
+derate of 20% (``tests/cases/port_budgets_fast_spine.sdc``), which brings the
+station inputs under their 25 ps.
 
 Placing a tile elsewhere
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,12 +752,13 @@ its setup. The input path runs from the access register through the BIST mux
 and the hold buffers that the macro pins need (about 50 ps of hold at every
 corner). Since the BIST select is timed in every mode, the select of each
 macro input mux is a single-cycle path from the tile's select flop as well.
-All of these fit in 1 ns. On the final tile the least setup slack of a
-functional SRAM path at the slow corner is 256.6 ps, into R1
+All of these fit in 1 ns. On the final tile of release 1.1 the least setup
+slack of a functional SRAM path at the slow corner is 351.2 ps
 (``make check-sram-slack CHECK_STAGE=final`` on the layout and the SS
-parasitics of ``runs/mxe_tile/06_outline_signoff.rst``, estimate). The
-previous outline gave 584.0 ps with the select still held by case analysis
-(``runs/make_signoff.rst``). Both rest on the macros' typical view.
+parasitics of its sign-off run, estimate), against 256.6 ps into R1 in
+release 1.0 (``runs/mxe_tile/06_outline_signoff.rst``). The previous outline
+gave 584.0 ps with the select still held by case analysis
+(``runs/make_signoff.rst``). All rest on the macros' typical view.
 
 Floorplan
 ---------
@@ -776,17 +823,19 @@ Figure                                    Value                         Run
 Die                                       77.76 x 120.96 um             ``make floorplan-tile``
                                                                         (``reports/floorplan.rpt``)
 Core                                      76.68 x 119.88 um             ``make floorplan-tile``
-Utilization, this specification, placed   54.2% (3,452 um2 of cells     ``make check-floorplan`` on the
-                                          on 6,363 um2)                 placed layout that was signed off
-Utilization, this specification, final    55.8% (3,551 um2 of cells     final DEF that was signed off
+Utilization, this specification, placed   54.5% (3,470 um2 of cells,    ``make check-floorplan`` on the
+                                          spares included, on 6,363     placed layout that was signed off
+                                          um2)
+Utilization, this specification, final    56.6% (3,599 um2 of cells     final DEF that was signed off
                                           on 6,363 um2)
-``utilisation_pct``, sign-off             69.4%                         tile's sign-off run
+``utilisation_pct``, sign-off             69.9%                         tile's sign-off run
 ========================================  ============================  ====================================
 
-The layout that was signed off is that of the tile's whole sign-off run
-(``runs/mxe_tile/06_outline_signoff.rst``), whose fault check ran the
-floorplan check on it as its clean case. The final figure counts the cells
-and the taps of the final DEF.
+The layout that was signed off is that of release 1.1
+(``runs/release_1_1.rst``), whose tile sign-off ran the floorplan check on it
+as the clean case of its faults. The final figure counts the cells, spares
+and taps of the final DEF. Release 1.0 gave 54.2% placed and 55.8% final
+without spares (``runs/mxe_tile/06_outline_signoff.rst``).
 
 ``make check-floorplan`` holds the placed figure within one point of 54%. The
 final figure lies above the target because routing and the ECO add hold
@@ -843,6 +892,111 @@ fmod(129.6, 0.064), comes out in floating point as 0.06399... um instead of 0.
 The second pattern then starts exactly one pitch above the first and repeats
 its tracks from the second on.
 
+Spine stations
+~~~~~~~~~~~~~~
+
+Every bus that crosses the spine passes one or two stations, each a register
+a cycle, so a station belongs anywhere between the place its data come from
+and the places they go to. Along the spine (y, from the NoC edge at 0 to the
+DSP edge at 250.56 um) the data flow is:
+
+=================  ===============================  ==============================  =====================
+Station group      From                             To                              Bits
+=================  ===============================  ==============================  =====================
+``u_dsp_in``       DSP pins, north edge             GEMM engine                     128 data, valid
+``u_down1_data``,  GEMM engine, dispatch, BIST      both second stations            202
+``u_down1_ctrl``
+``u_noc_ld``       NoC pins, south edge             ``u_down1_lanes``               256 data, valid
+``u_down1_lanes``  ``u_noc_ld``                     both second stations            256, 128 to each side
+``g_side[0]``      both first stations              north tiles' inputs, y 190-250  340
+``g_side[1]``      both first stations              south tiles' inputs, y 62-120   340
+``g_return[0,1]``  north tiles' outputs, y 131-189  GEMM engine (``tout``), second  150 a tile
+first stations                                      return station (``st``, BIST)
+``g_return[2,3]``  south tiles' outputs, y 1-59     the same                        150 a tile
+first stations
+second return      first return stations            store engine, BIST controller   54 a tile
+stations
+``u_dsp_out``      GEMM engine                      DSP pins, north edge            128
+``u_noc_st``       store engine                     NoC pins, south edge            256
+=================  ===============================  ==============================  =====================
+
+A station that lies between its source and its destinations adds no wire:
+each bit runs the same distance along the spine wherever the station sits on
+that stretch, and only the split of the distance between the two cycles
+moves. The period split decides how far the split may go. A tile port gives
+the spine 600 ps from station to pin and back; the DSP and NoC ports leave
+350 ps and 550 ps inside the cluster; a station to station hop has the whole
+cycle less 30 ps of uncertainty and the flop's setup and clock to output,
+some 830 ps. In the free placement every hop fits in its share at SS with
+the top's setup slack to spare. The first station of a port input has a second bound: on the
+short wire of a station next to the port, the input's minimum delay of 0
+against the mean clock arrival needs hold buffers, since the station's clock
+is timed late by the on-chip variation of its 300 ps tree and the port's
+reference register early, 47.2 ps apart at SS on the routed top of release
+1.1 ("Tile ports", above).
+
+``make check-floorplan-cluster`` holds each group to its stretch: its mean
+place must lie between the mean places of its sources and its destinations
+(the tile pins' mean place where it drives or takes tile pins, the die edge
+for a port) within 10 um. The first return stations of the south tiles are
+split by destination, since their store and BIST bits (``q[149:102]``,
+``q[5:0]``) go south and their tensor result bits (``q[101:6]``) go north to
+the GEMM engine. The check fails on a layout whose south second stations were
+moved to the north end (``tests/cases/floorplan_cluster_bad.tcl``).
+
+The free placement keeps every group on its stretch (the check's figures for
+the release layout are in ``runs/mxe_cluster/09_spine_stations.rst``). The
+three groups of release 1.0 that lay away from their pins were on their
+stretch too: the south second stations between the first stations (185 um)
+and the south tiles' inputs (89 um), the first NoC load station between the
+NoC pins and ``u_down1_lanes``, and the south tiles' first return stations
+split by destination already, their store bits at 35 um and their result
+bits at 168 um, next to the GEMM engine.
+
+The floorplan script can hold any group in a band across the spine
+(``station_groups`` in ``flow/mxe_cluster/setup.tcl``), at the mean place of
+the tile pins that it drives or takes, at a port edge, or at a fraction of the
+way between two other groups. The placer closes such a band to every cell
+outside its groups, the unnamed gates of the flat netlist among them, so the
+spine's other logic and each station's own inverters and muxes must sit
+around the bands. Three settings were taken through routing on the same tile
+(``runs/mxe_cluster/09_spine_stations.rst``): every group in a band at its
+derived place, the three groups above in bands at their pins, and the south
+second stations alone. Each cost wire, repeaters, hold buffers and setup
+slack against the free placement, so the release holds no group in a band,
+and the check holds every group to its stretch.
+
+Spine width
+~~~~~~~~~~~
+
+The spine is 39.744 um wide (23 steps of 1.728 um). Three things set how
+narrow it could be, measured on the release layout
+(``scripts/spine_figures.py`` on the top's final DEF,
+``runs/mxe_cluster/09_spine_stations.rst``):
+
+=================================  ===========================================  ===============
+Need                               Measured                                     Width it sets
+=================================  ===========================================  ===============
+NoC pins at the south edge, 516    324 on M5 and 192 on M7, one a track where   about 20 um
+on M5 and M7 between the straps    they are densest
+Buses along the spine              at most 893 vertical wires cross a line      about 14 um at
+                                   across the spine (y = 62.6 um), of 2,553     full use, 28 um
+                                   M3, M5 and M7 tracks                         at half
+Cells of the top                   4,185 um2 with the taps' 70 um2 on           about 30 um at
+                                   10,851 um2 of rows, 39.2%                    50% of the rows
+=================================  ===========================================  ===============
+
+By these figures the spine could be about 31 um wide, 18 steps, which would
+take 2,100 um2 (4.4%) off the die. A trial at 31.104 um on the same tile
+views placed and routed globally with the same congestion as the 39.744 um
+spine, but detailed routing left 78 spacing violations on M6 along the east
+tiles' spine edge after eight rounds, where the top's wires meet the tiles'
+M6 pins. The die area of 48,925 um2 is within the goal of 49,800 um2, and the
+outline is the SoC's interface, so release 1.1 keeps the 39.744 um spine. A
+narrower spine needs the pin edge of the mirrored tiles to route clean first,
+and the channel mouth at the west edge, where the 209 control and test pins
+enter, is already the most congested place of the top.
+
 Pins
 ~~~~
 
@@ -875,6 +1029,80 @@ place and layers as the final layouts have them.
 The floorplan scripts of both levels place the pins, and
 ``make check-floorplan`` and ``make check-floorplan-cluster`` check their
 edges and layers.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers, so that a late fix can be
+made by changing metal and vias only. The mix of one group builds a small
+functional change: a register with a 2:1 mux in front of it, a few gates and
+inverters, a buffer for a longer wire, and a constant.
+
+================  =====  ===================================================
+Cell              Count  Use
+================  =====  ===================================================
+``SDFHx1`` (LVT)  1      a register, or a scan flop in place of a broken one;
+                         its clock pin is on ``core_clk``
+``AO22x1``        1      a 2:1 mux with an inverter, or an AND-OR term
+``NAND2x1``       2      gates, or an XOR from four
+``NOR2x1``        2      gates
+``INVx2``         2      inverters, mux select
+``BUFx4``         1      a buffer for a longer wire or a larger load
+``TIEHIx1``       1      a constant 1
+``TIELOx1``       1      the group's tie cell: every input of the group is on
+                         its output net (``spare_L_C_lo``)
+================  =====  ===================================================
+
+A group covers 1.15 um2. The groups lie on a regular grid over the
+standard-cell area: each goes to the free place in a row nearest its grid
+point, off the macros and the tiles and 1 um from their edges. A grid point
+with no logic cell within its pitch gets no group, which leaves out the
+points over the tiles and the four of the top's east channel, where only
+wires run. The pitch is
+the distance at which every logic cell has a group within about 25 um of wire
+(Manhattan distance from the cell to the group's centre), a wire that an
+``INVx2`` or ``BUFx4`` drives well within a cycle, and the share of the cell
+area stays between 0.5% and 1%.
+
+============================  =========================  =========================
+Figure                        ``mxe_tile``               ``mxe_cluster``
+============================  =========================  =========================
+Grid                          4 x 6, 19.2 x 20.0 um      10 x 11, 19.5 x 22.8 um;
+                                                         two columns in the spine
+                                                         and the middle row in the
+                                                         west channel
+Groups (cells)                22 (242)                   26 (286)
+Area                          25.3 um2                   29.9 um2
+Share of the logic cell area  0.75%                      0.74%
+Farthest logic cell           22.7 um                    21.2 um
+============================  =========================  =========================
+
+The figures are those of ``make check-floorplan`` and
+``make check-floorplan-cluster`` on the placed layouts of the release
+(``runs/release_1_1.rst``). The check counts the groups in each region of a
+grid over the die (2 x 4 in the tile, 3 x 6 at the top), checks that each
+group is whole, placed and tied, with its flop's clock on ``core_clk`` and
+no load on any output, and fails when the share leaves 0.5% to 1.2% or a
+logic cell lies more than 25 um from a group. It fails on a tile without its
+spares (``tests/cases/floorplan_no_spares.tcl``) and on a top without the
+groups of its two southern grid levels (``tests/cases/floorplan_cluster_bad.tcl``).
+
+The placement step adds the spares after global placement, before any repair.
+The gates, the tie cells and the tie nets are ``dont_touch``, so no repair
+sizes, buffers or removes them. The flop is left free, because the clock tree
+builder stops on a ``dont_touch`` register, and its clock joins the tree like
+any other register. Since its output drives nothing, no repair touches it
+either. The spare flops stay off the scan chains: they hold no state until a
+change uses them, and the scan shift check leaves them out of its count.
+
+Utilization counts the spares as standard cells. The tile's floorplan
+derivation adds their planned share (0.75%, ``spare_share``) to the grown
+cell area before it divides by the target utilization: 9,187.5 um2 of core
+in place of 9,140.2 um2, so the die height that the area needs rises from
+120.28 to 120.90 um, still within 14 steps of 8.64 um (120.96 um). A share
+above 0.83% would take the height to the next step and the die past its goal
+of 9,550 um2. The placed utilization of 54.5%, spares included, stays in the
+window of 53% to 55%.
 
 Power
 -----
@@ -982,32 +1210,97 @@ shows the sticky fail bit of each macro. The bench's ``test=bist`` read
 2,571 from ``BIST_CYCLES`` in the whole sign-off runs of both levels, as
 counted above (``runs/signoff.csv``).
 
+Flow and sign-off parasitics
+----------------------------
+
+The flow extracts its own routed wires to repair timing on them, and sign-off
+extracts the final layout again with the kit's rules. On the layouts of
+release 1.0 the flow's extraction, run as the flow ran it, gave 9.1% more
+wire capacitance than sign-off's on the tile and 9.0% more on the top
+(``tools/README.rst``, "Hand-off extraction"). The flow therefore repaired against wires that sign-off
+does not see, and its worst setup slack read 6.0 ps (tile) and 13.5 ps (top)
+below sign-off's.
+
+``flow/common/rc.tcl`` sets the wire RC that every layout step uses, for
+placement estimates and global routes, in place of the platform's:
+
+- The resistance of each routing layer is the one that sign-off extracts, per
+  um of wire.
+- The capacitance of each routing layer is fitted to sign-off's extraction
+  of the 1.0 layouts against the lengths that the global router gave, so it
+  stands for a wire as the global router lays it, pin access included.
+- The via resistances of V1 to V6 lie 3% to 6% above sign-off's cut values,
+  because the flow's extractor then gives sign-off's resistance per via.
+- The placement estimate's resistance per um also carries the vias that a
+  placement estimate leaves out.
+
+The flow's extraction of routed wires reads one layer of surroundings
+(``-context_depth 1``) at the route, ECO and final steps of both levels,
+which brings its capacitance within a few percent of sign-off's.
+``make rc-correlation`` extracts each level's final layout as the flow does
+and times every mode at SS and FF on it, beside the sign-off run's figures:
+
+===============  =====  ======  ===========  ===========  ==========  ==========
+Level            Mode   Corner  Setup, flow  Setup,       Hold, flow  Hold,
+                                             sign-off                 sign-off
+===============  =====  ======  ===========  ===========  ==========  ==========
+``mxe_tile``     func   SS      +26.6        +29.7        +16.7       +10.9
+\                func   FF      +183.3       +182.6       +10.2       +7.4
+\                shift  SS      +461.4       +464.6       +16.7       +10.9
+\                shift  FF      +974.3       +976.0       +10.2       +7.4
+``mxe_cluster``  func   SS      +30.7        +37.9        +38.5       +38.2
+\                func   FF      +168.0       +169.0       +13.9       +13.8
+\                shift  SS      +719.9       +720.9       +38.5       +38.2
+\                shift  FF      +861.4       +862.3       +13.9       +13.8
+===============  =====  ======  ===========  ===========  ==========  ==========
+
+Slacks in ps; ``bist`` gives the same figures as ``func`` at both levels. The
+flow's wire capacitance is 24.88 pF on the tile against sign-off's 24.13 pF
+(+3.1%) and 44.09 pF on the top against 43.62 pF (+1.1%); the resistance
+agrees within 0.1%. The figures are those of ``make rc-correlation`` on the
+layouts of release 1.1 and their sign-off runs (``runs/release_1_1.rst``).
+
+The remaining differences come from the timers more than from the wires.
+The top's setup at SS, 7.2 ps lower in the flow, is on ``dsp_out_ready``
+into the DSP output register, whose cells the flow's timer delays more than
+sign-off's on the same parasitics, as it does an ``OA332x1`` arc of 57.8 ps
+against 48.5 ps (``tools/README.rst``, "Flat timing"). The tile's hold at SS,
+5.8 ps higher in the flow, is on a command input into its port register
+(``op_cmd[57]``): the flow's session counts the macros' clock pins among the
+registers whose mean arrival the port budgets count from, so it takes
+another reference register than sign-off (``tools/README.rst``, "Hand-off
+SDCs"). Neither moves the repair: the flow met both by more than these
+differences.
+
 Measured results
 ----------------
 
-The figures are those of the whole sign-off runs at the 54% outline, which
-gave SIGNOFF PASS for the tile (``runs/mxe_tile/06_outline_signoff.rst``) and
-then for the top on the tile's GDS and views
-(``runs/mxe_cluster/08_outline_signoff.rst``). Both runs wrote their figures
-to ``runs/signoff.csv``. Slacks are at the slow corner for setup and at the
-worst corner for hold.
+The figures are those of the whole sign-off runs of release 1.1, which gave
+SIGNOFF PASS for the tile and then for the top on the tile's GDS and views,
+and which the release run reproduced from a clean checkout
+(``runs/release_1_1.rst``). Both runs wrote their figures to
+``runs/signoff.csv``. Slacks are at the slow corner for setup and at the worst
+corner for hold. Release 1.0's figures, and the two releases side by side,
+are in ``runs/release_1_1.rst``.
 
 =========================================  ============================  ============================
 Figure                                     ``mxe_tile``                  ``mxe_cluster``
 =========================================  ============================  ============================
 Outline                                    77.76 x 120.96 um             195.264 x 250.56 um
 Die area (goal)                            9,405.8 um2 (9,550)           48,925 um2 (49,800)
-Setup WNS, ``func`` and ``bist``           +49.4 ps                      +65.2 ps
-Hold, every mode                           +11.2 ps (FF)                 +9.1 ps (FF)
+Setup WNS, ``func`` and ``bist``           +29.7 ps                      +37.9 ps
+Hold, every mode                           +7.4 ps (FF)                  +13.8 ps (FF)
 TNS, every mode and corner                 0                             0
-Clock latency and skew (SS)                178 ps, 14.2 ps               275 ps, 9.4 ps
-Port registers from the mean arrival       5.9 ps at most                3.4 ps at most
-SRAM path setup slack, ``func``            256.6 ps at least (estimate)
-Static IR drop, VDD and VSS (limit)        0.42%, 0.40% (0.5%),          0.87%, 0.87% (2.5%),
+Clock latency and skew (SS)                177 ps, 12.4 ps               294 ps, 11.9 ps
+Port registers from the mean arrival       4.3 ps at most                7.4 ps at most
+SRAM path setup slack, ``func``            351.2 ps at least (estimate)
+Static IR drop, VDD and VSS (limit)        0.42%, 0.40% (0.5%),          0.88%, 0.87% (2.5%),
                                            estimate                      estimate
-Power, ``test=workload`` at TT             43.6 mW, 32.9 mW of it in     189.6 mW with the four
+Power, ``test=workload`` at TT             43.9 mW, 32.9 mW of it in     190.8 mW with the four
                                            the macros (estimate)         tiles (estimate)
-Routed wire                                151,183 um                    281,656 um
+Leakage at SS, own cells and macros        0.94 mW (estimate)            0.20 mW, tiles aside
+Spare cells                                22 groups, 0.75%              26 groups, 0.74%
+Routed wire                                151,398 um                    281,721 um
 Router violations                          0                             0
 DRC, LVS                                   pass, macros as black boxes   pass, tiles traced to pins
 Mutants caught, all and control            28 of 30, 19 of 20            29 of 30, 19 of 20
@@ -1015,11 +1308,12 @@ Mutants caught, all and control            28 of 30, 19 of 20            29 of 3
 
 The macros' power is what their Liberty files and the figures planned above
 give, so power and IR drop are estimates, and so are the paths through the
-macros. The top takes each tile at the tile's own 43.6 mW. The two drops add
-to 1.29% at most, within the 3% of the specification. The SRAM path slack is
+macros. The top takes each tile at the tile's own 43.9 mW. The two drops add
+to 1.30% at most, within the 3% of the specification. The SRAM path slack is
 that of ``make check-sram-slack CHECK_STAGE=final`` on the signed-off tile
-with the run's SS parasitics. The DRC deck ran on 36 of the tile's 104
-windows and on 104 of the top's 520, as the sign-off command draws them.
+with the run's SS parasitics, and the leakage that of ``make leakage``. The
+DRC deck ran on 36 of the tile's 104 windows and on 104 of the top's 520, as
+the sign-off command draws them.
 
 The mutant figures are those of the same two runs. The checks in the macro
 models caught the earlier survivors in the first rows below. The five
@@ -1068,9 +1362,10 @@ must see the check fail.
 Flat timing across both levels (``make flat-timing``) reads each level's
 final netlist and parasitics, with each tile instance annotated by
 ``read_spef -path``, and times every mode at SS and FF. On the layouts of the
-two sign-off runs it passed with +49.4 ps of setup at SS and +9.1 ps of hold
-at FF (``runs/flat_timing.rst``), the same worst paths as the levels' own
-runs. Paths across the tile edge meet the variation of both trees at once.
+sign-off runs of release 1.1 it passed with +29.7 ps of setup at SS, the
+tile's own worst path, and +10.1 ps of hold at FF, inside ``u_tile_sw``
+between two cells of its array (``runs/release_1_1.rst``); release 1.0 gave
++49.4 ps and +9.1 ps (``runs/flat_timing.rst``). Paths across the tile edge meet the variation of both trees at once.
 On the previous outline, with the tile's deep tree, that made flat hold 6 to
 8 ps worse than either level alone, which is why each level keeps a hold
 margin of its own.
@@ -1086,4 +1381,6 @@ utilization gives on this RTL is 77.76 x 120.96 um (54.2% placed, 55.8% in
 the final layout, taps included), and the cluster outline that follows from
 it is 195.264 x 250.56 um. Both levels were signed off again at that outline
 on the frozen RTL (``runs/mxe_tile/06_outline_signoff.rst``,
-``runs/mxe_cluster/08_outline_signoff.rst``).
+``runs/mxe_cluster/08_outline_signoff.rst``), and for release 1.1 with spare
+cells, at 54.5% placed and 56.6% final (``runs/release_1_1.rst``). Release
+1.1 changed no RTL.

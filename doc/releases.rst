@@ -1,0 +1,77 @@
+Releases
+========
+
+A release is a commit of ``main`` from which ``make signoff
+SIGNOFF_ARGS=--release`` in a clean checkout, with an empty build folder,
+gave SIGNOFF PASS for ``mxe_tile`` and ``mxe_cluster`` and passed every
+project check. A clone carries no tags, so this list is the record: each
+release names its commit, what changed, its verdicts and its known limits, and
+its run record in ``runs/`` names the commands and gives the figures.
+
+Release 1.1
+-----------
+
+Commit: the commit of ``main`` that the release run of ``runs/release_1_1.rst`` checked out, named there. Run record: ``runs/release_1_1.rst``.
+
+Changes against 1.0:
+
+- Spare cells at both levels: 22 groups of 11 cells in each tile and 26 at
+  the top, on a regular grid, inputs tied, outputs open, kept through every
+  repair and the ECO, and checked by the floorplan checks
+  (``doc/plan.rst``, "Spare cells"; ``doc/integration.rst``, "Metal-only
+  changes").
+- The top times the tile pins against the tile's port budgets in its ECO, as
+  well as through the tile's timing views, and repairs hold on the spine's
+  side. The tile now promises 30 ps of hold on its station outputs. Every row
+  of ``doc/port_budgets.rst`` has a margin of 0 or more.
+- The flow's layer RC is calibrated to sign-off's extraction
+  (``flow/common/rc.tcl``), so the flow repairs against the wires that
+  sign-off sees.
+- The spine stations' places were derived from their data flow, and the
+  floorplan check holds each to the stretch between its sources and its
+  destinations. Bands that the placer keeps other cells out of were tried and
+  not kept (``runs/mxe_cluster/09_spine_stations.rst``).
+- The floorplan check, the views check's pins and ports and the SRAM slack
+  check run in the layout tool; ``tools/README.rst`` says for each step that
+  stays in an open tool what the layout tool did wrong there.
+
+Verdicts: see ``runs/release_1_1.rst``.
+
+Known limits:
+
+- The DRC deck runs on a sample of windows, with the SRAM macros as black
+  boxes, and LVS traces metal to the cells' pins, since the kit has no LVS
+  deck.
+- Power, IR drop and the SRAM paths are estimates, since the macros have
+  typical-only views and planned power.
+- Five mutants survive the sign-off bench; ``make check-clock-gating``
+  catches each.
+- Honouring the tile budgets costs the top about 1,150 hold buffers
+  (``runs/mxe_cluster/09_spine_stations.rst``).
+
+Release 1.0
+-----------
+
+Commit: 2eaa7bc. Run record: ``runs/release.rst`` (the release run was made
+on commit 5a9a01d; the commits up to 2eaa7bc changed only records,
+pictures, documents and ``tools/README.rst``).
+
+The first release: both levels from RTL to GDS at the 54% outline, tile
+77.76 x 120.96 um and cluster 195.264 x 250.56 um, on the RTL frozen at
+commit 86336c6.
+
+Verdicts: SIGNOFF PASS ``mxe_tile`` and SIGNOFF PASS ``mxe_cluster`` with the
+release bars, every project check passed, and the rebuilt DEFs and the tile's
+GDS had the SHA-256 of the recorded sign-off runs.
+
+Known limits, as its README gave them:
+
+- Five mutants survived the sign-off bench, caught by
+  ``make check-clock-gating``.
+- Three groups of spine stations lay away from their pins, which was thought
+  to cost repeaters along the spine.
+- The top did not deliver the tile's hold budgets (``ld_`` inputs 16.6 ps
+  after the tile's edge against 25 ps, outputs needed 6.2 ps past the edge
+  against 0); the tile's own hold margin covered both.
+- The DRC deck ran on a sample of windows, LVS traced metal to the cells'
+  pins, and power, IR drop and the SRAM paths were estimates.

@@ -13,46 +13,60 @@ by a mode bit in its command.
 
 ## Targets and results
 
-Figures are those of the whole sign-off runs recorded at commit e4818cd
-(`runs/mxe_tile/06_outline_signoff.rst`, `runs/mxe_cluster/08_outline_signoff.rst`,
-`runs/signoff.csv`), which the release run of commit 5a9a01d reproduced
-exactly from a clean checkout (`runs/release.rst`). Flat timing is from commit
-d1d7eee and the release run. Figures that
-involve the SRAM macros rest on their typical-only views and planned power,
-and are estimates.
+Release 1.1 (`doc/releases.rst` on `main` names its commit). The figures are those of
+the release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+that commit, which rebuilt both levels to the same layouts as the whole
+sign-off runs recorded in `runs/signoff.csv` (`runs/release_1_1.rst`).
+Figures that involve the SRAM macros rest on their typical-only views and
+planned power, and are estimates. Release 1.0's figures are in
+`runs/release.rst`, and the two are compared in `runs/release_1_1.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +49.4 ps, cluster +65.2 ps | whole sign-off runs |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | tile +11.2 ps, cluster +9.1 ps (FF) | whole sign-off runs |
-| Modes | func, shift (200 MHz), bist | all three timed at SS, TT and FF | whole sign-off runs |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +29.7 ps, cluster +37.9 ps | release run, both levels |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | tile +7.4 ps, cluster +13.8 ps (FF) | release run, both levels |
+| Modes | func, shift (200 MHz), bist | all three timed at SS, TT and FF | release run, both levels |
 | Tensor latency, last operand beat in to first result out | at most 18 cycles | 14 cycles | bench `test=tensor_real`, `test=tensor_complex` in both sign-off runs |
 | 64 x 64 x 64 GEMM from loaded scratchpads | at most 2,600 cycles at 8 rows | 2,311 cycles | bench `test=workload` in both sign-off runs |
 | March C- over all 24 macros | under 16,000 cycles | 2,571 cycles | bench `test=bist` in both sign-off runs |
 | Die area | tile at most 9,550 um2, cluster at most 49,800 um2 | 9,405.8 um2, 48,925 um2 | sign-off `goals` at both levels |
 | Tile outline | about 1:1.6 | 77.76 x 120.96 um (1:1.56) | `make floorplan-tile`, tile sign-off |
-| Tile utilization (cells and taps over core less macros) | 54% | 54.2% placed, 55.8% final; sign-off's `utilisation_pct` (macros counted) 69.4% | `make check-floorplan` on the signed-off layout, final DEF |
+| Tile utilization (cells, spares and taps over core less macros) | 54% | 54.5% placed, 56.6% final; sign-off's `utilisation_pct` (macros counted) 69.9% | `make check-floorplan`, final DEF |
 | Tile pins | all on the spine-side long edge | 499 signal pins on the east edge, M4 and M6 | `make check-floorplan` |
 | Channel between tiles | at most 10 um | 8.64 um | `make check-floorplan-cluster` |
 | Cluster edges | DSP north, NoC south, control and test west | as specified | `make check-floorplan-cluster` |
+| Spine stations | on their data flow | every group between its sources and destinations | `make check-floorplan-cluster` |
+| Spare cells for metal-only changes | about 0.5% to 1% of cell area, spread | tile 22 groups, 0.75%; top 26 groups, 0.74%; every logic cell within 25 um of a group | `make check-floorplan`, `make check-floorplan-cluster` |
+| Tile port budgets met by the top | every margin 0 or more | least margin +190.5 ps setup, +15.7 ps hold | `make port-budgets` (`doc/port_budgets.rst`) |
 | Routing layers | tile M1 to M6, top M7, M8 and M9 power | as specified | sign-off `routing` at both levels |
 | SLVT share | at most 28% at each level | 0% at both | `make check-slvt CHECK_STAGE=final` |
-| Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42% VDD, 0.40% VSS; top 0.87% VDD, 0.87% VSS; 1.29% in all (estimate) | sign-off `ir` at both levels |
-| Functional SRAM path setup slack | at least 60 ps | 256.6 ps on the tile sign-off's SS parasitics, 274.9 ps on the flow's (estimate) | `make check-sram-slack CHECK_STAGE=final`, with and without the sign-off SPEF; the second in the release run |
-| Scan chains | at most 450 flops | tile 11 chains of 412 at most; top 20 chains of 341 at most | `make check-floorplan`, `make check-floorplan-cluster`, `runs/scan_shift.rst` |
-| Flat timing across both levels, every mode at SS and FF | no violation | setup +49.4 ps, hold +9.1 ps | `make flat-timing`, `runs/flat_timing.rst` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS `mxe_tile`, SIGNOFF PASS `mxe_cluster`, with the release bars | release run, `runs/release.rst`, figures in `runs/signoff.csv` |
+| Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42% VDD, 0.40% VSS; top 0.88% VDD, 0.87% VSS; 1.30% in all (estimate) | sign-off `ir` at both levels |
+| Functional SRAM path setup slack | at least 60 ps | 351.2 ps on the tile sign-off's SS parasitics, 351.9 ps on the flow's (estimate) | `make check-sram-slack CHECK_STAGE=final`, with and without the sign-off SPEF |
+| Scan chains | at most 450 flops | tile 11 chains of 412 at most; top 20 chains of 341 at most | `make check-floorplan`, `make check-floorplan-cluster`, `make scan-shift` |
+| Flat timing across both levels, every mode at SS and FF | no violation | setup +29.7 ps, hold +10.1 ps | `make flat-timing` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS `mxe_tile`, SIGNOFF PASS `mxe_cluster`, with the release bars | release run, `runs/release_1_1.rst`, figures in `runs/signoff.csv` |
 
 ## Status
 
-Release 1.0 (tag `v1.0`). Both levels are signed off at the 54% outline on
-the RTL frozen at commit 86336c6. `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout into an empty build folder rebuilt both levels from RTL to GDS
-and gave SIGNOFF PASS for `mxe_tile` and then for `mxe_cluster` with the
-release bars, and every project check passed (`runs/release.rst`). The
-review's findings are listed with the run that covers each in
-`doc/design_review.rst`. From the freeze on, an RTL change needs a reason from
-a report, a review or a failing test, stated in its commit.
+Release 1.1 (`doc/releases.rst` on `main` names its commit). Both levels are signed off at the 54% outline
+on the RTL frozen at commit 86336c6, with spare cells in both, the tile's
+budgets met by the top, and the flow's wire RC calibrated to sign-off's.
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout into an empty
+build folder gave SIGNOFF PASS for `mxe_tile` and then for `mxe_cluster` with
+the release bars, and every project check passed (`runs/release_1_1.rst`).
+The releases, with their commits, changes and known limits, are listed in
+`doc/releases.rst`. The review's findings are listed with the run that
+covers each in `doc/design_review.rst`. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, stated in its
+commit.
+
+Against release 1.0, the setup margins are smaller (tile +29.7 against
++49.4 ps, cluster +37.9 against +65.2 ps): with the flow's wires no longer
+9% heavier than sign-off's, the flow stops its repair closer to the real
+slack. The tile's least hold slack, +7.4 ps at FF, is on a scan input into
+the first flop of its chain, which the top reaches later than the tile's
+minimum delay of 0 (flat hold +10.1 ps). The top has 2,006 hold buffers
+against 823, some 1,380 of them for the tile budgets.
 
 Open, and not blocking sign-off:
 
@@ -60,19 +74,15 @@ Open, and not blocking sign-off:
   top. Each holds a clock gate open, which changes no output, and the sign-off
   bench may not look inside the design. `make check-clock-gating` counts the
   gated edges in its own simulation and catches every one of them.
-- The top places three groups of stations away from their data flow (the
-  south tiles' second data station, the first NoC load station and the south
-  tiles' first return stations), which costs repeaters along the spine.
-  Placement regions for them were not tried
-  (`runs/mxe_cluster/07_cell_growth.rst`).
-- The tile's hold budgets do not match what the top delivers: the earliest
-  `ld_` input arrives 16.6 ps after the tile's edge against a 25 ps minimum,
-  and the spine needs some outputs held 6.2 ps past the edge against 0. The
-  tile's hold margin covers both, as the top's sign-off and flat timing show
-  (`doc/port_budgets.rst`); a new hardening should budget 10 ps each way.
-- The DRC deck ran on a sample of windows, 36 of 104 in the tile and 104 of
-  520 at the top, with the SRAM macros as black boxes. LVS traces metal to
-  the cells' pins, since the kit has no LVS deck.
+- The spine's stations are placed freely and checked against their data
+  flow. Holding them in bands cost wire, repeaters and hold buffers, because
+  the placer closes a band to all other cells
+  (`runs/mxe_cluster/09_spine_stations.rst`).
+- The spine could be about 31 um wide by its buses and cells, but a trial at
+  31.1 um left routing violations at the east tiles' pin edge, so it stays
+  39.744 um (`doc/plan.rst`, "Spine width").
+- The DRC deck runs on a sample of windows, with the SRAM macros as black
+  boxes. LVS traces metal to the cells' pins, since the kit has no LVS deck.
 - Power, IR drop and the SRAM paths are estimates, because the macros have
   typical-only views and planned power.
 
@@ -93,7 +103,10 @@ pictures. Everything else is built from this checkout.
 | `make check-views` | the hand-off views read back: pins and grid in both orientations, the tile's Liberty against its own timing, the top's constraints |
 | `make flat-timing`, `make port-budgets` | flat timing across both levels, and the tile port budget tables in `doc/port_budgets.rst` |
 | `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its failing case |
+| `make rc-correlation` | the flow's extraction and timing of each final layout beside the sign-off run's, every mode at SS and FF |
+| `make leakage` | each level's leakage at SS on its final layout (estimate) |
 
 The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, the integration notes in `doc/integration.rst` and the
-review of the plan in `doc/design_review.rst`.
+`doc/interface.rst`, the integration notes, metal-only changes among them, in
+`doc/integration.rst`, the review of the plan in `doc/design_review.rst` and
+the releases in `doc/releases.rst`.
