@@ -290,7 +290,8 @@ records in ``runs/`` have the figures.
      - The release record compares the rebuilt final DEFs and GDS of both
        levels with those of the recorded sign-off runs by their SHA-256.
      - The release run of 1.1, ``runs/release_1_1.rst``
-     - Made in the release run of 1.1 (``runs/release_1_1.rst``).
+     - Passed: the release run of 1.1 rebuilt both levels' final DEFs and
+       GDS with the SHA-256 of the recorded runs (``runs/release_1_1.rst``).
    * - DR-24
      - moderate
      - The top met the tile's budgets only through the tile's real timing:

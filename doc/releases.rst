@@ -11,7 +11,8 @@ its run record in ``runs/`` names the commands and gives the figures.
 Release 1.1
 -----------
 
-Commit: the commit of ``main`` that the release run of ``runs/release_1_1.rst`` checked out, named there. Run record: ``runs/release_1_1.rst``.
+Commit: e589f67. Run record: ``runs/release_1_1.rst`` (the commits after
+e589f67 change only records and documents).
 
 Changes against 1.0:
 
@@ -35,7 +36,11 @@ Changes against 1.0:
   check run in the layout tool; ``tools/README.rst`` says for each step that
   stays in an open tool what the layout tool did wrong there.
 
-Verdicts: see ``runs/release_1_1.rst``.
+Verdicts: SIGNOFF PASS ``mxe_tile`` and SIGNOFF PASS ``mxe_cluster`` with the
+release bars, every project check passed, and the rebuilt final DEFs and GDS
+of both levels had the SHA-256 of the recorded sign-off runs. Setup +29.7 ps
+(tile) and +37.9 ps (top) at SS, hold +7.4 ps and +13.8 ps at FF, flat timing
++29.7 ps and +10.1 ps.
 
 Known limits:
 
@@ -46,7 +51,7 @@ Known limits:
   typical-only views and planned power.
 - Five mutants survive the sign-off bench; ``make check-clock-gating``
   catches each.
-- Honouring the tile budgets costs the top about 1,150 hold buffers
+- Honouring the tile budgets costs the top about 1,380 hold buffers
   (``runs/mxe_cluster/09_spine_stations.rst``).
 
 Release 1.0

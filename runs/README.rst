@@ -191,3 +191,21 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0
      - 9,405.8 and 48,925 um2
+   * - ``mxe_cluster/09_spine_stations``: station bands against the free
+       placement
+     - final layout (flow timing)
+     - +2.8 to +77.6
+     - 0
+     - met
+     - 0
+     - 0 router
+     - 279,811 to 331,585 um of wire; the free placement least
+   * - ``release_1_1``: release run of 1.1 from a clean checkout,
+       ``--release``
+     - sign-off, SIGNOFF PASS at both levels
+     - +29.7, +37.9
+     - 0
+     - +7.4, +13.8
+     - 0
+     - 0
+     - 9,405.8 and 48,925 um2; layouts equal to the recorded runs by SHA-256

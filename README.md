@@ -13,7 +13,7 @@ by a mode bit in its command.
 
 ## Targets and results
 
-Release 1.1 (`doc/releases.rst` on `main` names its commit). The figures are those of
+Release 1.1, commit e589f67 (`doc/releases.rst`). The figures are those of
 the release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
 that commit, which rebuilt both levels to the same layouts as the whole
 sign-off runs recorded in `runs/signoff.csv` (`runs/release_1_1.rst`).
@@ -48,7 +48,7 @@ planned power, and are estimates. Release 1.0's figures are in
 
 ## Status
 
-Release 1.1 (`doc/releases.rst` on `main` names its commit). Both levels are signed off at the 54% outline
+Release 1.1, commit e589f67. Both levels are signed off at the 54% outline
 on the RTL frozen at commit 86336c6, with spare cells in both, the tile's
 budgets met by the top, and the flow's wire RC calibrated to sign-off's.
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout into an empty
