@@ -616,8 +616,9 @@ that the tile holds its station outputs is what its output registers give
 with their clock to output and the output buffer at FF: on the first layout
 of release 1.1, with 20 ps held, the tile's hold check on its outputs kept
 19.3 ps of slack at FF, so the outputs could be held for 39.3 ps, and 30 ps
-leaves the tile's flow about its hold margin of 10 ps. The 70% on the scan inputs follows from the cluster's scan ports,
-which take half the shift period outside the cluster, and the wire and
+leaves the tile's flow about its hold margin of 10 ps. The 70% on the scan
+inputs follows from the cluster's scan ports, which take half the shift
+period outside the cluster, and the wire and
 buffers of the enable's tree across the top, which took 0.54 to 0.81 ns
 from the port's budget to the tiles' ``scan_en`` pins at SS on the first
 layout of release 1.1, past the 0.5 ns that 60% would leave; the tile's own
@@ -632,11 +633,12 @@ station pin of every tile against the budgets
 (``constraints/mxe_cluster_budgets.sdc``, read where ``::tile_budgets`` is
 set) and repairs hold on the spine's side:
 
-- An output delay at each tile input: at most the tile's 40% before the next
-  edge, and a minimum of 25 ps. It takes the place of the view's own check
-  there, which the budget contains.
-- An input delay at each tile output: the spine's 60% at most, and the 30 ps
-  hold as its minimum. It launches beside the view's own arc.
+- An output delay at each tile input: the tile's 40% as its latest, which
+  leaves the spine its 60%, and the 25 ps minimum. It takes the place of the
+  view's own check there, which the budget contains.
+- An input delay at each tile output: the tile's 40% as its latest, which
+  leaves the spine its 60%, and the 30 ps hold as its minimum. It launches
+  beside the view's own arc.
 - Both count from the top's mean clock arrival, the tile's edge, through a
   reference register, and count the clock uncertainty once: the budget's
   maximum gives back the 30 ps of setup uncertainty and its minimum the 8 ps
@@ -650,8 +652,8 @@ apart at SS, on the check from ``u_tile_nw/tout_data[38]`` to
 ``g_return[0].u_up1_data.q[36]``, which missed by 25.1 ps. The ECO spends
 1,380 hold buffers on these checks
 (``runs/mxe_cluster/09_spine_stations.rst``). The tree and route steps do not
-read the budgets, because their hold repair before the wires are extracted
-inserted over 6,000 buffers for the same checks. Sign-off times the tile pins
+read the budgets: an earlier try that read them there, before the wires were
+extracted, inserted 6,457 hold buffers. Sign-off times the tile pins
 through the views, as before, and ``make port-budgets`` measures every
 interface against the budgets with flat timing.
 
@@ -979,19 +981,20 @@ Need                               Measured                                     
 =================================  ===========================================  ===============
 NoC pins at the south edge, 516    324 on M5 and 192 on M7, one a track where   about 20 um
 on M5 and M7 between the straps    they are densest
-Buses along the spine              at most 893 vertical wires cross a line      about 14 um at
+Buses along the spine              at most 886 vertical wires cross a line      about 14 um at
                                    across the spine (y = 62.6 um), of 2,553     full use, 28 um
                                    M3, M5 and M7 tracks                         at half
-Cells of the top                   4,185 um2 with the taps' 70 um2 on           about 30 um at
-                                   10,851 um2 of rows, 39.2%                    50% of the rows
+Cells of the top                   4,173 um2 with the taps' 70 um2 on           about 30 um at
+                                   10,851 um2 of rows, 39.1%                    50% of the rows
 =================================  ===========================================  ===============
 
 By these figures the spine could be about 31 um wide, 18 steps, which would
-take 2,100 um2 (4.4%) off the die. A trial at 31.104 um on the same tile
-views placed and routed globally with the same congestion as the 39.744 um
-spine, but detailed routing left 78 spacing violations on M6 along the east
-tiles' spine edge after eight rounds, where the top's wires meet the tiles'
-M6 pins. The die area of 48,925 um2 is within the goal of 49,800 um2, and the
+take 2,165 um2 (4.4%) off the die. A trial with ``spine_width`` set to 31.1
+in ``flow/mxe_cluster/setup.tcl``, on the tile of the first 1.1 layout,
+placed and routed globally with about the same congestion as the 39.744 um
+spine (132 congestion markers against 127), but detailed routing left 78
+spacing violations on M6 along the east tiles' spine edge after eight
+rounds, where the top's wires meet the tiles' M6 pins. The die area of 48,925 um2 is within the goal of 49,800 um2, and the
 outline is the SoC's interface, so release 1.1 keeps the 39.744 um spine. A
 narrower spine needs the pin edge of the mirrored tiles to route clean first,
 and the channel mouth at the west edge, where the 209 control and test pins

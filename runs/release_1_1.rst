@@ -54,6 +54,13 @@ CHECK_STAGE=final``, ``make scan-shift scan-shift-bad``, ``make flat-timing``,
    PASS flat_timing func FF: setup 169.2 ps, hold 10.1 ps, setup total 0.0 ps
    port_budgets: every budget met
 
+``make handoff check-views`` on the same build wrote the hand-off views of
+both levels and passed all 17 of its checks (``check_views: 17 passed, 0
+failed``). The spare cells are in the hand-off netlists, 242 instances
+``spare_*`` in the tile's and 286 in the top's, and in the GDS, which
+sign-off's ``drc`` and ``lvs`` compared cell by cell with the database
+(``0 cells differ between the GDS and the database``).
+
 Release run
 -----------
 
