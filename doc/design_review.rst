@@ -272,7 +272,7 @@ records in ``runs/`` have the figures.
      - ``make check-floorplan``, ``make check-floorplan-cluster``,
        ``make check-views``, ``make check-sram-slack`` and their failing
        cases; ``tools/README.rst``, "Open tools"
-     - Passed on the 1.1 layouts with the checks in laypnr; each failing case
+     - Passed on the 1.1 layouts with the checks in the layout tool; each failing case
        fails as it must.
    * - DR-22
      - minor
