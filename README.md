@@ -19,7 +19,7 @@ that commit, which rebuilt both levels to the same layouts as the whole
 sign-off runs recorded in `runs/signoff.csv` (`runs/release_1_1.rst`).
 Every figure below comes from that run at commit e589f67, or, where the Run
 column names a make target that `make signoff` does not run, from that target
-on the same layouts (SHA-256 equal) in the recorded build at the same commit.
+on the same layouts (SHA-256 equal) in the build of the recorded runs.
 Figures that involve the SRAM macros rest on their typical-only views and
 planned power, and are estimates. Release 1.0's figures are in
 `runs/release.rst`, and the two are compared in `runs/release_1_1.rst`.
