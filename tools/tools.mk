@@ -8,8 +8,14 @@ LAYPNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 # Timing session of the layout tool on a script: $(1) script
 timing_session = $(LAYPNR_RUN) $(1)
 
+# Layout session on a script: $(1) script
+layout_session = $(LAYPNR_RUN) $(1)
+
 # Layout tool session for the project checks, which read it from the environment: $(1) threads
 check_session = $(LAYPNR) -threads $(1) -no_splash -exit
+
+# Layout tool session that writes the hand-off SDCs: $(1) threads
+handoff_sdc_session = $(LAYPNR) -threads $(1) -no_splash -exit
 
 # Fail a step whose log shows a constraint that matched nothing or was not read
 define log_gate
@@ -29,7 +35,7 @@ $(BUILD)/$(1)/stamps/synth.sha: $($(1)_RTL) $($(1)_SDC_func) $(wildcard constrai
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/stamps/synth.sha
 	@mkdir -p $$(@D)
 	@echo "synthesis: $(1)"
-	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$($(1)_LIBS_slow)" \
+	@SYNTH_TOP=$(or $($(1)_TOP),$(1)) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$($(1)_LIBS_slow)" \
 	  SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_BLACKBOX="$($(1)_BLACKBOX)" SYNTH_KEEP="$($(1)_KEEP)" \
 	  SYNTH_RTL="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC_func) SYNTH_SDC_DIR=/opt/signoff \
 	  $(GATESYN) tools/synth.tcl 2>&1 | tee $$(@D)/synth.log
