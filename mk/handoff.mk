@@ -5,8 +5,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift bist
 HANDOFF_THREADS ?= 4
 
-# Extract and write the SDCs in OpenROAD, as the sign-off does. The layout tool gave 9% more wire capacitance and
-# other reference registers for the port budgets.
+# Extract in OpenROAD, as the sign-off does. The layout tool's extraction gave 9% more wire capacitance.
 HANDOFF_RUN = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
@@ -102,11 +101,11 @@ $(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.def $(filter $(BUILD)/%,$($(1)_LE
 	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $($(1)_LEFS)" HANDOFF_DEF=$$< HANDOFF_OUT=$$@ \
 	  $(HANDOFF_RUN) $(HANDOFF)/logs/$(1)/$$(@F).tcl > $(HANDOFF)/logs/$(1)/$$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)/$$(@F).log; exit 1; }
 	grep -E 'RCX-0045|extraction:' $(HANDOFF)/logs/$(1)/$$(@F).log
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).v constraints/$(1)_%.sdc $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow)) mk/handoff.mk | $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).v constraints/$(1)_%.sdc $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow)) mk/handoff.mk tools/tools.mk | $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
 	$$(file >$(HANDOFF)/logs/$(1)/$$(@F).tcl,$$(value handoff_constraints_tcl))
 	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $($(1)_LEFS)" HANDOFF_LIBS="$($(1)_LIBS_slow)" HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_TOP=$(1) \
 	  HANDOFF_SPEF=$$< HANDOFF_SDC=constraints/$(1)_$$*.sdc HANDOFF_OUT=$$@ \
-	  $(HANDOFF_RUN) $(HANDOFF)/logs/$(1)/$$(@F).tcl > $(HANDOFF)/logs/$(1)/$$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)/$$(@F).log; exit 1; }
+	  $(call handoff_sdc_session,$(HANDOFF_THREADS)) $(HANDOFF)/logs/$(1)/$$(@F).tcl > $(HANDOFF)/logs/$(1)/$$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)/$$(@F).log; exit 1; }
 	$(call log_gate,$(HANDOFF)/logs/$(1)/$$(@F).log)
 	@echo "$$@: $$$$(grep -c -E '^set_(input|output)_delay' $$@) port delays, $$$$(grep -c -E '^set_(false_path|max_delay|multicycle_path|case_analysis)' $$@) exceptions and cases"
 endef
