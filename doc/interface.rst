@@ -88,10 +88,13 @@ Address  Name             Access  Contents
 0x10     ``BIST_CTRL``    RW      write bit 0 = 1 to start; read [0] busy (pending or running), [1] done, [2] pass
 0x14     ``BIST_FAIL``    R       bit 6t+m: macro m of tile t failed
 0x18     ``BIST_CYCLES``  R       core cycles of the last BIST run
-0x1C     ``CTRL``         RW      [0] hold: no command starts while it is 1
+0x1C     ``CTRL``         RW      [0] hold: no command starts while it is 1; [1] stop on error (see below)
 =======  ===============  ======  ==========================================================
 
-Other addresses read 0 and ignore writes. ``CMD_HI`` reads 0.
+Other addresses read 0 and ignore writes. ``CMD_HI`` reads 0. ``CTRL``
+bits [31:2] read 0 and ignore writes, and bit 1 reads 0 and ignores writes in
+releases before 1.2 (the top ``mxe_cluster``); it exists from release 1.2 on
+(the top ``mxe_cluster_eco1``).
 
 ``STATUS`` fields:
 
@@ -275,6 +278,34 @@ Register reads while commands run                       Allowed; they return the
 
 A GEMM starts only after the previous GEMM has retired, in either mode.
 
+Stop on error
+~~~~~~~~~~~~~
+
+From release 1.2, ``CTRL`` bit 1 (stop) makes the cluster stop starting
+commands after a command error. While ``CTRL.stop`` and ``STATUS`` bit 9 are
+both 1, no command starts, exactly as while ``CTRL.hold`` is 1. A command
+that has already started runs to its end and retires. Pushes are taken as
+usual while the cluster is stopped: a push into a full queue, or of an
+unknown opcode, is dropped and sets ``STATUS`` bit 9. A BIST request is not
+held back by the stop. It waits for the running commands as usual and then
+runs, and the queued commands stay queued.
+
+The stop is released by writing 1 to ``STATUS`` bit 9 or 0 to ``CTRL`` bit 1.
+The queued commands then start in queue order under the usual rules. A core
+reset clears ``CTRL.stop``, like ``CTRL.hold``, so after every reset the
+cluster behaves as in release 1.1 until you set it. A reset of the control
+port alone leaves it as it is.
+
+The edges are those of the start rule above, which a command meets at an edge
+of ``core_clk`` with the register values from before that edge. Let edge E be
+the edge at which ``STATUS`` bit 9 is set, by a push that is dropped, while
+``CTRL.stop`` is 1. A command that meets the start rule at edge E starts at
+E, because the error is not yet set before E. No command starts at edge
+E + 1 or later until the stop is released. Likewise, a write of 1 to
+``CTRL.stop`` while ``STATUS`` bit 9 is 1 takes hold at the edge after the
+write takes effect, and a release at edge C (the write of ``STATUS`` or
+``CTRL`` taking effect) lets a command start from edge C + 1.
+
 ``dsp_in_ready`` is 1 only while a tensor GEMM has started and still expects
 beats. ``noc_ld_ready`` is 1 only while a LOAD has started and still expects
 beats. A beat offered at other times waits, and is never taken twice.
@@ -328,7 +359,7 @@ Event                       Behaviour
 ==========================  ==========================================================================
 ``core_rst_n`` asserted     Two edges later the core domain is in reset: the queue, every engine, BIST state and ``STATUS`` clear, and ``dsp_in_ready``, ``noc_ld_ready``, ``dsp_out_valid`` and ``noc_st_valid`` are 0 at every edge while it lasts. Beats in flight are dropped. Scratchpad contents are kept.
 Control port during it      An access already in progress completes once, with ``reg_ack``. If the core domain had carried it out before its reset took hold, ``reg_rdata`` holds the read data, and the reset then undoes a write. Otherwise the access either ends with ``reg_rdata`` = 0 and no effect, or is carried out once after the core domain leaves reset. Which of these happens depends on the phase of the reset against the access. A new access started during the reset waits, with ``reg_ack`` at 0, until the core domain has left reset and the crossing is in step again. It then completes once.
-``core_rst_n`` released     The core domain leaves reset two edges later, idle, with ``CTRL.hold`` = 0. A beat offered in the first cycle after release waits for a command that takes it, and is taken once.
+``core_rst_n`` released     The core domain leaves reset two edges later, idle, with ``CTRL.hold`` and ``CTRL.stop`` = 0. A beat offered in the first cycle after release waits for a command that takes it, and is taken once.
 ``reg_rst_n`` asserted      The control port goes idle and ``reg_ack`` is 0 while it lasts. An access in progress is abandoned; if it was a write, it may or may not have taken effect. The core domain keeps running its commands.
 ``reg_rst_n`` released      The next access is taken normally, the first cycle after release included.
 ==========================  ==========================================================================
