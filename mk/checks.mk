@@ -6,6 +6,7 @@ CHECK_TREE = $(if $(filter floorplan pdn scan place,$(CHECK_STAGE)),0,1)
 CHECK_SPEF ?=
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func bist shift
+FLAT_OUT ?= $(CHECKS)/flat_timing
 
 include tools/four_state.mk
 
@@ -89,15 +90,15 @@ check-reset-unknowns-bad:
 # Flat timing across both levels, from the netlists and parasitics of the sign-off runs
 .PHONY: flat-timing flat-timing-bad
 flat-timing:
-	@mkdir -p $(CHECKS)/flat_timing && rm -f $(CHECKS)/flat_timing/*.log
+	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/*.log
 	@status=0; for corner in $(FLAT_CORNERS); do pids=""; \
 	  for mode in $(FLAT_MODES); do \
-	    scripts/flat_timing $$corner $$mode > $(CHECKS)/flat_timing/$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    scripts/flat_timing $$corner $$mode > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	grep -h -E '^(PASS|FAIL)' $(CHECKS)/flat_timing/*.log; \
-	for log in $(CHECKS)/flat_timing/*.log; do grep -q -E '^(PASS|FAIL) flat_timing' $$log || { echo "FAIL flat_timing: no verdict in $$log"; status=1; }; done; \
+	grep -h -E '^(PASS|FAIL)' $(FLAT_OUT)/*.log; \
+	for log in $(FLAT_OUT)/*.log; do grep -q -E '^(PASS|FAIL) flat_timing' $$log || { echo "FAIL flat_timing: no verdict in $$log"; status=1; }; done; \
 	exit $$status
 flat-timing-bad:
 	@mkdir -p $(CHECKS)/flat_timing

@@ -4,13 +4,15 @@ PORT_BUDGETS := $(BUILD)/docs/port_budgets
 PORT_BUDGETS_SIGNOFF ?= $(or $(FLAT_SIGNOFF_OUT),$(BUILD)/signoff)
 PORT_BUDGETS_CORNERS := SS FF
 PORT_BUDGETS_MODES := func bist shift
+PORT_BUDGETS_CLUSTER ?= $(CLUSTER)
+PORT_BUDGETS_DOC ?= doc/port_budgets.rst
 
 # Flat timing of one mode at one corner, recorded pin by pin: $(1) mode, $(2) corner, $(3) SDC, $(4) folder
 port_budgets_measure = PORT_BUDGETS_MODE=$(1) PORT_BUDGETS_CORNER=$(2) PORT_BUDGETS_SDC=$(3) PORT_BUDGETS_OUT=$(4)/$(1).$(2).txt \
   PORT_BUDGETS_TILE_NETLIST=$(PORT_BUDGETS_SIGNOFF)/$(TILE)/layout/final.v \
   PORT_BUDGETS_TILE_SPEF=$(PORT_BUDGETS_SIGNOFF)/$(TILE)/parasitics/$(2).spef \
-  PORT_BUDGETS_CLUSTER_NETLIST=$(PORT_BUDGETS_SIGNOFF)/$(CLUSTER)/layout/final.v \
-  PORT_BUDGETS_CLUSTER_SPEF=$(PORT_BUDGETS_SIGNOFF)/$(CLUSTER)/parasitics/$(2).spef \
+  PORT_BUDGETS_CLUSTER_NETLIST=$(PORT_BUDGETS_SIGNOFF)/$(PORT_BUDGETS_CLUSTER)/layout/final.v \
+  PORT_BUDGETS_CLUSTER_SPEF=$(PORT_BUDGETS_SIGNOFF)/$(PORT_BUDGETS_CLUSTER)/parasitics/$(2).spef \
   $(call timing_session,scripts/port_budgets.tcl) > $(4)/$(1).$(2).log 2>&1
 
 # Tile port budgets against flat timing, from the sign-off runs' netlists and parasitics
@@ -23,7 +25,7 @@ port-budgets:
 	  $(call port_budgets_measure,$$mode,$$corner,constraints/$(CLUSTER)_$$mode.sdc,$(PORT_BUDGETS)) \
 	    || { tail -5 $(PORT_BUDGETS)/$$mode.$$corner.log; exit 1; }; \
 	done; done
-	PORT_BUDGETS_DIR=$(PORT_BUDGETS) PORT_BUDGETS_RST=doc/port_budgets.rst tclsh scripts/port_budgets_table.tcl
+	PORT_BUDGETS_DIR=$(PORT_BUDGETS) PORT_BUDGETS_RST=$(PORT_BUDGETS_DOC) tclsh scripts/port_budgets_table.tcl
 
 # The same with the BIST interface cut, which must fail and write no table, and with a spine too fast for the
 # tiles' minimum delays, which must fail

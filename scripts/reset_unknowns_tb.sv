@@ -107,13 +107,40 @@ module reset_unknowns_tb;
     end
   end
 
+  // Judge a register of a netlist that no output shows after reset, such as one made of a spare flop, from the eighth
+  // core edge on, when the synchronized reset has reached it.
+`ifdef RESET_KNOWN_REGISTER
+  int register_seen = 0;
+  int register_unknowns = 0;
+  initial begin
+    $display("reset_unknowns: the register named by RESET_KNOWN_REGISTER is judged too");
+    repeat (8)
+      @(posedge core_clk);
+    repeat (CORE_CHECKS - 8) begin
+      @(negedge core_clk);
+      register_seen++;
+      if ($isunknown(`RESET_KNOWN_REGISTER)) begin
+        unknowns++;
+        register_unknowns++;
+        if (register_unknowns <= 3)
+          $display("reset_unknowns: at %0t the judged register is %b", $time, `RESET_KNOWN_REGISTER);
+      end
+    end
+  end
+`else
+  int register_seen = CORE_CHECKS - 8;
+`endif
+
   // Report once both clocks have been judged long enough.
   initial begin
-    wait (core_seen == CORE_CHECKS && reg_seen == REG_CHECKS);
+    wait (core_seen == CORE_CHECKS && reg_seen == REG_CHECKS && register_seen == CORE_CHECKS - 8);
     if (unknowns > 0) begin
       $error("reset_unknowns: FAIL, %0d edges with an unknown control output", unknowns);
     end else begin
       $display("reset_unknowns: PASS, %0d core and %0d control edges with every valid, ready and ack known", core_seen, reg_seen);
+`ifdef RESET_KNOWN_REGISTER
+      $display("reset_unknowns: PASS, the judged register known at %0d core edges", register_seen);
+`endif
     end
     $finish;
   end
