@@ -295,8 +295,13 @@ Static drop, tile                   0.42% VDD, 0.40% VSS
 Timing views
 ------------
 
-``make handoff`` collects the views of both levels in ``build/handoff``, one
-folder a level. Sign-off times setup at SS and hold at SS, TT and FF, all with
+The views of release 1.2 are those of ``make handoff-eco1``, in
+``build/handoff_eco1``: the tile's views of release 1.1 and the views of the
+changed top ``mxe_cluster_eco1``, which keeps the module name ``mxe_cluster``
+and the pins, outline and timing arcs of release 1.1, and adds ``CTRL`` bit 1
+(``doc/interface.rst``, "Stop on error"). ``make handoff`` collects the views
+of release 1.1 in ``build/handoff``. Each collection has one folder a level.
+Sign-off times setup at SS and hold at SS, TT and FF, all with
 5% OCV, 30 ps of setup and 8 ps of hold uncertainty.
 
 =============================  =============================================================
@@ -418,15 +423,25 @@ level:
    change replaces one. Place, size or move no cell: ``detailed_placement``,
    repair and fill are not run, so every cell stays where it is.
 3. Start an incremental route (``global_route -start_incremental``), destroy
-   the wires of every net whose pins changed (``odb::dbWire_destroy``), end
-   it (``global_route -end_incremental``) and run ``detailed_route`` between
-   the level's routing layers only.
+   the wires of every net whose pins changed (``odb::dbWire_destroy``) and
+   end it (``global_route -end_incremental``). Turn the wire of every other
+   net into special wire, which the router keeps as fixed metal, and run
+   ``detailed_route`` between the level's routing layers only, with the vias
+   kept inside the cells' M1 pins (``-via_in_pin_bottom_layer M1
+   -via_in_pin_top_layer M1``). Splice the changed nets' new wires into the
+   level's final DEF, so that every other net keeps its wire exactly. Without
+   the special wire the router moves neighbours to make room (14 nets on the
+   change of release 1.2).
 4. Extract, time every mode at SS and FF, write the final database, netlist,
    GDS and views again, and run the level's whole sign-off. A tile change
    needs the top's sign-off again too, on the new tile views, since the top
    times the tile pins against the views as well as the budgets.
 5. Compare the new GDS with the old one: an XOR of every layer up to and
-   including M1 must be empty.
+   including M1 must be empty (``make check-base-layers`` does this for the
+   change of release 1.2).
+
+Release 1.2 made the first such change, on the top, in
+``flow/mxe_cluster_eco1`` (``doc/plan.rst``, "Stop on error").
 
 ======================  ================================  ================================
 Layer                   Tile                              Top
@@ -452,8 +467,13 @@ make target                     Run
 ==============================  ===============================================================
 ``signoff-tile``                tile to GDS and views, then its whole sign-off run
 ``signoff-cluster``             the same for the cluster, after the tile
-``signoff``                     both levels, then the project's own checks (``signoff-checks``)
-``handoff``                     the views above, in ``build/handoff``
+``signoff``                     every level, then the project's own checks (``signoff-checks``)
+``signoff-eco1``                the changed top of release 1.2 on the top's final database, then
+                                its whole sign-off run
+``handoff``                     the views of release 1.1, in ``build/handoff``
+``handoff-eco1``                the views of release 1.2, in ``build/handoff_eco1``
+``checks-eco1``                 the project's checks of the changed top: reset, scan shift, flat
+                                timing, port budgets, base layers and views
 ``check-floorplan``             floorplan, pin and scan checks of the placed tile
 ``check-floorplan-cluster``     the same for the placed top
 ``flat-timing``                 timing of both levels flat, every mode at SS and FF
