@@ -93,8 +93,8 @@ Address  Name             Access  Contents
 
 Other addresses read 0 and ignore writes. ``CMD_HI`` reads 0. ``CTRL``
 bits [31:2] read 0 and ignore writes, and bit 1 reads 0 and ignores writes in
-releases before 1.2 (the top ``mxe_cluster``); it exists from release 1.2 on
-(the top ``mxe_cluster_eco1``).
+releases before 1.2 (the design ``mxe_cluster``); it exists from release 1.2
+on (the design ``mxe_cluster_eco1``, whose module is still ``mxe_cluster``).
 
 ``STATUS`` fields:
 
@@ -292,12 +292,16 @@ runs, and the queued commands stay queued.
 
 The stop is released by writing 1 to ``STATUS`` bit 9 or 0 to ``CTRL`` bit 1.
 The queued commands then start in queue order under the usual rules. A core
-reset clears ``CTRL.stop``, like ``CTRL.hold``, so after every reset the
+reset clears ``CTRL.stop``, like ``CTRL.hold``, so after every core reset the
 cluster behaves as in release 1.1 until you set it. A reset of the control
 port alone leaves it as it is.
 
 The edges are those of the start rule above, which a command meets at an edge
-of ``core_clk`` with the register values from before that edge. Let edge E be
+of ``core_clk`` with the register values from before that edge. A register
+write, a push included, takes effect at one edge of ``core_clk``, the same for
+every register for the same timing of ``reg_req``. Whether the queue is full
+is judged with the values from before that edge, and a dropped push sets
+``STATUS`` bit 9 at that edge. Let edge E be
 the edge at which ``STATUS`` bit 9 is set, by a push that is dropped, while
 ``CTRL.stop`` is 1. A command that meets the start rule at edge E starts at
 E, because the error is not yet set before E. No command starts at edge

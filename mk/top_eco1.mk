@@ -74,12 +74,41 @@ $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def flow/common/stream.py $(mxe_cluster
 	  python3 flow/common/stream.py 2>&1 | tee $(ECO1_DIR)/logs/stream.log
 picture-eco1: $(ECO1_DIR)/final.png
 
-# The bench on the patched sources: every run of release 1.1, then the runs of the change
+# The bench on the patched sources: every run of release 1.1 as it was, then the register run followed by the stop on
+# error cases, which is the sign-off's twelfth run of the changed top
 ECO1_BENCH_RUNS := $(BENCH_RUNS) +test=regs+stop_on_error
+ECO1_BENCH_RTL = $(addprefix $(ECO1_SRC)/,$(filter-out sram/%,$(BENCH_RTL))) $(filter sram/%,$(BENCH_RTL))
+ECO1_BENCH_TB = $(addprefix $(ECO1_SRC)/,$(BENCH_TB))
 bench-eco1: $(ECO1_SRC)/applied
 	$(MAKE) --no-print-directory bench BENCH=$(ECO1_DIR)/bench BENCH_RUNS="$(ECO1_BENCH_RUNS)" \
-	  BENCH_RTL="$(addprefix $(ECO1_SRC)/,$(filter-out sram/%,$(BENCH_RTL))) $(filter sram/%,$(BENCH_RTL))" \
-	  BENCH_TB="$(addprefix $(ECO1_SRC)/,$(BENCH_TB))"
+	  BENCH_RTL="$(ECO1_BENCH_RTL)" BENCH_TB="$(ECO1_BENCH_TB)"
+
+# Faults planted in the patched register file, one copy each: the stop on error run must fail on every one
+ECO1_MUTANTS := $(sort $(wildcard tests/cases/stop_mutants/*.patch))
+ECO1_MUTANT_RUN := +test=regs +stop_on_error
+.PHONY: bench-eco1-mutants
+bench-eco1-mutants: $(ECO1_SRC)/applied
+	@rm -rf $(ECO1_DIR)/mutants && mkdir -p $(ECO1_DIR)/mutants
+	@for patch in $(ECO1_MUTANTS); do \
+	  name=$$(basename $$patch .patch); copy=$(ECO1_DIR)/mutants/$$name; \
+	  mkdir -p $$copy && cp -r $(ECO1_SRC)/rtl $$copy/ && patch -s -d $$copy -p1 < $$patch || exit 1; \
+	  echo "bench-eco1-mutants: building $$name ($$(head -1 $$patch))"; \
+	  ( $(VERILATOR_BENCH) +define+MXE_ROWS=8 -Mdir $$copy/obj -o ../mxe_cluster_tb \
+	      $(patsubst $(ECO1_SRC)/%,$$copy/%,$(filter $(ECO1_SRC)/rtl/%,$(ECO1_BENCH_RTL))) $(filter-out $(ECO1_SRC)/rtl/%,$(ECO1_BENCH_RTL)) \
+	      $(ECO1_BENCH_TB) > $$copy/build.log 2>&1 && \
+	    $$copy/mxe_cluster_tb $(ECO1_MUTANT_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$copy/run.log 2>&1; \
+	    rm -rf $$copy/obj ) & \
+	  while [ $$(jobs -rp | wc -l) -ge 3 ]; do wait -n; done; \
+	done; wait
+	@survivors=0; for patch in $(ECO1_MUTANTS); do \
+	  name=$$(basename $$patch .patch); log=$(ECO1_DIR)/mutants/$$name/run.log; \
+	  if [ ! -s $$log ]; then echo "FAIL bench-eco1-mutants: $$name did not build or run, see $(ECO1_DIR)/mutants/$$name"; survivors=$$((survivors + 1)); \
+	  elif [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "FAIL bench-eco1-mutants: $$name survives: $$(head -1 $$patch)"; survivors=$$((survivors + 1)); \
+	  else echo "caught $$name: $$(grep -m1 -E '^ERROR|BENCH FAIL' $$log)"; fi; \
+	done; \
+	if [ $$survivors -ne 0 ]; then echo "FAIL bench-eco1-mutants: $$survivors of $(words $(ECO1_MUTANTS)) mutants survive"; exit 1; fi; \
+	echo "PASS bench-eco1-mutants: $(ECO1_MUTANT_RUN) catches all $(words $(ECO1_MUTANTS)) mutants of the change"
 
 # Sign-off of the changed top, after the tile and the top of release 1.1
 signoff-eco1: signoff-cluster sources-eco1 synth-eco1 final-eco1 gds-eco1 picture-eco1 timing-eco1
