@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the statement of work before design work began.
 The reviewers worked concrete cases through the plan and reported only faults
 that they could show. A second review added DR-12 to DR-14, a review of
-the laid-out design DR-15 to DR-20, and the review of release 1.0 DR-21 to
-DR-25. Each row gives the failing case, the fix
+the laid-out design DR-15 to DR-20, the review of release 1.0 DR-21 to
+DR-25, and the review of release 1.1 and of its change DR-26 and DR-27. Each row gives the failing case, the fix
 that the specification now carries, and the bench run or flow run that covers
 it. A run is named by its bench plusargs (``test=...``) or by its make target.
 The Status column says whether that run has been made and what it gave. Tile
@@ -14,7 +14,8 @@ gate-simulation checks run the cluster's bench with the tile inside, and
 cluster sign-off is that of the top. For DR-1 to DR-20 these are the runs
 recorded in ``runs/mxe_tile/06_outline_signoff.rst`` and
 ``runs/mxe_cluster/08_outline_signoff.rst`` (release 1.0); for DR-21 to DR-25
-they are the runs of release 1.1 (``runs/release_1_1.rst``). The run
+they are the runs of release 1.1 (``runs/release_1_1.rst``), and for DR-26 and
+DR-27 those of release 1.2 (``runs/release_1_2.rst``). The run
 records in ``runs/`` have the figures.
 
 .. list-table::
@@ -320,3 +321,37 @@ records in ``runs/`` have the figures.
      - Made on the 1.1 layouts: capacitance +3.1% (tile) and +1.1% (top);
        setup and hold within 3.1 ps of sign-off's but for two paths that
        ``doc/plan.rst`` explains (7.2 and 5.8 ps).
+   * - DR-26
+     - minor
+     - ``tools/README.rst`` gave a reason for writing the hand-off SDCs in
+       OpenROAD that was no failure of the layout tool: its SDCs name another
+       reference register for each port budget, 0.026 ps earlier, and both
+       are valid choices.
+     - The layout tool writes the hand-off SDCs. With its SDCs the views
+       check passes and OpenSTA's slacks move by at most 0.36 ps, the gap
+       between the two registers' clock arrivals (``tools/README.rst``,
+       "Hand-off SDCs").
+     - ``make check-views``, ``make check-views-bad`` and
+       ``make check-views-eco1``
+     - Passed: 17 of 17 checks on the views of releases 1.1 and 1.2; each
+       spoiled view fails as it must.
+   * - DR-27
+     - moderate
+     - Stop on error as first asked left open what happens at the edge at
+       which ``STATUS[9]`` is set: a command that meets the start rule at that
+       edge could start or not, so a design that stops one edge late, and
+       lets one more command start, would pass any bench. A metal-only change
+       also cannot add a register to the scan chains, so the new register is
+       seen by no scan pattern.
+     - ``doc/interface.rst`` ("Stop on error") fixes the edges: a command that
+       meets the start rule at the edge E at which the error is set starts,
+       none starts from E + 1 until the release, and a release at edge C lets
+       a command start from C + 1. ``doc/plan.rst`` ("Stop on error") states
+       what scan leaves untested, and the reset of the new register is
+       checked on the changed top's netlist.
+     - ``test=regs +stop_on_error`` (the edge sweep among its cases) on the
+       RTL, the synthesized netlist and the final netlist of
+       ``mxe_cluster_eco1``; ``make check-reset-unknowns-eco1`` and its
+       failing case
+     - Passed in the sign-off of ``mxe_cluster_eco1``; the failing case fails
+       as it must.

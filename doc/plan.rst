@@ -1301,15 +1301,16 @@ gate of the ``hold`` output. The spare groups hold no AND-OR gates of those
 sizes, and the spare flop has only an inverted output, so the change takes 10
 spare cells in three groups, each the group nearest the cells that it joins.
 
-===============  ==========================================================  ============================  ===========
-Part             Function                                                    Spare cells                   Group
-===============  ==========================================================  ============================  ===========
-Stop register    next = reset_n AND NOT (write ? NOT wdata[1] : NOT stop)     ``SDFHx1``, ``AO22x1``,       ``spare_5_3``
-                                                                             ``INVx2``, ``NOR2x1``
-Read data bit 1  next = old next OR (access AND upper AND addr[0] AND         ``NAND2x1`` x2, ``NOR2x1``,   ``spare_5_2``
-                 addr[1] AND stop)                                           ``INVx2``, ``AO22x1``
-Start rule       NOT held = NOT hold AND (NOT stop OR NOT error)             ``AO22x1``                    ``spare_6_5``
-===============  ==========================================================  ============================  ===========
+===============  ============================================  ============================  =============
+Part             Function                                      Spare cells                   Group
+===============  ============================================  ============================  =============
+Stop register    next = reset_n AND NOT (write ? NOT wdata[1]  ``SDFHx1``, ``AO22x1``,       ``spare_5_3``
+                 : NOT stop)                                   ``INVx2``, ``NOR2x1``
+Read data bit 1  next = old next OR (access AND upper AND      ``NAND2x1`` x2, ``NOR2x1``,   ``spare_5_2``
+                 addr[0] AND addr[1] AND stop)                 ``INVx2``, ``AO22x1``
+Start rule       NOT held = NOT hold AND (NOT stop OR NOT      ``AO22x1``                    ``spare_6_5``
+                 error)
+===============  ============================================  ============================  =============
 
 Here write is the existing decode of a ``CTRL`` write, upper the decode of
 address bits [5:2] that it shares, access the core side's access strobe and
@@ -1330,16 +1331,16 @@ the new gate's output.
 
 The nets whose pins change are those that the plan counts as rerouted:
 
-==================================================================  =====
-Nets                                                                Count
-==================================================================  =====
-New nets, one for each spare cell's output                          10
-Existing nets that gain or lose a pin: write, NOT write,            11
-NOT wdata[1], reset_n, upper, addr[0], addr[1], access, old next,
-NOT hold (after its repeater), NOT error
-Tie nets of the three groups, which lose the inputs now used        3
-Total                                                               24
-==================================================================  =====
+=====  =======================================================================
+Count  Nets
+=====  =======================================================================
+10     new nets, one for each spare cell's output
+11     existing nets that gain or lose a pin: write, NOT write, NOT wdata[1],
+       reset_n, upper, addr[0], addr[1], access, old next, NOT hold (after
+       its repeater) and NOT error
+3      tie nets of the three groups, which lose the inputs now used
+24     in all
+=====  =======================================================================
 
 The router would also move neighbours of these nets to make room (14 in the
 first trial). So the script turns the wire of every other net into fixed

@@ -8,10 +8,12 @@ CI_JOBS ?= 8
 ci: ci-function ci-flow ci-early ci-checks
 	@echo "ci: all steps passed"
 
-# Design descriptions, bench, coverage and mutants at both levels
+# Design descriptions, bench, coverage and mutants at both levels, and the bench of the changed top on its patched sources
 ci-function:
 	signoff run signoff/mxe_tile.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/tile_function
 	signoff run signoff/mxe_cluster.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/cluster_function
+	$(MAKE) --no-print-directory sources-eco1
+	signoff run signoff/mxe_cluster_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out $(SIGNOFF_CI)/eco1_function
 
 # Constraints and taps before routing: the tile's placed DEF, the top's synthesized netlist
 ci-early: place-tile abstract-tile synth-cluster
