@@ -72,7 +72,14 @@ $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def flow/common/stream.py $(mxe_cluster
 	  STREAM_LEFS="$(TECH_LEF) $(SC_LEF) $(abspath $(mxe_cluster_LEFS))" STREAM_GDS="$(SC_GDS) $(abspath $(mxe_cluster_GDS))" \
 	  STREAM_BLACK_BOXES="fakeram" \
 	  python3 flow/common/stream.py 2>&1 | tee $(ECO1_DIR)/logs/stream.log
-picture-eco1: $(ECO1_DIR)/final.png
+picture-eco1: $(ECO1_DIR)/final.png $(ECO1_DIR)/change.png
+
+# The change alone: the changed nets' wires over the cells of the area that they span
+$(ECO1_DIR)/change.png: $(ECO1_DIR)/final.def flow/mxe_cluster_eco1/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_NETS=$(ECO1_DIR)/eco1_nets.txt \
+	  ADDITIONAL_LEFS="$(MACRO_LEFS) $(BUILD)/$(TILE)/abstract/$(TILE).lef" \
+	  openroad -no_splash -exit flow/mxe_cluster_eco1/picture.tcl
+	magick $@ -colors 64 PNG8:$@
 
 # The bench on the patched sources: every run of release 1.1 as it was, then the register run followed by the stop on
 # error cases, which is the sign-off's twelfth run of the changed top

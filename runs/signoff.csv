@@ -19,6 +19,26 @@ mxe_cluster,setup_slack_ns,0.037852
 mxe_cluster,synth_cells,19313
 mxe_cluster,timed_endpoints,44360
 mxe_cluster,wire_length_um,281721
+mxe_cluster_eco1,bench_bist_cycles,2571
+mxe_cluster_eco1,bench_gemm64_cycles,2311
+mxe_cluster_eco1,bench_gemm64_end_ns,3529
+mxe_cluster_eco1,bench_gemm64_start_ns,1218
+mxe_cluster_eco1,bench_rows,8
+mxe_cluster_eco1,bench_tensor_latency_cycles,14
+mxe_cluster_eco1,cell_area_um2,4172.8
+mxe_cluster_eco1,core_area_um2,48819.9
+mxe_cluster_eco1,die_area_um2,48925.3
+mxe_cluster_eco1,excepted_endpoints,466
+mxe_cluster_eco1,exceptions,15
+mxe_cluster_eco1,gemm64_cycles_at_8_rows,2311
+mxe_cluster_eco1,hold_slack_ns,0.013778
+mxe_cluster_eco1,max_delays_ns,1
+mxe_cluster_eco1,period_ns,1
+mxe_cluster_eco1,power_mw,190.77
+mxe_cluster_eco1,setup_slack_ns,0.037526
+mxe_cluster_eco1,synth_cells,19304
+mxe_cluster_eco1,timed_endpoints,44363
+mxe_cluster_eco1,wire_length_um,281944
 mxe_tile,bench_bist_cycles,2571
 mxe_tile,bench_gemm64_cycles,2311
 mxe_tile,bench_gemm64_end_ns,3529

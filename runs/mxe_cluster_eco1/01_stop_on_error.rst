@@ -53,6 +53,15 @@ V1 itself differs in 91 shapes, as it may.
 The change
 ----------
 
+.. image:: change.png
+   :width: 600
+   :alt: The wires of the 24 changed nets over the cells of the west channel and the spine
+
+The picture shows the wires of the changed nets alone, over the cells of the
+area that they span (``make picture-eco1``): the west channel with the groups
+``spare_5_2`` and ``spare_5_3`` at the left, and the spine with
+``spare_6_5`` at the top right.
+
 =================  ========================  ============================  =========================
 Cell               Kind                      Output                        Inputs
 =================  ========================  ============================  =========================
@@ -72,6 +81,38 @@ Cell               Kind                      Output                        Input
 ``spare_6_5_1``    ``AO22x1_ASAP7_75t_R``    ``eco1_held_n``               NOT hold (twice),
                                                                            ``eco1_stop_n``, NOT error
 =================  ========================  ============================  =========================
+
+The 24 rerouted nets and their wire in the changed top, from the change
+record of ``make final-eco1`` (``build/mxe_cluster_eco1/reports/eco1_change.rpt``):
+
+=====================  ====  =========  ============================
+Net                    Pins  Wire (um)  Signal
+=====================  ====  =========  ============================
+``_00374_``               4      18.30  NOT wdata[1]
+``_06547_``               6      37.16  NOT error
+``_08190_``               4      17.59  upper
+``_08192_``               9      20.05  addr[0]
+``_08193_``               9      18.95  addr[1]
+``_08209_``               3       4.39  access
+``_08221_``               3       4.91  old next of read data bit 1
+``_19770_``               4       8.48  write
+``_19771_``               3       3.94  NOT write
+``eco1_held_n``           2       8.93  new
+``eco1_rdata1_next``      2       4.01  new
+``eco1_read_ctrl``        2       1.26  new
+``eco1_read_lower_n``     2       0.29  new
+``eco1_read_upper_n``     2       0.40  new
+``eco1_reset``            2       0.59  new
+``eco1_stop``             2       1.82  new
+``eco1_stop_n``           4      81.90  new
+``eco1_stop_next``        2       2.75  new
+``eco1_stop_next_n``      2       1.40  new
+``net7129``              20      42.72  reset_n
+``net7744``               5      62.91  NOT hold, after its repeater
+``spare_5_2_lo``          8       4.67  tie net
+``spare_5_3_lo``         11       5.42  tie net
+``spare_6_5_lo``         15       4.83  tie net
+=====================  ====  =========  ============================
 
 The groups lie 8.4, 5.9 and 7.5 um on average from the cells that each part
 joins. The longest new wire is the stop register's output, 81.9 um, which
