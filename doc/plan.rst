@@ -1362,6 +1362,11 @@ runs), not by the scan patterns. The register is cleared by the core reset
 like the others, which the four-state reset simulation of the changed top's
 netlist checks (``make check-reset-unknowns-eco1``).
 
+The release run of 1.2 (``runs/release_1_2.rst``) signed the changed top off
+at +37.5 ps of setup at SS and +13.8 ps of hold at FF, against +37.9 and
++13.8 ps for the 1.1 top, with 0 cells added, removed, resized or moved and 24
+nets rerouted, and the same power at TT, 190.77 mW (estimate).
+
 Measured results
 ----------------
 

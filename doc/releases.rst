@@ -3,10 +3,56 @@ Releases
 
 A release is a commit of ``main`` from which ``make signoff
 SIGNOFF_ARGS=--release`` in a clean checkout, with an empty build folder,
-gave SIGNOFF PASS for ``mxe_tile`` and ``mxe_cluster`` and passed every
+gave SIGNOFF PASS for every level that it builds (``mxe_tile`` and
+``mxe_cluster``, and from release 1.2 ``mxe_cluster_eco1``) and passed every
 project check. A clone carries no tags, so this list is the record: each
 release names its commit, what changed, its verdicts and its known limits, and
 its run record in ``runs/`` names the commands and gives the figures.
+
+Release 1.2
+-----------
+
+Commit: e421f2f. Run record: ``runs/release_1_2.rst`` (the commits after
+e421f2f change only records and documents).
+
+Changes against 1.1:
+
+- ``CTRL`` bit 1, stop on error (``doc/interface.rst``, "Stop on error"),
+  made as a metal-only change of the 1.1 top on ten spare cells of three
+  groups. The tile and every cell of the top stay as they are: no cell is
+  added, removed, resized or moved, M1 and every layer below it and M8 and M9
+  are unchanged, and only the 24 nets whose pins change have new wire
+  (``doc/plan.rst``, "Stop on error"; ``runs/mxe_cluster_eco1/01_stop_on_error.rst``).
+  The changed top is the design ``mxe_cluster_eco1``, whose module is still
+  ``mxe_cluster``. Its RTL and bench changes are the patch
+  ``eco/mxe_cluster_eco1.patch``, and the committed RTL stays that of 1.1,
+  so make rebuilds both 1.1 layouts to their recorded SHA-256.
+- The bench gains the stop on error cases, run after the register run in the
+  sign-off's twelfth run of the changed top. ``make bench-eco1-mutants``
+  plants 13 faults of the change, and that run catches each.
+- New checks of the changed top: the GDS against 1.1's on every layer up to
+  M1 (``make check-base-layers``), the four-state reset of its netlist with
+  the new register judged (``make check-reset-unknowns-eco1``), and its scan
+  shift, flat timing, port budgets and hand-off views.
+- The hand-off SDCs are written in the layout tool (``tools/README.rst``,
+  "Hand-off SDCs"). The views of release 1.2 are those of ``make
+  handoff-eco1``.
+
+Verdicts: SIGNOFF PASS ``mxe_tile``, ``mxe_cluster`` and ``mxe_cluster_eco1``
+with the release bars, every project check passed, the rebuilt DEFs and GDS
+of the tile and the 1.1 top had the SHA-256 recorded for release 1.1, and
+those of the changed top that of its recorded run. The changed top: setup
++37.5 ps at SS, hold +13.8 ps at FF, flat timing +29.7 ps and +10.1 ps, 0
+cells added, removed, resized or moved, 24 nets rerouted.
+
+Known limits:
+
+- The stop register is a spare flop on no scan chain, so scan test covers no
+  fault in it or its next-state logic. Only the bench's stop runs do.
+- The sign-off's ``frozen`` check counts the new V1 vias on the spare cells'
+  M1 pins as M1 shapes, so the changed nets are listed under
+  ``frozen.except``. The XOR of the GDS shows the M1 mask unchanged.
+- The limits of 1.1 below still hold.
 
 Release 1.1
 -----------

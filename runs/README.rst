@@ -209,3 +209,22 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0
      - 9,405.8 and 48,925 um2; layouts equal to the recorded runs by SHA-256
+   * - ``mxe_cluster_eco1/01_stop_on_error``: stop on error on the spare
+       cells, three ways of routing the change
+     - sign-off, SIGNOFF PASS ``mxe_cluster_eco1``
+     - +37.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 0 cells added, removed, resized or moved; 24 nets rerouted (39 and 40
+       before the other nets were held)
+   * - ``release_1_2``: release run of 1.2 from a clean checkout,
+       ``--release``
+     - sign-off, SIGNOFF PASS at all three levels
+     - +29.7, +37.9, +37.5
+     - 0
+     - +7.4, +13.8, +13.8
+     - 0
+     - 0
+     - layouts of 1.1 equal to its recorded ones by SHA-256
