@@ -266,15 +266,16 @@ records in ``runs/`` have the figures.
        step that the project's tools were seen to fail at.
      - Each of these steps, and the SRAM slack check, was run in the layout
        tool. The floorplan check, the views check's pins and ports and the
-       SRAM slack check now run there; for the hand-off extraction, the
-       hand-off SDCs, the views check's modes, flat timing and the layout
-       pictures, ``tools/README.rst`` records the command and what the layout
-       tool did wrong.
+       SRAM slack check now run there, and since release 1.2 the hand-off
+       SDCs too (DR-26). For the hand-off extraction, the views check's
+       modes, flat timing and the layout pictures, ``tools/README.rst``
+       records the command and what the layout tool did wrong.
      - ``make check-floorplan``, ``make check-floorplan-cluster``,
        ``make check-views``, ``make check-sram-slack`` and their failing
        cases; ``tools/README.rst``, "Open tools"
      - Passed on the 1.1 layouts with the checks in the layout tool; each failing case
-       fails as it must.
+       fails as it must. The hand-off SDCs' step was moved and checked again
+       under DR-26.
    * - DR-22
      - minor
      - A clone of ``main`` carries no tag, so the README's "tag v1.0" named

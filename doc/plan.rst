@@ -1278,94 +1278,25 @@ differences.
 Stop on error
 -------------
 
-Release 1.2 adds ``CTRL`` bit 1 (``doc/interface.rst``, "Stop on error") as a
-metal-only change of the top of release 1.1. The tile and every cell of the
-top stay as they are, and the top's layout becomes ``mxe_cluster_eco1``,
-which keeps the module name ``mxe_cluster``.
+``CTRL`` bit 1 (``doc/interface.rst``, "Stop on error") is built in the
+register file ``mxe_regs``. The register ``stop_q`` is written with ``CTRL``
+and cleared by the core reset, ``CTRL`` reads ``{30'd0, stop_q, hold_q}``, and
+the register file's ``hold`` output, which only the dispatch's start rule
+reads, is ``hold_q || (stop_q && error_q)``. The stop therefore takes hold at
+the edge after the error is set and is released at the edge after
+``STATUS[9]`` or ``CTRL[1]`` is cleared.
 
-In the RTL the change is confined to the register file ``mxe_regs``. A new
-register ``stop_q`` is written with ``CTRL`` and cleared by the core reset,
-``CTRL`` reads ``{30'd0, stop_q, hold_q}``, and the register file's ``hold``
-output, which only the dispatch's start rule reads, becomes
-``hold_q || (stop_q && error_q)``. The start rule and ``error_q`` are those of
-release 1.1, so the stop takes hold at the edge after the error is set and is
-released at the edge after ``STATUS[9]`` or ``CTRL[1]`` is cleared. The change
-is the patch ``eco/mxe_cluster_eco1.patch``, which make applies to a copy of
-the RTL, model and testbench in ``build/mxe_cluster_eco1/src``. The committed
-sources stay those of release 1.1, so that make rebuilds its layouts.
-
-Synthesized alone, the patched register file holds 5 cells more than that of
-release 1.1 (212 against 207): the register, its next state as one AND-OR gate
-on the existing ``CTRL`` write decode, a term of the read multiplexer and the
-gate of the ``hold`` output. The spare groups hold no AND-OR gates of those
-sizes, and the spare flop has only an inverted output, so the change takes 10
-spare cells in three groups, each the group nearest the cells that it joins.
-
-===============  ============================================  ============================  =============
-Part             Function                                      Spare cells                   Group
-===============  ============================================  ============================  =============
-Stop register    next = reset_n AND NOT (write ? NOT wdata[1]  ``SDFHx1``, ``AO22x1``,       ``spare_5_3``
-                 : NOT stop)                                   ``INVx2``, ``NOR2x1``
-Read data bit 1  next = old next OR (access AND upper AND      ``NAND2x1`` x2, ``NOR2x1``,   ``spare_5_2``
-                 addr[0] AND addr[1] AND stop)                 ``INVx2``, ``AO22x1``
-Start rule       NOT held = NOT hold AND (NOT stop OR NOT      ``AO22x1``                    ``spare_6_5``
-                 error)
-===============  ============================================  ============================  =============
-
-Here write is the existing decode of a ``CTRL`` write, upper the decode of
-address bits [5:2] that it shares, access the core side's access strobe and
-old next the next state of read data bit 1 in release 1.1. The read term uses
-both inputs of the AND-OR gate's first pair for the old next state, so no
-constant is needed. The start rule's gate sits at the AND gate of the start
-rule that took ``hold``, 7.5 um away, and takes ``hold`` from the repeater that
-fed that gate, so the start path gains one gate and keeps 173 ps of setup at
-SS.
-
-The ECO script (``flow/mxe_cluster_eco1/eco.tcl``) finds these nets from the
-registers' names (``u_regs.hold_q``, ``u_regs.error_q``,
-``u_ctrl_core.wdata_q[1]``, ``access_q``, ``rdata_q[0]`` and ``rdata_q[1]``)
-and the gates that synthesis built in front of them, checks each cell kind on
-the way, and stops on anything else. ``hold`` keeps its loads in its own next
-state, in read data bit 0 and on the scan chain, and every other load moves to
-the new gate's output.
-
-The nets whose pins change are those that the plan counts as rerouted:
-
-=====  =======================================================================
-Count  Nets
-=====  =======================================================================
-10     new nets, one for each spare cell's output
-11     existing nets that gain or lose a pin: write, NOT write, NOT wdata[1],
-       reset_n, upper, addr[0], addr[1], access, old next, NOT hold (after
-       its repeater) and NOT error
-3      tie nets of the three groups, which lose the inputs now used
-24     in all
-=====  =======================================================================
-
-The router would also move neighbours of these nets to make room (14 in the
-first trial). So the script turns the wire of every other net into fixed
-special wire before it routes, routes the 24 nets between M2 and M7 around
-it, and splices their new wires into the final DEF of release 1.1, in which
-every other net keeps its wire exactly (``flow/mxe_cluster_eco1/splice_nets.py``).
-The vias into the spare cells' pins are kept inside the M1 pin shapes, so M1
-and every layer below it are unchanged in the GDS (``make check-base-layers``).
-The sign-off's ``frozen`` check counts those new V1 vias as M1 shapes of their
-nets, so ``signoff/mxe_cluster_eco1.toml`` lists the changed nets under
-``frozen.except`` with that reason.
-
-The stop register is a spare flop. Its scan enable and scan input stay on its
-group's tie net, so it is on no scan chain and the chains of release 1.1 are
-unchanged. Scan test therefore neither sets nor observes it: faults in the
-register and its three next-state cells, and the stop inputs of the read and
-start gates, are covered only by functional tests (the bench's stop on error
-runs), not by the scan patterns. The register is cleared by the core reset
-like the others, which the four-state reset simulation of the changed top's
-netlist checks (``make check-reset-unknowns-eco1``).
-
-The release run of 1.2 (``runs/release_1_2.rst``) signed the changed top off
-at +37.5 ps of setup at SS and +13.8 ps of hold at FF, against +37.9 and
-+13.8 ps for the 1.1 top, with 0 cells added, removed, resized or moved and 24
-nets rerouted, and the same power at TT, 190.77 mW (estimate).
+Release 1.2 made this change in metal on the spare cells of the 1.1 top, as
+the layout ``mxe_cluster_eco1``, and its record is
+``runs/mxe_cluster_eco1/01_stop_on_error.rst``. From release 1.3 on it is part
+of the RTL, so synthesis builds it from ordinary cells and ``stop_q`` is a
+reset register like any other: the scan step swaps it for a scan flop and
+stitches it into one of the top's chains, so scan patterns set and observe it.
+Its reset is judged by the four-state reset simulation
+(``make check-reset-unknowns``), and the bench's ``test=regs
++stop_on_error`` run, which the sign-off runs on the RTL and both netlists,
+covers its function. ``make bench-stop-mutants`` plants 13 faults of the
+change in a copy of the RTL, and that run must catch each.
 
 Measured results
 ----------------
