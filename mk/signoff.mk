@@ -23,4 +23,5 @@ signoff-checks: signoff-cluster signoff-eco1
 	$(MAKE) scan-shift scan-shift-bad
 	$(MAKE) flat-timing
 	$(MAKE) port-budgets port-budgets-bad
+	$(MAKE) power-breakdown power-breakdown-bad POWER_LEVELS="$(TILE) $(CLUSTER) $(CLUSTER)_eco1"
 	$(MAKE) checks-eco1

@@ -122,7 +122,7 @@ pictures. Everything else is built from this checkout.
 | `make checks-eco1` | the project's checks of the changed top: base layers against 1.1, reset of its netlist, scan shift, flat timing, port budgets and views |
 | `make rc-correlation` | the flow's extraction and timing of each final layout beside the sign-off run's, every mode at SS and FF |
 | `make leakage` | each level's leakage at SS on its final layout (estimate) |
-| `make power-breakdown` | each level's sign-off power at TT by clock network, clock gates, registers of each unit, logic, repeaters, hold buffers, macros and leakage, in `build/power/breakdown.rst`; `POWER_SIGNOFF` names another sign-off folder |
+| `make power-breakdown`, `make power-breakdown-bad` | each level's sign-off power at TT by clock network, clock gates, registers of each unit, logic, repeaters, hold buffers, macros and leakage, in `build/power/breakdown.rst`; `POWER_SIGNOFF` names another sign-off folder, and the failing cases spoil a copy of the tile's power run |
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes, metal-only changes among them, in
