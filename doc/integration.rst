@@ -205,7 +205,7 @@ The resets have no budget of this kind. Every path from ``core_rst_n`` and
 The minimum delay outside is 0 on every port. ``test_mode`` is held by case
 analysis in every mode, and ``scan_en`` in ``func`` and ``bist``, so they are
 static there. In ``shift`` the scan flops' enables are held instead of the
-port, and ``scan_en`` is timed as the test enable of the two clock gates.
+port, and ``scan_en`` is timed as the test enable of every clock gate.
 Sign-off drives every input with a ``BUFx4_ASAP7_75t_R`` and loads every
 output with 10 fF. Every input goes to one flop through at most a buffer,
 except ``dsp_out_ready`` and ``noc_st_ready``, which fan out through a buffer

@@ -414,7 +414,7 @@ Mode        Case analysis                                        Clocks
 ==========  ===================================================  ====================================
 
 In ``shift`` the scan flops' own enables are held, not the ``scan_en`` port,
-because the port is also the test enable of the two clock gates. Held at 1 it
+because the port is also the test enable of every clock gate. Held at 1 it
 would leave the gates with a constant enable, through which an OpenSTA-based
 timer passes no edge, and the registers behind them would go untimed. Before
 scan insertion, where no scan flop exists, the port itself is held.
@@ -483,12 +483,82 @@ mean arrival is 294 ps with 11.9 ps of skew, the tile's own 177 ps with
 Clock gates
 ~~~~~~~~~~~
 
-=================  ======  =====================================================  ==============
-Gate               Level   Enable                                                 Test enable
-=================  ======  =====================================================  ==============
-``u_array_gate``   tile    reset, or a GEMM starting or running in the tile       ``scan_en``
-``u_bist_gate``    top     reset, or a BIST run pending or running                ``scan_en``
-=================  ======  =====================================================  ==============
+A register group that holds its value for long spells of the workload is
+clocked through its own ``mxe_clock_gate``. Each enable is the OR of every
+load condition of the group and of the synchronized reset, and is taken from
+registers through at most two levels of logic, because the gate sees the clock
+earlier than the flops behind it. The test enable of every gate is
+``scan_en``.
+
+=================================================  =====  ==========================================================  ===========
+Gate                                               Level  Enable                                                      Test enable
+=================================================  =====  ==========================================================  ===========
+``u_array_gate``                                   tile   reset, or a GEMM starting or running in the tile            ``scan_en``
+``u_drain_gate``                                   tile   reset, a systolic pass ending (``last_stage`` bits 4 to     ``scan_en``
+                                                          6), or its drain running (``drain_active``)
+``u_result_gate``                                  tile   reset, or a tensor result loading (``result_load``)         ``scan_en``
+``u_store_gate``                                   tile   reset, or a read word for a STORE loading (``st_load``)     ``scan_en``
+``g_bank[*].u_bank_a.u_access_gate``               tile   reset, a GEMM issuing from the bank, or a LOAD beat for it  ``scan_en``
+``g_bank[*].u_bank_b.u_access_gate``               tile   reset, a GEMM issuing from the bank, or a LOAD beat for it  ``scan_en``
+``g_bank[*].u_bank_r.u_access_gate``               tile   reset, a drain running, or a STORE read of the bank         ``scan_en``
+``g_bank[*].u_bank_*.u_read_gate``                 tile   reset, or a macro read at the last edge (``read_q``)        ``scan_en``
+``u_bist_gate``                                    top    reset, or a BIST run pending or running                     ``scan_en``
+``u_dsp_in.u_data_gate``                           top    reset, or the port's ready offered at this edge             ``scan_en``
+``u_noc_ld.u_data_gate``                           top    reset, or the port's ready offered at this edge             ``scan_en``
+``u_dsp_out.u_data_gate``                          top    reset, or a tensor GEMM running                             ``scan_en``
+``u_noc_st.u_data_gate``                           top    reset, or a STORE running                                   ``scan_en``
+``u_down1_data_gate``                              top    reset, a command or tensor beat for any tile, or a BIST     ``scan_en``
+                                                          operation (``bist_valid``)
+``u_down1_lanes_gate``                             top    reset, or a LOAD beat taken at the port                     ``scan_en``
+``g_side[*].u_down2_data_gate``                    top    reset, a command or tensor beat for a tile of the side, or  ``scan_en``
+                                                          a BIST operation, from the first stations
+``g_side[*].u_down2_lanes_gate``                   top    reset, or a LOAD beat in the first stations                 ``scan_en``
+``g_return[*].u_up1_data_gate``                    top    reset, the tile's store or tensor result valid, or a BIST   ``scan_en``
+                                                          run (``bist_active``)
+``g_return[*].u_up2_data_gate``                    top    reset, the store valid of the first return station, or a    ``scan_en``
+                                                          BIST run
+``u_queue.u_decode_gate``                          top    reset, or a push in any of its three decode cycles          ``scan_en``
+``u_queue.u_entry_gate``                           top    reset, a decoded push, or a shift toward the head           ``scan_en``
+``u_store.u_fifo.g_entry[*].u_entry_gate``         top    reset, or a write into the entry                            ``scan_en``
+``u_gemm.g_result[*].u_result_gate``               top    reset, or the tile's tensor result valid                    ``scan_en``
+=================================================  =====  ==========================================================  ===========
+
+The registers behind each gate are these:
+
+=================================  ==============================================================================
+Gate                               Registers
+=================================  ==============================================================================
+``u_array_gate``                   staging, and every register of ``u_array`` but the drain and its packer
+``u_drain_gate``                   ``drain`` of every cell, ``hold0``, ``hold2`` and ``pair0`` in ``u_array``
+``u_result_gate``                  ``tout_data``
+``u_store_gate``                   ``st_data``
+``u_access_gate``                  ``we_q``, ``addr_q`` and ``wd_q`` of the wrapper
+``u_read_gate``                    ``rd`` of the wrapper
+``u_bist_gate``                    the BIST controller
+``u_data_gate``                    ``data_q`` of the port unit
+station gates                      ``q`` of the station of the same name (without ``_gate``)
+``u_queue.u_decode_gate``          the range fields, partial products, ``banks_q`` and ``command_ok_q``
+``u_queue.u_entry_gate``           ``entry_cmd_q``, ``entry_banks_q``, ``head_cmd_q`` and ``head_banks_q``
+``u_fifo`` entry gates             ``entry_q`` of one entry
+``u_gemm`` result gates            ``entry_data_q`` of one tile
+=================================  ==============================================================================
+
+Every gated group may hold between loads because its reader looks at it only
+when a valid beside it says so. The tile samples a station's command, tensor
+beat, load lanes and BIST fields only with the valid bit that travels in the
+control station of the same stage, and the valid bits and ``u_down1_reset``
+and ``u_down2_reset`` stay on the free clock. The reset stations must see
+every edge, or an idle spine would keep the tiles in reset. The return
+stations carry the store words and tensor results with their valid bits, and
+the fail bits, which ``u_bist`` samples only at the end of its drain while the
+run is still active. A port unit's input register is read only when a beat is
+taken, which needs the ready offered, and an output register only while its
+valid is high. The wrappers' access registers reach the macro only behind a
+registered chip enable, the read register only changes after a macro read, the
+drain registers are written to the result banks only inside the drain window,
+and the tile's output registers are valid only with ``st_valid`` and
+``tout_valid``. The FIFO, the queue and the result buffers are read only where
+their own valid flags say so.
 
 The synchronized reset is OR-ed into the enable of every functional clock
 gate, so every gated flop sees edges during a reset and takes its synchronous
