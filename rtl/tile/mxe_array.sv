@@ -4,6 +4,7 @@ module mxe_array #(
   parameter int ROWS = mxe_pkg::ROWS
 ) (
   input  logic                       clk,
+  input  logic                       drain_clk,
   input  logic                       rst_n,
 
   input  logic                       mode_load,
@@ -123,6 +124,7 @@ module mxe_array #(
         .TREE_Y(LEVEL2A || LEVEL3 || LEVEL2B || TEMPORAL)
       ) u_pe (
         .clk        (clk),
+        .drain_clk  (drain_clk),
         .rst_n      (rst_n),
         .tensor     (tensor_row[r]),
         .negate     (negate_row[r][c]),
@@ -155,7 +157,7 @@ module mxe_array #(
 
   // Column 0 and 2 sums leave row 0 one cycle ahead of columns 1 and 3, and both
   // pairs complete at the same edge, so the column 0-1 word waits one more cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk) begin
     hold0 <= drain[0][0];
     hold2 <= drain[0][2];
     pair0 <= {drain[0][1], hold0};

@@ -5,6 +5,7 @@ module mxe_pe #(
   parameter bit TREE_Y = 1'b0
 ) (
   input  logic               clk,
+  input  logic               drain_clk,
   input  logic               rst_n,
   input  logic               tensor,
   input  logic               negate,
@@ -72,7 +73,7 @@ module mxe_pe #(
   end
 
   // capture the finished sum ahead of the shift from the south
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk) begin
     drain <= flags_product[1] ? total : drain_south;
   end
 

@@ -21,11 +21,15 @@ module mxe_sequencer #(
   output logic [1:0]      r_ce,
   output logic [1:0]      r_we,
   output logic [1:0][6:0] r_addr,
+  output logic [1:0]      a_access,
+  output logic [1:0]      b_access,
+  output logic [1:0]      r_access,
 
   output logic            a_select,
   output logic            b_select,
   output logic [1:0]      flags,
   output logic            drain_half,
+  output logic            drain_window,
 
   output logic            r_select,
   output logic            st_load,
@@ -249,6 +253,10 @@ module mxe_sequencer #(
     end
   end
 
+  // Cell (0, 0) captures at the edge after last_stage[4] and the last word leaves the packer at the end of the
+  // drain, so the drain clock runs from last_stage[4] through drain_active.
+  assign drain_window = last_stage[4] || last_stage[5] || last_stage[6] || drain_active;
+
   // take the A then the B beat of a real pass, or one complex beat
   logic       taking;
   logic       beat_b;
@@ -364,6 +372,12 @@ module mxe_sequencer #(
     assign r_ce[bank]   = r_write || r_read;
     assign r_we[bank]   = r_write;
     assign r_addr[bank] = r_write ? drain_addr[6:0] : store_addr[6:0];
+
+    // Open the access registers of a bank for every cycle that may enable it. The GEMM term leaves out the
+    // slot compare and the R term the drain address, to keep the enable two gates deep.
+    assign a_access[bank] = (issuing && a_next[8] == bank[0]) || a_load;
+    assign b_access[bank] = (issuing && b_next[8] == bank[0]) || b_load;
+    assign r_access[bank] = drain_active || r_read;
   end
 
   // hold the array open from GEMM start to its done pulse

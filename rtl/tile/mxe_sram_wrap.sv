@@ -7,7 +7,9 @@ module mxe_sram_wrap #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
+  input  logic                 access_enable,
   input  logic                 ce,
   input  logic                 we,
   input  logic [ADDR_BITS-1:0] addr,
@@ -27,6 +29,9 @@ module mxe_sram_wrap #(
   logic                 we_q;
   logic [ADDR_BITS-1:0] addr_q;
   logic [WIDTH-1:0]     wd_q;
+  logic                 access_clk;
+  logic                 read_q;
+  logic                 read_clk;
 
   logic                 bist_hit;
   logic                 macro_ce;
@@ -49,14 +54,19 @@ module mxe_sram_wrap #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ce) begin
-      we_q   <= we;
-      addr_q <= addr;
-    end
-    if (ce && we) begin
-      wd_q <= wd;
-    end
+  // The access registers reach the macro only behind ce_q, so they may load in any cycle that access_enable
+  // opens beyond ce, and need no hold of their own.
+  mxe_clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (access_enable || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    we_q   <= we;
+    addr_q <= addr;
+    wd_q   <= wd;
   end
 
   // select BIST or functional access
@@ -96,8 +106,23 @@ module mxe_sram_wrap #(
     );
   end
 
-  // register read data before any bank select
+  // register read data before any bank select, at the edge after each macro read
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= macro_ce && !macro_we;
+    end
+  end
+
+  mxe_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_q || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rd <= macro_rd;
   end
 

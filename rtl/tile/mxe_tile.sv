@@ -97,6 +97,10 @@ module mxe_tile #(
   logic            b_select;
   logic [1:0]      flags;
   logic            drain_half;
+  logic            drain_window;
+  logic [1:0]      a_access;
+  logic [1:0]      b_access;
+  logic [1:0]      r_access;
   logic            r_select;
   logic            st_load;
   logic            mode_load;
@@ -127,10 +131,14 @@ module mxe_tile #(
     .r_ce       (r_ce),
     .r_we       (r_we),
     .r_addr     (r_addr),
+    .a_access   (a_access),
+    .b_access   (b_access),
+    .r_access   (r_access),
     .a_select   (a_select),
     .b_select   (b_select),
     .flags      (flags),
     .drain_half (drain_half),
+    .drain_window(drain_window),
     .r_select   (r_select),
     .st_load    (st_load),
     .st_valid   (st_valid),
@@ -156,54 +164,60 @@ module mxe_tile #(
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     mxe_sram_wrap #(.WORDS(256), .WIDTH(64)) u_bank_a (
-      .clk       (core_clk),
-      .rst_n     (rst_n),
-      .ce        (a_ce[bank]),
-      .we        (a_we[bank]),
-      .addr      (a_addr[bank]),
-      .wd        (ld_data_q),
-      .rd        (a_rd[bank]),
-      .bist_en   (bist_en_q),
-      .bist_valid(bist_valid_q),
-      .bist_we   (bist_we_q),
-      .bist_addr (bist_addr_q),
-      .bist_data (bist_data_q),
-      .bist_clear(bist_clear_q),
-      .fail      (bist_fail[bank])
+      .clk          (core_clk),
+      .rst_n        (rst_n),
+      .test_enable  (scan_en),
+      .access_enable(a_access[bank]),
+      .ce           (a_ce[bank]),
+      .we           (a_we[bank]),
+      .addr         (a_addr[bank]),
+      .wd           (ld_data_q),
+      .rd           (a_rd[bank]),
+      .bist_en      (bist_en_q),
+      .bist_valid   (bist_valid_q),
+      .bist_we      (bist_we_q),
+      .bist_addr    (bist_addr_q),
+      .bist_data    (bist_data_q),
+      .bist_clear   (bist_clear_q),
+      .fail         (bist_fail[bank])
     );
 
     mxe_sram_wrap #(.WORDS(256), .WIDTH(32)) u_bank_b (
-      .clk       (core_clk),
-      .rst_n     (rst_n),
-      .ce        (b_ce[bank]),
-      .we        (b_we[bank]),
-      .addr      (b_addr[bank]),
-      .wd        (ld_data_q[31:0]),
-      .rd        (b_rd[bank]),
-      .bist_en   (bist_en_q),
-      .bist_valid(bist_valid_q),
-      .bist_we   (bist_we_q),
-      .bist_addr (bist_addr_q),
-      .bist_data (bist_data_q),
-      .bist_clear(bist_clear_q),
-      .fail      (bist_fail[2 + bank])
+      .clk          (core_clk),
+      .rst_n        (rst_n),
+      .test_enable  (scan_en),
+      .access_enable(b_access[bank]),
+      .ce           (b_ce[bank]),
+      .we           (b_we[bank]),
+      .addr         (b_addr[bank]),
+      .wd           (ld_data_q[31:0]),
+      .rd           (b_rd[bank]),
+      .bist_en      (bist_en_q),
+      .bist_valid   (bist_valid_q),
+      .bist_we      (bist_we_q),
+      .bist_addr    (bist_addr_q),
+      .bist_data    (bist_data_q),
+      .bist_clear   (bist_clear_q),
+      .fail         (bist_fail[2 + bank])
     );
 
     mxe_sram_wrap #(.WORDS(128), .WIDTH(64)) u_bank_r (
-      .clk       (core_clk),
-      .rst_n     (rst_n),
-      .ce        (r_ce[bank]),
-      .we        (r_we[bank]),
-      .addr      (r_addr[bank]),
-      .wd        (drain_word),
-      .rd        (r_rd[bank]),
-      .bist_en   (bist_en_q),
-      .bist_valid(bist_valid_q),
-      .bist_we   (bist_we_q),
-      .bist_addr (bist_addr_q),
-      .bist_data (bist_data_q),
-      .bist_clear(bist_clear_q),
-      .fail      (bist_fail[4 + bank])
+      .clk          (core_clk),
+      .rst_n        (rst_n),
+      .test_enable  (scan_en),
+      .access_enable(r_access[bank]),
+      .ce           (r_ce[bank]),
+      .we           (r_we[bank]),
+      .addr         (r_addr[bank]),
+      .wd           (drain_word),
+      .rd           (r_rd[bank]),
+      .bist_en      (bist_en_q),
+      .bist_valid   (bist_valid_q),
+      .bist_we      (bist_we_q),
+      .bist_addr    (bist_addr_q),
+      .bist_data    (bist_data_q),
+      .bist_clear   (bist_clear_q),
+      .fail         (bist_fail[4 + bank])
     );
   end
 
@@ -220,6 +234,16 @@ module mxe_tile #(
     .enable     (gate_enable),
     .test_enable(scan_en),
     .gated_clk  (array_clk)
+  );
+
+  // gate the drain registers outside each pass's drain window
+  logic drain_clk;
+
+  mxe_clock_gate u_drain_gate (
+    .clk        (core_clk),
+    .enable     (drain_window || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (drain_clk)
   );
 
   // select the read bank and skew the operands
@@ -260,6 +284,7 @@ module mxe_tile #(
 
   mxe_array #(.ROWS(ROWS)) u_array (
     .clk        (array_clk),
+    .drain_clk  (drain_clk),
     .rst_n      (rst_n),
     .mode_load  (mode_load),
     .mode_tensor(mode_tensor),
@@ -276,18 +301,31 @@ module mxe_tile #(
     .drain_word (drain_word)
   );
 
-  // register the outputs
-  always_ff @(posedge core_clk) begin
-    if (st_load) begin
-      st_data <= r_select ? r_rd[1] : r_rd[0];
-    end
+  // register the outputs, each on a clock that runs only as it loads
+  logic store_clk;
+  logic result_clk;
+
+  mxe_clock_gate u_store_gate (
+    .clk        (core_clk),
+    .enable     (st_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (store_clk)
+  );
+
+  mxe_clock_gate u_result_gate (
+    .clk        (core_clk),
+    .enable     (result_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    st_data <= r_select ? r_rd[1] : r_rd[0];
   end
 
-  always_ff @(posedge core_clk) begin
-    if (result_load) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        tout_data[32*lane +: 32] <= {{8{result[lane][23]}}, result[lane]};
-      end
+  always_ff @(posedge result_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      tout_data[32*lane +: 32] <= {{8{result[lane][23]}}, result[lane]};
     end
   end
 
