@@ -124,6 +124,8 @@ module mxe_cluster
   logic         st_advance;
   logic         st_out_busy;
   logic         st_rd;
+  logic         store_active;
+  logic         tensor_active;
   logic [3:0]   tin_valid;
   logic [127:0] tin_data;
 
@@ -142,6 +144,8 @@ module mxe_cluster
   logic         down1_bist_data;
   logic [255:0] down1_ld_data;
   logic         down1_reset_n;
+  logic         down1_data_clk;
+  logic         down1_lanes_clk;
 
   // spine, tile side
   logic [3:0]           tile_reset_n;
@@ -276,17 +280,18 @@ module mxe_cluster
   // Command queue and dispatch
 
   mxe_cmd_queue u_queue (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .push      (push),
-    .push_cmd  (push_cmd),
-    .start     (start),
-    .head_valid(head_valid),
-    .head_cmd  (head_cmd),
-    .head_banks(head_banks),
-    .count     (queue_count),
-    .full      (queue_full),
-    .error     (queue_error)
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .test_enable(scan_en),
+    .push       (push),
+    .push_cmd   (push_cmd),
+    .start      (start),
+    .head_valid (head_valid),
+    .head_cmd   (head_cmd),
+    .head_banks (head_banks),
+    .count      (queue_count),
+    .full       (queue_full),
+    .error      (queue_error)
   );
 
   mxe_dispatch u_dispatch (
@@ -324,6 +329,7 @@ module mxe_cluster
   ) u_noc_ld (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_enable (scan_en),
     .in_valid    (noc_ld_valid),
     .in_ready    (noc_ld_ready),
     .in_data     (noc_ld_data),
@@ -337,15 +343,17 @@ module mxe_cluster
   mxe_stream_out #(
     .WIDTH(192)
   ) u_noc_st (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .next_valid(st_next_valid),
-    .next_data (st_next_data),
-    .advance   (st_advance),
-    .busy      (st_out_busy),
-    .out_valid (noc_st_valid),
-    .out_ready (noc_st_ready),
-    .out_data  (noc_st_sums)
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .test_enable(scan_en),
+    .data_enable(store_active),
+    .next_valid (st_next_valid),
+    .next_data  (st_next_data),
+    .advance    (st_advance),
+    .busy       (st_out_busy),
+    .out_valid  (noc_st_valid),
+    .out_ready  (noc_st_ready),
+    .out_data   (noc_st_sums)
   );
 
   for (genvar t = 0; t < 4; t++) begin : g_st_lane
@@ -360,6 +368,7 @@ module mxe_cluster
   ) u_dsp_in (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_enable (scan_en),
     .in_valid    (dsp_in_valid),
     .in_ready    (dsp_in_ready),
     .in_data     (dsp_in_data),
@@ -376,15 +385,17 @@ module mxe_cluster
   mxe_stream_out #(
     .WIDTH(96)
   ) u_dsp_out (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .next_valid(dsp_next_valid),
-    .next_data (dsp_next_data),
-    .advance   (dsp_advance),
-    .busy      (dsp_out_busy),
-    .out_valid (dsp_out_valid),
-    .out_ready (dsp_out_ready),
-    .out_data  (dsp_out_sums)
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .test_enable(scan_en),
+    .data_enable(tensor_active),
+    .next_valid (dsp_next_valid),
+    .next_data  (dsp_next_data),
+    .advance    (dsp_advance),
+    .busy       (dsp_out_busy),
+    .out_valid  (dsp_out_valid),
+    .out_ready  (dsp_out_ready),
+    .out_data   (dsp_out_sums)
   );
 
   for (genvar k = 0; k < 4; k++) begin : g_dsp_lane
@@ -405,42 +416,46 @@ module mxe_cluster
   );
 
   mxe_store_engine u_store (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .start     (store_start),
-    .count_m1  (head_cmd[F_COUNT_HI:F_COUNT_LO]),
-    .st_rd     (st_rd),
-    .st_valid  (up2_st_valid),
-    .st_data   ({up2_st_data[3], up2_st_data[2], up2_st_data[1], up2_st_data[0]}),
-    .next_valid(st_next_valid),
-    .next_data (st_next_data),
-    .advance   (st_advance),
-    .out_busy  (st_out_busy),
-    .retire    (store_retire)
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .test_enable(scan_en),
+    .start      (store_start),
+    .count_m1   (head_cmd[F_COUNT_HI:F_COUNT_LO]),
+    .st_rd      (st_rd),
+    .st_valid   (up2_st_valid),
+    .st_data    ({up2_st_data[3], up2_st_data[2], up2_st_data[1], up2_st_data[0]}),
+    .next_valid (st_next_valid),
+    .next_data  (st_next_data),
+    .advance    (st_advance),
+    .out_busy   (st_out_busy),
+    .active     (store_active),
+    .retire     (store_retire)
   );
 
   mxe_gemm_engine u_gemm (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .start       (gemm_start),
-    .tensor      (head_cmd[F_MODE]),
-    .complex_mode(head_cmd[F_CPLX]),
-    .mask        (head_cmd[F_MASK_HI:F_MASK_LO]),
-    .passes_m1   (head_cmd[F_PASSES_HI:F_PASSES_LO]),
-    .op_done     (up2_op_done),
-    .expect_load (dsp_expect_load),
-    .expect_count(dsp_expect_count),
-    .beat_valid  (dsp_beat_valid),
-    .beat_data   (dsp_beat_data),
-    .tin_valid   (tin_valid),
-    .tin_data    (tin_data),
-    .tout_valid  (up1_tout_valid),
-    .tout_data   (up1_tout_data),
-    .next_valid  (dsp_next_valid),
-    .next_data   (dsp_next_data),
-    .advance     (dsp_advance),
-    .out_busy    (dsp_out_busy),
-    .retire      (gemm_retire)
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
+    .start        (gemm_start),
+    .tensor       (head_cmd[F_MODE]),
+    .complex_mode (head_cmd[F_CPLX]),
+    .mask         (head_cmd[F_MASK_HI:F_MASK_LO]),
+    .passes_m1    (head_cmd[F_PASSES_HI:F_PASSES_LO]),
+    .op_done      (up2_op_done),
+    .expect_load  (dsp_expect_load),
+    .expect_count (dsp_expect_count),
+    .beat_valid   (dsp_beat_valid),
+    .beat_data    (dsp_beat_data),
+    .tin_valid    (tin_valid),
+    .tin_data     (tin_data),
+    .tout_valid   (up1_tout_valid),
+    .tout_data    (up1_tout_data),
+    .next_valid   (dsp_next_valid),
+    .next_data    (dsp_next_data),
+    .advance      (dsp_advance),
+    .out_busy     (dsp_out_busy),
+    .tensor_active(tensor_active),
+    .retire       (gemm_retire)
   );
 
   // Memory BIST
@@ -487,24 +502,41 @@ module mxe_cluster
             down1_bist_clear})
   );
 
+  // Each data station loads only beside a valid in its control station, so its clock runs only then. The
+  // BIST fields travel with bist_valid.
+  mxe_clock_gate u_down1_data_gate (
+    .clk        (core_clk),
+    .enable     ((|op_valid) || dsp_beat_valid || bist_valid || !core_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (down1_data_clk)
+  );
+
   mxe_station #(
     .WIDTH(202)
   ) u_down1_data (
-    .clk  (core_clk),
+    .clk  (down1_data_clk),
     .rst_n(core_reset_n),
     .d    ({op_cmd, tin_data, bist_we, bist_addr, bist_data}),
     .q    ({down1_op_cmd, down1_tin_data, down1_bist_we, down1_bist_addr, down1_bist_data})
   );
 
+  mxe_clock_gate u_down1_lanes_gate (
+    .clk        (core_clk),
+    .enable     (ld_beat_valid || !core_reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (down1_lanes_clk)
+  );
+
   mxe_station #(
     .WIDTH(256)
   ) u_down1_lanes (
-    .clk  (core_clk),
+    .clk  (down1_lanes_clk),
     .rst_n(core_reset_n),
     .d    (ld_beat_data),
     .q    (down1_ld_data)
   );
 
+  // The reset stations stay on the free clock, or an idle spine would hold the tiles in reset.
   mxe_station #(
     .WIDTH(1)
   ) u_down1_reset (
@@ -520,6 +552,9 @@ module mxe_cluster
     localparam int T0 = 2 * s;
     localparam int T1 = 2 * s + 1;
 
+    logic data_clk;
+    logic lanes_clk;
+
     mxe_station #(
       .WIDTH(9),
       .RESET(1'b1)
@@ -532,19 +567,33 @@ module mxe_cluster
               tile_bist_valid[T0], tile_bist_clear[T0]})
     );
 
+    mxe_clock_gate u_down2_data_gate (
+      .clk        (core_clk),
+      .enable     ((|down1_op_valid[T1:T0]) || (|down1_tin_valid[T1:T0]) || down1_bist_valid || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (data_clk)
+    );
+
     mxe_station #(
       .WIDTH(202)
     ) u_down2_data (
-      .clk  (core_clk),
+      .clk  (data_clk),
       .rst_n(core_reset_n),
       .d    ({down1_op_cmd, down1_tin_data, down1_bist_we, down1_bist_addr, down1_bist_data}),
       .q    ({tile_op_cmd[T0], tile_tin_data[T0], tile_bist_we[T0], tile_bist_addr[T0], tile_bist_data[T0]})
     );
 
+    mxe_clock_gate u_down2_lanes_gate (
+      .clk        (core_clk),
+      .enable     (down1_ld_valid || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (lanes_clk)
+    );
+
     mxe_station #(
       .WIDTH(128)
     ) u_down2_lanes (
-      .clk  (core_clk),
+      .clk  (lanes_clk),
       .rst_n(core_reset_n),
       .d    (down1_ld_data[128*s +: 128]),
       .q    ({tile_ld_data[T1], tile_ld_data[T0]})
@@ -576,6 +625,9 @@ module mxe_cluster
   // Spine, return stations of each tile
 
   for (genvar t = 0; t < 4; t++) begin : g_return
+    logic up1_clk;
+    logic up2_clk;
+
     mxe_station #(
       .WIDTH(3),
       .RESET(1'b1)
@@ -586,10 +638,18 @@ module mxe_cluster
       .q    ({up1_st_valid[t], up1_tout_valid[t], up1_op_done[t]})
     );
 
+    // The fail bits have no valid, so a BIST run opens both data stations up to its last sample.
+    mxe_clock_gate u_up1_data_gate (
+      .clk        (core_clk),
+      .enable     (tile_st_valid[t] || tile_tout_valid[t] || bist_active || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (up1_clk)
+    );
+
     mxe_station #(
       .WIDTH(150)
     ) u_up1_data (
-      .clk  (core_clk),
+      .clk  (up1_clk),
       .rst_n(core_reset_n),
       .d    ({narrow(tile_st_data[t][63:32]), narrow(tile_st_data[t][31:0]), narrow(tile_tout_data[t][127:96]),
               narrow(tile_tout_data[t][95:64]), narrow(tile_tout_data[t][63:32]), narrow(tile_tout_data[t][31:0]),
@@ -607,10 +667,17 @@ module mxe_cluster
       .q    ({up2_st_valid[t], up2_op_done[t]})
     );
 
+    mxe_clock_gate u_up2_data_gate (
+      .clk        (core_clk),
+      .enable     (up1_st_valid[t] || bist_active || !core_reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (up2_clk)
+    );
+
     mxe_station #(
       .WIDTH(54)
     ) u_up2_data (
-      .clk  (core_clk),
+      .clk  (up2_clk),
       .rst_n(core_reset_n),
       .d    ({up1_st_data[t], up1_bist_fail[t]}),
       .q    ({up2_st_data[t], up2_bist_fail[t]})

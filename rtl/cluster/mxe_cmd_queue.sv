@@ -5,6 +5,7 @@ module mxe_cmd_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        push,
   input  logic [63:0] push_cmd,
@@ -69,6 +70,8 @@ module mxe_cmd_queue
   logic        shift;
   logic        accept;
   logic [2:0]  write_index;
+  logic        decode_clk;
+  logic        entry_clk;
 
   // pick the banks of a range from its first bank and whether it crosses into the other
   function automatic logic [1:0] bank_pair(input logic first, input logic crosses);
@@ -83,8 +86,16 @@ module mxe_cmd_queue
   // The pushed command stays in the access registers until the next register access, many
   // cycles later, so every decode step reads it there.
 
+  // run the decode registers for the three cycles of a push
+  mxe_clock_gate u_decode_gate (
+    .clk        (clk),
+    .enable     (push || fields_q || measure_q || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (decode_clk)
+  );
+
   // take the fields of the systolic ranges
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     mb_m1_q <= push_cmd[F_MB_HI:F_MB_LO];
     nb_m1_q <= push_cmd[F_NB_HI:F_NB_LO];
     k_m1_q <= push_cmd[F_K_HI:F_K_LO];
@@ -96,7 +107,7 @@ module mxe_cmd_queue
   // Measure each range as (MB - 1)(K - 1) plus the linear terms and the first offset, so that
   // no increment sits in front of the multipliers. Each product is split in two partial
   // products here and summed with the linear terms in the next cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     a_low_q <= 11'(mb_m1_q) * 11'(k_m1_q[4:0]);
     a_high_q <= 10'(mb_m1_q) * 10'(k_m1_q[8:5]);
     a_linear_q <= 10'(a_offset_q) + 10'(mb_m1_q) + 10'(k_m1_q) + 10'd1;
@@ -150,9 +161,12 @@ module mxe_cmd_queue
   end
 
   // register the decode
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     command_ok_q <= command_ok;
     banks_q <= banks;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n)
       decoded_q <= 1'b0;
     else
@@ -168,7 +182,15 @@ module mxe_cmd_queue
   assign shift = !head_valid_q && stored_q != 3'd0;
   assign write_index = stored_q - 3'(shift);
 
-  always_ff @(posedge clk) begin
+  // run the entries and the head only for a decoded push or a shift
+  mxe_clock_gate u_entry_gate (
+    .clk        (clk),
+    .enable     (decoded_q || shift || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int i = 0; i < STORED; i++) begin
       if (accept && write_index == 3'(i)) begin
         entry_cmd_q[i] <= push_cmd;
@@ -180,7 +202,7 @@ module mxe_cmd_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (shift) begin
       head_cmd_q <= entry_cmd_q[0];
       head_banks_q <= entry_banks_q[0];

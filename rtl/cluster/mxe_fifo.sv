@@ -7,6 +7,7 @@ module mxe_fifo #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   input  logic              write,
   input  logic [WIDTH-1:0]  write_data,
@@ -25,11 +26,19 @@ module mxe_fifo #(
   logic                read_last;
   logic [PTR_BITS-1:0] read_ptr_next;
 
-  // store the entries
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (write && write_ptr_q == PTR_BITS'(i))
-        entry_q[i] <= write_data;
+  // store each entry on its own clock, which runs only as the entry is written
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    mxe_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     ((write && write_ptr_q == PTR_BITS'(i)) || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[i] <= write_data;
     end
   end
 

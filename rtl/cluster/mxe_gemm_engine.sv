@@ -3,6 +3,7 @@
 module mxe_gemm_engine (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             start,
   input  logic             tensor,
@@ -26,6 +27,7 @@ module mxe_gemm_engine (
   input  logic             advance,
   input  logic             out_busy,
 
+  output logic             tensor_active,
   output logic             retire
 );
 
@@ -139,12 +141,23 @@ module mxe_gemm_engine (
 
   // The result buffer is the second station of each tile's tout bus, one entry per tile.
   // Only one result per tile can be outstanding because a GEMM waits for the previous one.
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
-      if (tout_valid[t])
-        entry_data_q[t] <= tout_data[t];
+  for (genvar t = 0; t < 4; t++) begin : g_result
+    logic result_clk;
+
+    mxe_clock_gate u_result_gate (
+      .clk        (clk),
+      .enable     (tout_valid[t] || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      entry_data_q[t] <= tout_data[t];
     end
   end
+
+  // open the DSP output register while a tensor GEMM runs
+  assign tensor_active = active_q && tensor_q;
 
   // send the results in ascending order of the active tiles
   assign send_tile = lowest(pending_q);

@@ -5,6 +5,7 @@ module mxe_store_engine
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         start,
   input  logic [9:0]   count_m1,
@@ -18,6 +19,7 @@ module mxe_store_engine
   input  logic         advance,
   input  logic         out_busy,
 
+  output logic         active,
   output logic         retire
 );
 
@@ -74,15 +76,18 @@ module mxe_store_engine
     .DEPTH   (FIFO_DEPTH),
     .PTR_BITS(4)
   ) u_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .write     (st_valid[0]),
-    .write_data(st_data),
-    .head_valid(next_valid),
-    .head_data (next_data),
-    .advance   (advance),
-    .used      (used)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .write      (st_valid[0]),
+    .write_data (st_data),
+    .head_valid (next_valid),
+    .head_data  (next_data),
+    .advance    (advance),
+    .used       (used)
   );
+
+  assign active = active_q;
 
   // retire once the last beat has left the output register
   assign retire = active_q && send_left_q == 11'd0 && !out_busy;

@@ -6,6 +6,7 @@ module mxe_stream_in #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  in_valid,
   output logic                  in_ready,
@@ -26,10 +27,22 @@ module mxe_stream_in #(
   logic [COUNT_BITS-1:0] remaining_q;
   logic [COUNT_BITS-1:0] remaining_next;
   logic                  ready_next;
+  logic                  data_clk;
 
-  // register the pins
-  always_ff @(posedge clk) begin
+  // register the data pins only at edges that offer a ready, since no other edge can take a beat
+  mxe_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (ready_q || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_q <= in_data;
+  end
+
+  // register the valid pin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       valid_q <= 1'b0;
     else

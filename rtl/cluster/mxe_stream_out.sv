@@ -5,6 +5,8 @@ module mxe_stream_out #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
+  input  logic             data_enable,
 
   input  logic             next_valid,
   input  logic [WIDTH-1:0] next_data,
@@ -18,6 +20,7 @@ module mxe_stream_out #(
 
   logic             valid_q;
   logic [WIDTH-1:0] data_q;
+  logic             data_clk;
 
   // The ready pin drives every enable of this stage through one gate and its buffer tree,
   // because a beat leaves and the next one loads at the same edge. The source takes the same
@@ -31,7 +34,16 @@ module mxe_stream_out #(
       valid_q <= next_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // The source opens data_enable in every cycle that may offer a beat. The output may then hold a stale word
+  // while out_valid is low.
+  mxe_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (data_enable || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (advance)
       data_q <= next_data;
   end
