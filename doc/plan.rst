@@ -139,7 +139,8 @@ Scratchpad sequencer       ``mxe_sequencer``         bank addresses, pass and k 
                                                      pass tracking, mode and negate flags
 SRAM wrappers              ``mxe_sram_wrap``         access register, BIST mux, macro, read-data register, BIST
                                                      comparator
-Array clock gate           ``mxe_clock_gate``        clocks the staging registers and the array
+Clock gates                ``mxe_clock_gate``        clock the array, the drain, the output registers and the
+                                                     wrappers' access and read registers (under Clock gates)
 =========================  ========================  ==========================================================
 
 Systolic mode
@@ -269,7 +270,8 @@ Control port                ``mxe_ctrl_port``,         ``reg_*`` handshake in ``
                             ``mxe_sync_2ff``,          ``core_clk``
                             ``mxe_regs``
 Reset synchronizers         ``mxe_reset_sync``         one for each reset, with the ``test_mode`` bypass
-BIST clock gate             ``mxe_clock_gate``         clocks the BIST controller
+Clock gates                 ``mxe_clock_gate``         clock the BIST controller, the data stations, the port
+                                                       registers, the FIFO, the queue and the result buffers
 ==========================  =========================  ==================================================
 
 Port flops are the first and last logic behind every cluster port. Between pin
@@ -559,6 +561,20 @@ drain registers are written to the result banks only inside the drain window,
 and the tile's output registers are valid only with ``st_valid`` and
 ``tout_valid``. The FIFO, the queue and the result buffers are read only where
 their own valid flags say so.
+
+In the workload run of release 1.2 these groups held their value in most
+cycles: 1,748 flops in each tile and 6,005 at the top. At about 1.2 uW for
+each flop that holds with its clock running (0.8 uW at the flop and its share
+of the clock buffers, at TT), the gates save about 1.3 mW in each tile and
+6.8 mW at the top, 12 mW for the cluster (estimate, from the per-instance
+power and the activity of release 1.2's sign-off run). The data stations and
+port registers no longer pass the idle DSP and NoC pins on, which saves more
+in the tiles' input registers and is not counted here. Synthesis gives the
+tile 19,624 cells and 5,645.9 um2 (macros included) against 20,121 cells and
+5,715.4 um2 without the gates, and the top 14,936 cells and 27,804.5 um2
+(tiles included) against 19,308 cells and 28,212.7 um2, since the gates
+replace the load multiplexers of the FIFO, the result buffers, the wrappers
+and the tile's output registers.
 
 The synchronized reset is OR-ed into the enable of every functional clock
 gate, so every gated flop sees edges during a reset and takes its synchronous
