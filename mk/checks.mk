@@ -110,12 +110,15 @@ CLOCK_GATING_FILES = rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wi
   $(sort $(wildcard rtl/cluster/*.sv)) $(sort $(wildcard sram/*.sv)) $(sort $(wildcard tb/cells/*.sv)) scripts/clock_gating_tb.sv
 CLOCK_GATING_BAD = $(patsubst tests/cases/clock_gate_%.sed,check-clock-gating-bad-%,$(wildcard tests/cases/clock_gate_*.sed))
 
+# The BIST run must report B1 of every tile, whose model sticks bit 0 of each read at 1.
+CLOCK_GATING_ARGS = '+sram_fault=g_bank[1].u_bank_b'
+
 .PHONY: check-clock-gating check-clock-gating-bad $(CLOCK_GATING_BAD)
 check-clock-gating:
 	@mkdir -p $(CHECKS)/clock_gating
 	printf '%s\n' $(CLOCK_GATING_FILES) > $(CHECKS)/clock_gating/files.f
 	scripts/check_clock_gating $(CHECKS)/clock_gating/run.log \
-	  $(call four_state_sim,$(CHECKS)/clock_gating/files.f,clock_gating_tb)
+	  $(call four_state_sim,$(CHECKS)/clock_gating/files.f,clock_gating_tb,$(CLOCK_GATING_ARGS))
 
 # Each case plants one mutant into a copy of the sources and names, on its second line, the verdict it must draw.
 check-clock-gating-bad: $(CLOCK_GATING_BAD)
@@ -131,7 +134,7 @@ $(CLOCK_GATING_BAD): check-clock-gating-bad-%: tests/cases/clock_gate_%.sed
 	[ -n "$$verdict" ] || { echo "check-clock-gating-bad: $< names no expected verdict"; exit 1; }; \
 	echo "scripts/expect_failure \"$$verdict\" scripts/check_clock_gating ..."; \
 	scripts/expect_failure "$$verdict" scripts/check_clock_gating $(CHECKS)/clock_gating/$*/run.log \
-	  $(call four_state_sim,$(CHECKS)/clock_gating/$*/files.f,clock_gating_tb)
+	  $(call four_state_sim,$(CHECKS)/clock_gating/$*/files.f,clock_gating_tb,$(CLOCK_GATING_ARGS))
 
 # Flow against sign-off: the flow's extraction and timing of the final layout beside the sign-off run's, each mode at SS
 # and FF; RC_SIGNOFF_OUT names the sign-off runs' folder
