@@ -565,6 +565,67 @@ gate, so every gated flop sees edges during a reset and takes its synchronous
 reset (DR-14). The test enable of each gate is ``scan_en``, so every chain
 shifts whatever the functional enable.
 
+Gated clock check
+~~~~~~~~~~~~~~~~~
+
+An open gate changes no output, so ``make check-clock-gating`` runs its own
+bench (``scripts/clock_gating_tb.sv``) on the RTL in four states and counts
+the edges of all 101 gated clocks, 16 in each tile and 37 in the top. The run
+is cut into windows. A gate must have at least one edge in a window in which
+one of its load conditions from the table above holds, and none in a window in
+which none holds. A gate held open, or opened by another stream, another bank
+or another tile, therefore fails in the same way as one that never opens. In
+reset and with ``scan_en`` at 1 every gate must pass every edge.
+
+=====================  ============================================  ===========================================================
+Window                 What runs                                     Gates that must have edges
+=====================  ============================================  ===========================================================
+``reset``              both resets held                              every gate at every edge
+``reset_release``      the first five edges after ``core_rst_n``     every tile gate at every edge, every top gate
+                       rises, with no command
+``idle``               register reads                                none
+``bist``               a BIST run, from the start write to done      ``u_bist_gate``, the data stations toward the tiles, the
+                                                                     return stations and every bank's read gate
+``bist_operations``    from the second to the next-to-last           ``u_bist_gate``, the data stations toward the tiles and the
+                       operation at ``u_tile_nw``                    return stations, at every edge
+``bist_last_compare``  eight edges after the last operation          ``u_bist_gate`` and the return stations, at every edge
+                       reaches the tiles
+``queued``             a LOAD pushed while ``CTRL.hold`` is 1        the queue's two gates
+``load_a0_b1``         that LOAD into A0 released, then a LOAD       the queue, ``u_noc_ld``, the data and lane stations, and
+                       into B1                                       the access gates of A0 and B1
+``systolic_a1_b0``     a systolic GEMM from A1 and B0 into R1        the queue, the data stations, the array and drain gates,
+                                                                     the access gates of A1, B0, R0 and R1, and the read gates
+                                                                     of A1 and B0
+``store_r1``           a STORE of 16 words from R1                   the queue, the data stations, ``u_noc_st``, the FIFO
+                                                                     entries, the return stations, the tile's store gate, and
+                                                                     the access and read gates of R1
+``load_a1_b0``         a LOAD into A1, then a LOAD into B0           as in ``load_a0_b1``, with A1 and B0
+``systolic_a0_b1``     a systolic GEMM from A0 and B1 into R0        as in ``systolic_a1_b0``, with A0 and B1
+``store_r0``           a STORE of 16 words from R0                   as in ``store_r1``, with R0
+``gemm``               a tensor GEMM on ``u_tile_sw``                the queue, ``u_dsp_in``, ``u_dsp_out``, the first data
+                                                                     station and the south second one, and the array gate,
+                                                                     result gate, first return station and result buffer of
+                                                                     ``u_tile_sw``
+``gemm_nw_ne_se``      a tensor GEMM on the other three tiles        the same for those three tiles, on both sides
+``scan``               ``scan_en`` held at 1                         every gate at every edge
+=====================  ============================================  ===========================================================
+
+Quiet windows of 300 cycles, in which no gate may have an edge, follow the
+BIST run, the first LOAD, the first GEMM, the last STORE and the first tensor
+GEMM. Each tile's reset input must be high four edges after the first edge
+that samples ``core_rst_n`` high, two in the top's synchronizer and two in the
+reset stations. Every BIST operation must reach each tile's port in March C-
+order with ``bist_en`` at 1. The run carries a planted fault, a stuck bit 0 in
+every read of B1 in each tile (``+sram_fault=g_bank[1].u_bank_b``), so
+``BIST_CTRL`` must read done without pass and ``BIST_FAIL`` must read
+0x208208.
+
+``make check-clock-gating-bad`` plants each fault of ``tests/cases/clock_gate_*.sed``
+into a copy of the RTL and must see the check fail with the line that the
+case names. The cases hold a gate open or shut, open one on another side,
+bank, stream or tile, clock a reset station through a gate, and freeze the
+BIST fields down or the fail bits up during a run.
+
 Resets
 ------
 
