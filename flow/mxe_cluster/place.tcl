@@ -10,6 +10,17 @@ read_stage scan
 # The clock nets are kept out of this repair, which cannot tell them from data, so the trees start at the clock ports.
 set clock_ports [get_nets {core_clk reg_clk}]
 set_dont_touch $clock_ports
+
+# Keep the gated clock nets out too, or repair chains buffers into them and the gated branches start deep and uneven
+set gated_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_clocks [[$inst findITerm GCLK] getNet]
+  }
+}
+foreach net $gated_clocks {
+  $net setDoNotTouch 1
+}
 buffer_ports
 
 # Keep the reset synchronizers' bypass cells as the RTL builds them, so that repair cannot add a consensus term that case analysis on test_mode does not cut
@@ -17,6 +28,9 @@ set_dont_touch [get_cells {u_core_reset/u_bypass u_reg_reset/u_bypass}]
 estimate_parasitics -placement
 repair_design
 unset_dont_touch $clock_ports
+foreach net $gated_clocks {
+  $net setDoNotTouch 0
+}
 
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
