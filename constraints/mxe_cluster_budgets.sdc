@@ -6,19 +6,22 @@ set tile_station_min 25
 set tile_station_hold 30
 
 # Count the clock uncertainty once. The tile's own analysis subtracts it from its share, and the budget tables compare
-# without it.
+# without it. The budget model's arcs give it back by these amounts (mk/budget_model.mk).
 set setup_allowance 30
 set hold_allowance 8
 
-# Time the tile pins against the budgets, from the mean clock arrival, which the tree balances with the tiles' registers.
-# An output delay at a tile input takes the place of the view's check there, which the budget contains. An input delay
-# at a tile output launches beside the view's own arc.
-foreach tile {u_tile_nw u_tile_ne u_tile_sw u_tile_se} {
-  set inputs [get_pins [lmap pin {core_rst_n op_valid op_cmd[*] ld_valid ld_data[*] st_rd tin_valid tin_data[*]
-                                   bist_en bist_valid bist_we bist_addr[*] bist_data bist_clear} {string cat $tile/ $pin}]]
-  set outputs [get_pins [lmap pin {op_done st_valid st_data[*] tout_valid tout_data[*] bist_fail[*]} {string cat $tile/ $pin}]]
-  set_output_delay {*}$core -max [expr {$core_period - $tile_spine_share - $setup_allowance}] $inputs
-  set_output_delay {*}$core -min [expr {$hold_allowance - $tile_station_min}] $inputs
-  set_input_delay {*}$core -max [expr {$core_period - $tile_spine_share - $setup_allowance}] $outputs
-  set_input_delay {*}$core -min [expr {$tile_station_hold + $hold_allowance}] $outputs
+# Time the tile pins against the tile's budget model (scripts/budget_model.py), which the layout flow reads in place of
+# the tile's timing view. Each station pin's arc runs from the tile's clock pin: the insertion delay of the tile's own
+# tree, measured on its layout at the corner, plus the budget share. Launch and capture of every budget check then share
+# the top's tree down to their branch point, and the timer credits the common path. Stop where the real view is linked,
+# since its arcs are the tile's present timing and no budget.
+set tile_cells [get_lib_cells -quiet */mxe_tile]
+if {![llength $tile_cells] || [lsearch -not -glob [lmap cell $tile_cells {get_full_name $cell}] mxe_tile_budget_*/mxe_tile] >= 0} {
+  error "mxe_cluster_budgets.sdc: the tile's budget model is not read, only [lmap cell $tile_cells {get_full_name $cell}]"
 }
+
+# Keep the on-chip derate off the budget arcs. The insertion delay in each arc is the tile's own tree, whose variation
+# the tile's analysis covers against its own edge, and the budget share is a fixed figure, so a derate would only move
+# the budget by 5% of the arc.
+set_timing_derate -early 1.0 -cell_delay $tile_cells
+set_timing_derate -late 1.0 -cell_delay $tile_cells

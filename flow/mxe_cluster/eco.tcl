@@ -2,6 +2,10 @@
 
 source $::env(MXE_FLOW)/common/procs.tcl
 source $::env(MXE_FLOW)/mxe_cluster/setup.tcl
+source $::env(MXE_FLOW)/mxe_cluster/budget_model.tcl
+
+# Time the tile pins against the tiles' budgets, through the tile's budget model in place of its timing views
+use_budget_model
 read_stage route
 set ::clock_tree_built 1
 set ::tile_budgets 1
@@ -43,7 +47,10 @@ if {$setup_before < 0 || $hold_before < $eco_hold_target} {
     repair_timing -setup
     unset_case_analysis [get_ports scan_en]
   }
-  repair_timing -hold -hold_margin $hold_margin
+  # Pad only the ends that miss the margin. By default the repair also pads ends that meet it narrowly, and the budget
+  # checks leave some 380 tile outputs 0 to 10 ps above the margin at FF, whose padding took 1,282 buffers that no
+  # check asks for (runs/mxe_cluster/10_budget_common_path.rst).
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   detailed_placement
 
   # Take up the wires of every net whose pins changed, so the router joins them again
