@@ -35,3 +35,31 @@ budget-model: $(TILE_BUDGET_MODEL_SLOW) $(TILE_BUDGET_MODEL_FAST)
 
 # The top's ECO times the tile pins through the model
 $(BUILD)/$(CLUSTER)/stamps/eco.sha: $(TILE_BUDGET_MODEL_SLOW) $(TILE_BUDGET_MODEL_FAST) flow/$(CLUSTER)/budget_model.tcl
+
+# Budget model check: each station arc counts from the tile's edge, and each budget hold check is credited: $(1) corner,
+# $(2) constraints in place of the functional ones
+BUDGET_CHECK_STAGE ?= final
+BUDGET_CHECK := $(BUILD)/checks/budget_model
+budget_check = $(call layout_env,$(CLUSTER),$(1)) $(if $(2),SDC_FILE=$(2)) CORNER=$(1) BUDGET_CHECK_STAGE=$(BUDGET_CHECK_STAGE) \
+  BUDGET_FIGURES=$(TILE_BUDGET)/insertion_$(1).txt $(call check_session,$(THREADS)) scripts/check_budget_model.tcl
+
+.PHONY: check-budget-model check-budget-model-bad
+check-budget-model: $(TILE_BUDGET_MODEL_SLOW) $(TILE_BUDGET_MODEL_FAST) $(BUILD)/$(CLUSTER)/$(BUDGET_CHECK_STAGE).odb
+	@mkdir -p $(BUDGET_CHECK)
+	$(call budget_check,slow) 2>&1 | tee $(BUDGET_CHECK)/slow.log | grep check_budget_model
+	$(call budget_check,fast) 2>&1 | tee $(BUDGET_CHECK)/fast.log | grep check_budget_model
+
+# The same with a model whose arcs lack the insertion delay, and with the credit turned off, each of which must fail
+check-budget-model-bad: $(TILE_BUDGET_MODEL_SLOW) $(BUILD)/$(CLUSTER)/$(BUDGET_CHECK_STAGE).odb
+	@mkdir -p $(BUDGET_CHECK)/bad
+	sed -f tests/cases/budget_model_no_insertion.sed $(TILE_BUDGET)/insertion_slow.txt > $(BUDGET_CHECK)/bad/insertion_slow.txt
+	python3 scripts/budget_model.py --view $(BUILD)/$(TILE)/abstract/$(TILE)_slow.lib --figures $(BUDGET_CHECK)/bad/insertion_slow.txt \
+	  --setup-allowance $(TILE_BUDGET_SETUP_ALLOWANCE) --hold-allowance $(TILE_BUDGET_HOLD_ALLOWANCE) \
+	  --output $(BUDGET_CHECK)/bad/$(TILE)_budget_slow.lib
+	scripts/expect_failure "FAIL check_budget_model slow: .*from the top.s mean arrival" \
+	  env TILE_BUDGET_MODEL_SLOW=$(BUDGET_CHECK)/bad/$(TILE)_budget_slow.lib $(call budget_check,slow)
+	cat constraints/$(CLUSTER)_func.sdc tests/cases/budget_credit_off.sdc > $(BUDGET_CHECK)/bad/credit_off.sdc
+	scripts/expect_failure "FAIL check_budget_model slow: .*without credit" env $(call budget_check,slow,$(BUDGET_CHECK)/bad/credit_off.sdc)
+
+checks: check-budget-model
+checks-bad: check-budget-model-bad
