@@ -629,33 +629,50 @@ Release 1.0 met these minimums only through the tile's real timing: the top
 timed the tile pins through the tile's timing view, whose arcs carry the
 tile's actual clock to output and input hold, so a tile changed within its
 budgets could break the top. Since release 1.1 the top's ECO also times every
-station pin of every tile against the budgets
-(``constraints/mxe_cluster_budgets.sdc``, read where ``::tile_budgets`` is
-set) and repairs hold on the spine's side:
+station pin of every tile against the budgets and repairs hold on the spine's
+side. Since release 1.3 it does so through a budget model of the tile, which
+``make budget-model`` writes for each corner and the ECO reads in place of
+the tile's timing views (``scripts/budget_model.py``,
+``flow/mxe_cluster/budget_model.tcl``). Each station pin keeps the view's
+capacitance and output slew, and its arc from ``core_clk`` holds the budget:
 
-- An output delay at each tile input: the tile's 40% as its latest, which
-  leaves the spine its 60%, and the 25 ps minimum. It takes the place of the
-  view's own check there, which the budget contains.
-- An input delay at each tile output: the tile's 40% as its latest, which
-  leaves the spine its 60%, and the 30 ps hold as its minimum. It launches
-  beside the view's own arc.
-- Both count from the top's mean clock arrival, the tile's edge, through a
-  reference register, and count the clock uncertainty once: the budget's
-  maximum gives back the 30 ps of setup uncertainty and its minimum the 8 ps
-  of hold uncertainty, which the top's own checks subtract again.
+=====================  =============================================
+Arc                    Value
+=====================  =============================================
+Output, early          insertion + 30 ps hold + 8 ps
+Output, late           insertion + 400 ps tile share - 30 ps
+Input, hold            insertion + 25 ps minimum - 8 ps
+Input, setup           400 ps tile share - 30 ps - insertion
+=====================  =============================================
 
-The reference register's clock path shares nothing with the station's in the
-timer, so the hold check of a budget carries the on-chip variation of both
-trees: on the routed top of release 1.1, before its ECO, the reference
-register's early clock and a north return station's late clock lay 47.2 ps
-apart at SS, on the check from ``u_tile_nw/tout_data[38]`` to
-``g_return[0].u_up1_data.q[36]``, which missed by 25.1 ps. The ECO spends
-1,380 hold buffers on these checks
-(``runs/mxe_cluster/09_spine_stations.rst``). The tree and route steps do not
-read the budgets: an earlier try that read them there, before the wires were
-extracted, inserted 6,457 hold buffers. Sign-off times the tile pins
-through the views, as before, and ``make port-budgets`` measures every
-interface against the budgets with flat timing.
+The insertion delay is the mean clock arrival at the tile's registers from
+its clock pin, by clock slew, measured on the tile's final layout in a session
+of one corner, 163.1 ps at SS and 97.0 ps at FF at the slew that the top
+gives. The 8 ps and 30 ps give back the top's clock uncertainty, which the
+tile's own analysis already subtracts from its share.
+``constraints/mxe_cluster_budgets.sdc`` keeps the 5% derate off the model's
+arcs, since the tile's analysis covers the variation of its own tree and the
+shares are fixed figures.
+
+Every budget check now launches or captures at a tile's clock pin, so launch
+and capture share the top's tree down to their branch point and the timer
+removes the common path pessimism. Release 1.1 referenced the budgets to a
+top register, whose clock path the timer did not credit. On its routed top the
+reference register's early clock and a north return station's late clock lay
+47.2 ps apart at SS, on the check from ``u_tile_nw/tout_data[38]`` to
+``g_return[0].u_up1_data.q[36]``, which missed by 25.1 ps. Through the model
+the same check misses by 7.9 ps. The tile pins branch off at the second root
+buffer, which gives 10.7 ps of credit at SS and 6.5 ps at FF on every budget
+hold check, and the tile's own edge lies 6.4 ps later than the reference
+register's early clock. The ECO now spends 492 hold buffers where it spent
+1,380, and the top holds 1,118 in all against 2,006
+(``runs/mxe_cluster/10_budget_common_path.rst``). ``make check-budget-model``
+holds every arc of the model to the tile's edge and every budget hold check to
+its credit. The tree and route steps do not read the budgets: an earlier try
+that read them there, before the wires were extracted, inserted 6,457 hold
+buffers. Sign-off times the tile pins through the views, as before, and
+``make port-budgets`` measures every interface against the budgets with flat
+timing.
 
 The slowest input path at the slow corner shows both shares. On the previous
 outline it ran from a second station to a tensor input register of

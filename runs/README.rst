@@ -200,6 +200,15 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0 router
      - 279,811 to 331,585 um of wire; the free placement least
+   * - ``mxe_cluster/10_budget_common_path``: the tile's budget model at the
+       top's ECO, with the common clock path credited
+     - final layout (sign-off slack)
+     - +67.6
+     - 0
+     - +10.4
+     -
+     - 0 router
+     - 1,118 hold buffers at the top, against 2,006
    * - ``release_1_1``: release run of 1.1 from a clean checkout,
        ``--release``
      - sign-off, SIGNOFF PASS at both levels
