@@ -23,8 +23,10 @@ define log_gate
 	  echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-# Environment of a layout step: $(1) level, $(2) corner; ROUTE_CHECK is the wiring and rule check of a routed database
+# Environment of a layout step: $(1) level, $(2) corner; ROUTE_CHECK is the wiring and rule check of a routed database,
+# HOLD_REPAIR the hold repair's own options
 layout_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports ROUTE_CHECK=$(CURDIR)/tools/route_check.tcl \
+  HOLD_REPAIR=$(CURDIR)/tools/hold_repair.tcl \
   NETLIST=$(BUILD)/$(1)/synth/synth.v SDC_FILE=$($(1)_SDC_func) \
   ADDITIONAL_LEFS="$($(1)_LEFS)" LIB_FILES="$($(1)_LIBS_$(2))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
@@ -93,6 +95,7 @@ $(eval $(call stage_rules,$(CLUSTER),place,$(BUILD)/$(CLUSTER)/scan.odb))
 $(eval $(call stage_rules,$(CLUSTER),cts,$(BUILD)/$(CLUSTER)/place.odb,fast))
 $(eval $(call stage_rules,$(CLUSTER),route,$(BUILD)/$(CLUSTER)/cts.odb,fast))
 $(eval $(call stage_rules,$(CLUSTER),eco,$(BUILD)/$(CLUSTER)/route.odb,fast))
+$(BUILD)/$(CLUSTER)/stamps/eco.sha: tools/hold_repair.tcl
 $(eval $(call stage_rules,$(CLUSTER),final,$(BUILD)/$(CLUSTER)/eco.odb,fast))
 $(foreach level,$(TILE) $(CLUSTER),$(foreach mode,$($(level)_MODES),$(eval $(call timing_rules,$(level),place,$(mode)))))
 $(foreach corner,slow fast typical,$(eval $(call abstract_rules,$(TILE),$(corner))))

@@ -1,0 +1,5 @@
+# Options of the top ECO's hold repair, in laypnr's own terms; the layout script passes hold_repair_options
+
+# Pad only the ends that miss the hold margin. laypnr's repair_timing also pads ends that meet the margin narrowly,
+# unless -hold_missed_only is given.
+set hold_repair_options {-hold_missed_only}
