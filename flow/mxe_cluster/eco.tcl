@@ -47,10 +47,11 @@ if {$setup_before < 0 || $hold_before < $eco_hold_target} {
     repair_timing -setup
     unset_case_analysis [get_ports scan_en]
   }
-  # Pad only the ends that miss the margin. By default the repair also pads ends that meet it narrowly, and the budget
+  # Pad only the ends that miss the margin. The repair otherwise also pads ends that meet it narrowly, and the budget
   # checks leave some 380 tile outputs 0 to 10 ps above the margin at FF, whose padding took 1,282 buffers that no
   # check asks for (runs/mxe_cluster/10_budget_common_path.rst).
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  source $::env(HOLD_REPAIR)
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   detailed_placement
 
   # Take up the wires of every net whose pins changed, so the router joins them again

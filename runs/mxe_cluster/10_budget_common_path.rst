@@ -136,7 +136,7 @@ still need about one buffer for each of those pins. The repair also pads ends
 that already meet the margin. With the 1.1 checks that padding added 481
 buffers after the margin was met. With the model the outputs sit 0 to 10 ps
 over the margin at FF, and padding them added 1,282, for 2,142 in all. The ECO
-now pads only the ends that miss (``-hold_missed_only``). The same repair on
+now pads only the ends that miss (``tools/hold_repair.tcl``). The same repair on
 the 1.1 checks gives 680 buffers, so the credit and the tile's edge save 188
 of them and the padding the rest.
 
