@@ -23,14 +23,14 @@ of one corner for eight clock slews (``scripts/budget_model_insertion.tcl``).
 At the slew that the top gives the tile pins it is 163.1 ps at SS and 97.0 ps
 at FF. ``scripts/budget_model.py`` builds each arc from it.
 
-====================  ==========================================  ==============
-Arc from ``core_clk``  Value                                       SS, 27.6 ps slew
-====================  ==========================================  ==============
-Output, early         insertion + 30 ps hold + 8 ps               201.1 ps
-Output, late          insertion + 400 ps tile share - 30 ps       533.1 ps
-Input, hold           insertion + 25 ps minimum - 8 ps            180.1 ps
-Input, setup          400 ps tile share - 30 ps - insertion       206.9 ps
-====================  ==========================================  ==============
+=====================  ========================================  ================
+Arc from ``core_clk``  Value                                     SS, 27.6 ps slew
+=====================  ========================================  ================
+Output, early          insertion + 30 ps hold + 8 ps             201.1 ps
+Output, late           insertion + 400 ps tile share - 30 ps     533.1 ps
+Input, hold            insertion + 25 ps minimum - 8 ps          180.1 ps
+Input, setup           400 ps tile share - 30 ps - insertion     206.9 ps
+=====================  ========================================  ================
 
 The 8 ps and 30 ps give back the top's clock uncertainty, which the tile's own
 analysis already subtracts from its share, as the 1.1 delays did. The ECO
@@ -109,14 +109,14 @@ scripts/budget_credit.tcl`` on the route netlist written from
 ``route.odb`` and ``route.spef``, one corner a session). The layout tool gives
 the same path within 0.07 ps:
 
-==========  ========  ================  ===============  ==============
-Timer       Corner    1.1 delays        Model, no credit  Model, credit
-==========  ========  ================  ===============  ==============
-layout      SS        -25.08            -18.61           -7.92 (10.69)
-layout      FF        -3.95             +4.01            +10.52 (6.51)
-sign-off    SS                          -18.66           -7.99 (10.67)
-sign-off    FF                          +3.94            +10.46 (6.51)
-==========  ========  ================  ===============  ==============
+==========  ========  ==========  ================  ==============
+Timer       Corner    1.1 delays  Model, no credit  Model, credit
+==========  ========  ==========  ================  ==============
+layout      SS        -25.08      -18.61            -7.92 (10.69)
+layout      FF        -3.95       +4.01             +10.52 (6.51)
+sign-off    SS                    -18.66            -7.99 (10.67)
+sign-off    FF                    +3.94             +10.46 (6.51)
+==========  ========  ==========  ================  ==============
 
 The credit is in brackets. It is the same on every budget hold check, 10.69 ps
 at SS and 6.51 ps at FF, since every tile pin branches off at the same root
