@@ -1,4 +1,4 @@
-# Options of the top ECO's hold repair, in laypnr's own terms; the layout script passes hold_repair_options
+# Options of the layout steps' hold repair, in laypnr's own terms; the layout scripts pass hold_repair_options
 
 # Pad only the ends that miss the hold margin. laypnr's repair_timing also pads ends that meet the margin narrowly,
 # unless -hold_missed_only is given.

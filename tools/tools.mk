@@ -46,7 +46,7 @@ endef
 
 # Layout step: $(1) level, $(2) stage, $(3) previous product, $(4) corners beside the slow one, $(5) script if not the stage's
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha: $(3) $($(1)_SDC_func) $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow) $(if $(4),$($(1)_LIBS_fast))) flow/$(1)/$(or $(5),$(2)).tcl flow/$(1)/setup.tcl $(wildcard flow/common/*.tcl) tools/route_check.tcl FORCE
+$(BUILD)/$(1)/stamps/$(2).sha: $(3) $($(1)_SDC_func) $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow) $(if $(4),$($(1)_LIBS_fast))) flow/$(1)/$(or $(5),$(2)).tcl flow/$(1)/setup.tcl $(wildcard flow/common/*.tcl) tools/route_check.tcl tools/hold_repair.tcl FORCE
 	$$(call stamp,$(THREADS) $(DONT_USE_CELLS) $($(1)_LEFS) $($(1)_LIBS_slow) $(if $(4),$($(1)_LIBS_fast)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -95,7 +95,6 @@ $(eval $(call stage_rules,$(CLUSTER),place,$(BUILD)/$(CLUSTER)/scan.odb))
 $(eval $(call stage_rules,$(CLUSTER),cts,$(BUILD)/$(CLUSTER)/place.odb,fast))
 $(eval $(call stage_rules,$(CLUSTER),route,$(BUILD)/$(CLUSTER)/cts.odb,fast))
 $(eval $(call stage_rules,$(CLUSTER),eco,$(BUILD)/$(CLUSTER)/route.odb,fast))
-$(BUILD)/$(CLUSTER)/stamps/eco.sha: tools/hold_repair.tcl
 $(eval $(call stage_rules,$(CLUSTER),final,$(BUILD)/$(CLUSTER)/eco.odb,fast))
 $(foreach level,$(TILE) $(CLUSTER),$(foreach mode,$($(level)_MODES),$(eval $(call timing_rules,$(level),place,$(mode)))))
 $(foreach corner,slow fast typical,$(eval $(call abstract_rules,$(TILE),$(corner))))
