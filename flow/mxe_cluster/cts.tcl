@@ -55,7 +55,8 @@ report_clock_latency > [report_file cts_latency.rpt]
 
 # Repair setup, then hold at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+source $::env(HOLD_REPAIR)
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -108,7 +108,12 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
-set hold_margin 10
+
+# Hold margins by stage. The tree and the global routes only estimate the wires, which mostly add to the data paths,
+# so hold is padded there only where it misses; the ECO on extracted wires pads every check to the full margin.
+set cts_hold_margin 0
+set route_hold_margin 0
+set hold_margin 8
 
 # Routing
 set min_routing_layer M2

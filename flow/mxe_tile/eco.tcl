@@ -37,7 +37,8 @@ if {$setup_before < 0 || $hold_before < $eco_hold_target} {
   if {$setup_before < 0} {
     repair_timing -setup
   }
-  repair_timing -hold -hold_margin $hold_margin
+  source $::env(HOLD_REPAIR)
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   detailed_placement
 
   # Take up the wires of every net whose pins changed, so the router joins them again
