@@ -18,15 +18,16 @@ module mxe_fifo #(
   output logic [PTR_BITS:0] used
 );
 
-  logic [WIDTH-1:0]    entry_q [DEPTH];
-  logic [PTR_BITS-1:0] write_ptr_q;
-  logic [PTR_BITS-1:0] read_ptr_q;
-  logic                write_lap_q;
-  logic                read_lap_q;
-  logic                read_last;
-  logic [PTR_BITS-1:0] read_ptr_next;
+  logic [DEPTH-1:0][WIDTH-1:0] entry_q;
+  logic [PTR_BITS-1:0]         write_ptr_q;
+  logic [PTR_BITS-1:0]         read_ptr_q;
+  logic                        write_lap_q;
+  logic                        read_lap_q;
+  logic                        read_last;
+  logic [PTR_BITS-1:0]         read_ptr_next;
 
-  // store each entry on its own clock, which runs only as the entry is written
+  // Store each entry on its own clock, which runs only as the entry is written. The entries are a packed
+  // array, so that writes from the separate clocks stay registers and are not read as one memory.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
