@@ -562,6 +562,11 @@ and the tile's output registers are valid only with ``st_valid`` and
 ``tout_valid``. The FIFO, the queue and the result buffers are read only where
 their own valid flags say so.
 
+The tile's input registers stay on the free clock. Their enables would come
+from the tile's ports, late in the cycle for a gate whose clock is early, and
+with the data stations gated their inputs hold while no valid arrives, so
+they cost only their clock.
+
 In the workload run of release 1.2 these groups held their value in most
 cycles: 1,748 flops in each tile and 6,005 at the top. At about 1.2 uW for
 each flop that holds with its clock running (0.8 uW at the flop and its share
