@@ -574,12 +574,12 @@ of the clock buffers, at TT), the gates save about 1.3 mW in each tile and
 6.8 mW at the top, 12 mW for the cluster (estimate, from the per-instance
 power and the activity of release 1.2's sign-off run). The data stations and
 port registers no longer pass the idle DSP and NoC pins on, which saves more
-in the tiles' input registers and is not counted here. Synthesis gives the
-tile 19,624 cells and 5,645.9 um2 (macros included) against 20,121 cells and
-5,715.4 um2 without the gates, and the top 14,936 cells and 27,804.5 um2
-(tiles included) against 19,308 cells and 28,212.7 um2, since the gates
-replace the load multiplexers of the FIFO, the result buffers, the wrappers
-and the tile's output registers.
+in the tiles' input registers and is not counted here. Synthesis gives
+the tile 19,624 cells and 2,894.0 um2 of cell area without the macros,
+against 20,121 cells and 2,963.5 um2 without the gates, and the top 14,936
+cells and 2,633.0 um2 without the tiles, against 19,308 cells and
+3,041.2 um2. The gates replace the load multiplexers of the FIFO, the result
+buffers, the wrappers and the tile's output registers.
 
 The synchronized reset is OR-ed into the enable of every functional clock
 gate, so every gated flop sees edges during a reset and takes its synchronous
