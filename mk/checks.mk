@@ -12,7 +12,8 @@ include tools/four_state.mk
 
 .PHONY: checks checks-bad
 checks: check-slvt check-sram-slack check-reset-unknowns check-clock-gating
-checks-bad: check-slvt-bad check-sram-slack-bad check-reset-unknowns-bad flat-timing-bad check-clock-gating-bad
+checks-bad: check-slvt-bad check-sram-slack-bad check-reset-unknowns-bad flat-timing-bad check-clock-gating-bad \
+  check-reset-unknowns-netlist-bad check-base-layers-bad check-splice-nets-bad
 
 # Floorplan checks on spoiled layouts, beside check-floorplan-bad
 .PHONY: check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-cluster-bad
@@ -86,6 +87,30 @@ check-reset-unknowns-bad:
 	printf '%s\n' $(RESET_UNKNOWNS_FILES) > $(CHECKS)/reset_unknowns/files.f
 	scripts/expect_failure "control output is unknown" scripts/check_reset_unknowns $(CHECKS)/reset_unknowns/bad.log \
 	  $(call four_state_sim,$(CHECKS)/reset_unknowns/files.f,reset_unknowns_tb,-f tests/cases/reset_unknowns_no_reset.f)
+
+# Control outputs of a cluster netlist after reset, in four states, and a register that no output shows if one is named
+# (the pin of a spare flop that a metal-only change uses, such as spare_5_3_0.QN)
+RESET_CLUSTER_NETLIST ?= $(BUILD)/$(CLUSTER)/final.v
+RESET_TILE_NETLIST ?= $(BUILD)/$(TILE)/final.v
+RESET_REGISTER ?=
+RESET_NETLIST_CHECKS = $(CHECKS)/reset_unknowns_netlist
+
+.PHONY: check-reset-unknowns-netlist check-reset-unknowns-netlist-bad
+check-reset-unknowns-netlist:
+	scripts/reset_unknowns_netlist $(RESET_NETLIST_CHECKS) $(RESET_CLUSTER_NETLIST) $(RESET_TILE_NETLIST) $(RESET_REGISTER) -- \
+	  $(call four_state_sim,$(RESET_NETLIST_CHECKS)/files.f,reset_unknowns_tb,-nospecify -f $(RESET_NETLIST_CHECKS)/defines.f)
+
+# Small netlists of kit cells with the cluster's ports: the register cleared by reset must pass, and the same register
+# without its reset must fail
+check-reset-unknowns-netlist-bad: tests/cases/reset_unknowns_small_netlists.py
+	@rm -rf $(RESET_NETLIST_CHECKS)/case && mkdir -p $(RESET_NETLIST_CHECKS)/case
+	python3 tests/cases/reset_unknowns_small_netlists.py $(RESET_NETLIST_CHECKS)/case
+	scripts/reset_unknowns_netlist $(RESET_NETLIST_CHECKS)/case/good $(RESET_NETLIST_CHECKS)/case/cluster.v \
+	  $(RESET_NETLIST_CHECKS)/case/tile.v u_state.QN -- \
+	  $(call four_state_sim,$(RESET_NETLIST_CHECKS)/case/good/files.f,reset_unknowns_tb,-nospecify -f $(RESET_NETLIST_CHECKS)/case/good/defines.f)
+	scripts/expect_failure "judged register is x" scripts/reset_unknowns_netlist $(RESET_NETLIST_CHECKS)/case/bad \
+	  $(RESET_NETLIST_CHECKS)/case/cluster_unreset.v $(RESET_NETLIST_CHECKS)/case/tile.v u_state.QN -- \
+	  $(call four_state_sim,$(RESET_NETLIST_CHECKS)/case/bad/files.f,reset_unknowns_tb,-nospecify -f $(RESET_NETLIST_CHECKS)/case/bad/defines.f)
 
 # Flat timing across both levels, from the netlists and parasitics of the sign-off runs
 .PHONY: flat-timing flat-timing-bad

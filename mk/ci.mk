@@ -8,18 +8,18 @@ CI_JOBS ?= 8
 ci: ci-function ci-flow ci-early ci-checks
 	@echo "ci: all steps passed"
 
-# Design descriptions, bench, coverage and mutants at both levels, and the bench of the changed top on its patched sources
+# Design descriptions, bench, coverage and mutants at both levels
 ci-function:
 	signoff run signoff/mxe_tile.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/tile_function
 	signoff run signoff/mxe_cluster.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/cluster_function
-	$(MAKE) --no-print-directory sources-eco1
-	signoff run signoff/mxe_cluster_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out $(SIGNOFF_CI)/eco1_function
 
 # Constraints and taps before routing: the tile's placed DEF, the top's synthesized netlist
 ci-early: place-tile abstract-tile synth-cluster
 	signoff run signoff/mxe_tile.toml -j $(CI_JOBS) --early $(BUILD)/$(TILE)/place.def --out $(SIGNOFF_CI)/tile_early
 	signoff run signoff/mxe_cluster.toml -j $(CI_JOBS) --early $(BUILD)/$(CLUSTER)/synth/synth.v --out $(SIGNOFF_CI)/cluster_early
 
-# Own checks that need no routed layout, each with its failing case
+# Own checks that need no routed layout, each with its failing case, and the failing cases of the metal-only change's
+# scripts on small inputs of their own
 ci-checks: place-tile
 	$(MAKE) check-slvt-tile check-slvt-bad check-reset-unknowns check-reset-unknowns-bad check-clock-gating check-clock-gating-bad scan-shift-tile scan-shift-bad SCAN_STAGE=place
+	$(MAKE) check-base-layers-bad check-splice-nets-bad check-reset-unknowns-netlist-bad

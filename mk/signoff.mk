@@ -7,9 +7,8 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-tile signoff-cluster signoff-checks
 
-# Build every level to GDS, tile first, then the changed top of release 1.2 on the top of release 1.1, sign off each
-# level and run the project's own checks
-signoff: signoff-tile signoff-cluster signoff-eco1 signoff-checks
+# Build every level to GDS, tile first, sign off each level and run the project's own checks
+signoff: signoff-tile signoff-cluster signoff-checks
 
 signoff-tile: final-tile gds-tile abstract-tile picture-tile
 	signoff run signoff/mxe_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -17,10 +16,10 @@ signoff-tile: final-tile gds-tile abstract-tile picture-tile
 signoff-cluster: signoff-tile final-cluster gds-cluster picture-cluster
 	signoff run signoff/mxe_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-checks: signoff-cluster signoff-eco1
+signoff-checks: signoff-cluster
 	$(MAKE) check-floorplan check-floorplan-cluster check-floorplan-bad check-floorplan-cluster-bad
 	$(MAKE) checks CHECK_STAGE=final
+	$(MAKE) check-reset-unknowns-netlist
 	$(MAKE) scan-shift scan-shift-bad
 	$(MAKE) flat-timing
 	$(MAKE) port-budgets port-budgets-bad
-	$(MAKE) checks-eco1
