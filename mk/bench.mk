@@ -27,7 +27,13 @@ BENCH_RUNS := \
   +test=reset_reg \
   +test=bist \
   +test=bist_fault+sram_fault=$(BENCH_FAULT)+sram_march \
-  +test=regs
+  +test=regs+stop_on_error
+
+# Faults planted in the stop on error of the register file, and the run that must fail on each
+STOP_MUTANTS := $(sort $(wildcard tests/cases/stop_mutants/*.patch))
+STOP_MUTANTS_RUN := +test=regs +stop_on_error
+STOP_MUTANTS_BUILDS ?= 2
+STOP_MUTANTS_TIMEOUT ?= 600
 
 ROWS_SWEEP := 6 7 8
 ROWS_SWEEP_RUNS := workload short_k wrap loadstore
@@ -35,7 +41,7 @@ ROWS_SWEEP_RUNS := workload short_k wrap loadstore
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
   --top-module mxe_cluster_tb
 
-.PHONY: bench bench-build rows-sweep
+.PHONY: bench bench-build bench-stop-mutants rows-sweep
 
 # Build the bench once for each ROWS
 $(BENCH)/rows_%/mxe_cluster_tb: $(BENCH_RTL) $(BENCH_TB)
@@ -68,6 +74,45 @@ bench: $(if $(BENCH_SIMULATE),,$(BENCH)/rows_8/mxe_cluster_tb)
 	done; \
 	printf 'bench: %d runs failed, %.1f s in all\n' $$failed $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	[ $$failed -eq 0 ]
+
+# Build the bench once for each planted fault, on a copy of rtl/ with the fault's patch applied, a few builds side by
+# side, and run the stop on error run on each. The run must first pass on the unchanged RTL, or every fault would
+# count as caught. A fault counts as caught only on the bench's own BENCH FAIL; a run that ends without a verdict fails.
+bench-stop-mutants: $(BENCH)/rows_8/mxe_cluster_tb
+	@rm -rf $(BENCH)/stop_mutants && mkdir -p $(BENCH)/stop_mutants
+	@echo "bench-stop-mutants: $(STOP_MUTANTS_RUN) on the unchanged RTL"
+	@timeout $(STOP_MUTANTS_TIMEOUT) $(BENCH)/rows_8/mxe_cluster_tb $(STOP_MUTANTS_RUN) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH)/stop_mutants/unchanged.log 2>&1; \
+	if [ "$$(grep -v '^- ' $(BENCH)/stop_mutants/unchanged.log | tail -1)" != "BENCH PASS" ]; then \
+	  echo "FAIL bench-stop-mutants: the run fails on the unchanged RTL, see $(BENCH)/stop_mutants/unchanged.log"; exit 1; fi
+	@test -n "$(STOP_MUTANTS)" || { echo "FAIL bench-stop-mutants: no patch in tests/cases/stop_mutants"; exit 1; }
+	@start=$$(date +%s); \
+	for patch in $(STOP_MUTANTS); do \
+	  name=$$(basename $$patch .patch); copy=$(BENCH)/stop_mutants/$$name; \
+	  mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -d $$copy -p1 --no-backup-if-mismatch < $$patch \
+	    || { echo "FAIL bench-stop-mutants: $$patch does not apply to rtl/"; exit 1; }; \
+	  echo "bench-stop-mutants: building $$name, $$(head -1 $$patch)"; \
+	  ( $(VERILATOR_BENCH) +define+MXE_ROWS=8 -Mdir $$copy/obj -o ../mxe_cluster_tb \
+	      $(patsubst rtl/%,$$copy/rtl/%,$(BENCH_RTL)) $(BENCH_TB) > $$copy/build.log 2>&1 \
+	    && timeout $(STOP_MUTANTS_TIMEOUT) $$copy/mxe_cluster_tb $(STOP_MUTANTS_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$copy/run.log 2>&1; \
+	    rm -rf $$copy/obj; echo "bench-stop-mutants: $$name done" ) & \
+	  while [ $$(jobs -rp | wc -l) -ge $(STOP_MUTANTS_BUILDS) ]; do wait -n; done; \
+	done; wait; \
+	survivors=0; for patch in $(STOP_MUTANTS); do \
+	  name=$$(basename $$patch .patch); log=$(BENCH)/stop_mutants/$$name/run.log; \
+	  if [ ! -s $$log ]; then \
+	    echo "FAIL bench-stop-mutants: $$name did not build or run, see $(BENCH)/stop_mutants/$$name"; survivors=$$((survivors + 1)); \
+	  elif grep -q '^BENCH FAIL' $$log; then \
+	    echo "caught $$name: $$(grep -m1 -E '^ERROR' $$log | cut -c1-150)"; \
+	  elif [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "FAIL bench-stop-mutants: $$name survives: $$(head -1 $$patch)"; survivors=$$((survivors + 1)); \
+	  else \
+	    echo "FAIL bench-stop-mutants: $$name ended without a verdict, see $$log"; survivors=$$((survivors + 1)); \
+	  fi; \
+	done; \
+	echo "bench-stop-mutants: $(words $(STOP_MUTANTS)) faults in $$(( $$(date +%s) - start )) s, $(STOP_MUTANTS_BUILDS) builds side by side"; \
+	if [ $$survivors -ne 0 ]; then echo "FAIL bench-stop-mutants: $$survivors of $(words $(STOP_MUTANTS)) faults not caught"; exit 1; fi; \
+	echo "PASS bench-stop-mutants: $(STOP_MUTANTS_RUN) catches all $(words $(STOP_MUTANTS)) faults"
 
 # GEMM runs at every allowed ROWS, against the model; outside sign-off, which keeps the parameters
 rows-sweep: $(ROWS_SWEEP:%=$(BENCH)/rows_%/mxe_cluster_tb)

@@ -23,3 +23,4 @@ signoff-checks: signoff-cluster
 	$(MAKE) scan-shift scan-shift-bad
 	$(MAKE) flat-timing
 	$(MAKE) port-budgets port-budgets-bad
+	$(MAKE) bench-stop-mutants
