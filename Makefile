@@ -135,6 +135,9 @@ $(BUILD)/$(TILE)/bad/place.def: $(BUILD)/$(TILE)/place.def tests/cases/floorplan
 	@mkdir -p $(@D)
 	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GOOD_DEF=$< BAD_DEF=$@ $(call check_session,$(THREADS)) tests/cases/floorplan_bad.tcl
 
+# Netlists that the placement and final stages write beside their databases
+$(foreach level,$(TILE) $(CLUSTER),$(foreach stage,place final,$(eval $(BUILD)/$(level)/$(stage).v: $(BUILD)/$(level)/$(stage).odb ;)))
+
 .PHONY: ci-flow
 ci-flow: place-tile equivalence-tile check-floorplan-bad check-floorplan
 

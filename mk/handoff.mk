@@ -18,71 +18,14 @@ $(HANDOFF)/manifest.txt: $(call handoff_views,$(TILE)) $(call handoff_views,$(CL
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > $(@F)
 	cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$^)
 
-# Extract the wires of a final layout as sign-off does, with the kit's via resistances on the cut layers.
-# The kit's rules hold one RC corner, so this one SPEF serves the slow, typical and fast timing alike.
-define handoff_extraction_tcl
-foreach lef $::env(HANDOFF_LEFS) {
-  read_lef $lef
-}
-read_def $::env(HANDOFF_DEF)
+# Extract the wires of a final layout as sign-off does, with the kit's via resistances on the cut layers
+# (flow/common/handoff_spef.tcl). The kit's rules hold one RC corner, so this one SPEF serves the slow, typical and fast
+# timing alike.
 
-# Take each via's resistance from the platform's RC settings, in kilohms there
-set settings [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $settings]] {
-  set ohms [format %.6g [expr {1000.0 * $kilohms}]]
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  puts "extraction: $layer $ohms ohm a cut"
-}
-close $settings
-
-define_process_corner -ext_model_index 0 rc
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(HANDOFF_OUT).raw
-
-# Declare '|' the divider where flat names hold a slash (a kept module's cells), so that a reader takes each name whole
-set block [ord::get_db_block]
-set divider /
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {[string first / [$object getName]] >= 0} {
-    set divider |
-    break
-  }
-}
-set raw [open $::env(HANDOFF_OUT).raw]
-set spef [open $::env(HANDOFF_OUT) w]
-while {[gets $raw line] >= 0} {
-  if {[string match {\*DIVIDER *} $line]} {
-    puts $spef "*DIVIDER $divider"
-    break
-  }
-  puts $spef $line
-}
-fcopy $raw $spef
-close $raw
-close $spef
-file delete $::env(HANDOFF_OUT).raw
-puts "extraction: divider $divider"
-endef
-
-# Write a mode's constraints as the timer reads them on the final layout, with the clock tree built. The sourced
-# files and the port budgets' procedure are then resolved, so the SDC stands alone; each budget names the register
-# nearest the mean clock arrival as its reference pin. The written reasons stay in the committed SDC.
-define handoff_constraints_tcl
-suppress_message STA 1212
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
-}
-foreach lef $::env(HANDOFF_LEFS) {
-  read_lef $lef
-}
-read_verilog $::env(HANDOFF_NETLIST)
-link_design $::env(HANDOFF_TOP)
-read_spef $::env(HANDOFF_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $::env(HANDOFF_OUT)
-endef
+# Write a mode's constraints as the timer reads them on the final layout, with the clock tree built
+# (flow/common/handoff_sdc.tcl). The sourced files and the port budgets' procedure are then resolved, so the SDC stands
+# alone; each budget names the register nearest the mean clock arrival as its reference pin. The written reasons stay
+# in the committed SDC.
 
 # Views of one level: $(1) level
 define handoff_rules
@@ -96,16 +39,14 @@ $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract/$(1).lef | $(HANDOFF)/$(1)
 	cp $$< $$@
 $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib | $(HANDOFF)/$(1)
 	cp $$< $$@
-$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.def $(filter $(BUILD)/%,$($(1)_LEFS)) mk/handoff.mk | $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
-	$$(file >$(HANDOFF)/logs/$(1)/$$(@F).tcl,$$(value handoff_extraction_tcl))
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.def $(filter $(BUILD)/%,$($(1)_LEFS)) flow/common/handoff_spef.tcl | $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
 	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $($(1)_LEFS)" HANDOFF_DEF=$$< HANDOFF_OUT=$$@ \
-	  $(HANDOFF_RUN) $(HANDOFF)/logs/$(1)/$$(@F).tcl > $(HANDOFF)/logs/$(1)/$$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)/$$(@F).log; exit 1; }
+	  $(HANDOFF_RUN) flow/common/handoff_spef.tcl > $(HANDOFF)/logs/$(1)/$$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)/$$(@F).log; exit 1; }
 	grep -E 'RCX-0045|extraction:' $(HANDOFF)/logs/$(1)/$$(@F).log
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).v constraints/$(1)_%.sdc $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow)) mk/handoff.mk tools/tools.mk | $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
-	$$(file >$(HANDOFF)/logs/$(1)/$$(@F).tcl,$$(value handoff_constraints_tcl))
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).v constraints/$(1)_%.sdc $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow)) flow/common/handoff_sdc.tcl tools/tools.mk | $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
 	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $($(1)_LEFS)" HANDOFF_LIBS="$($(1)_LIBS_slow)" HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_TOP=$(1) \
 	  HANDOFF_SPEF=$$< HANDOFF_SDC=constraints/$(1)_$$*.sdc HANDOFF_OUT=$$@ \
-	  $(call handoff_sdc_session,$(HANDOFF_THREADS)) $(HANDOFF)/logs/$(1)/$$(@F).tcl > $(HANDOFF)/logs/$(1)/$$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)/$$(@F).log; exit 1; }
+	  $(call handoff_sdc_session,$(HANDOFF_THREADS)) flow/common/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)/$$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)/$$(@F).log; exit 1; }
 	$(call log_gate,$(HANDOFF)/logs/$(1)/$$(@F).log)
 	@echo "$$@: $$$$(grep -c -E '^set_(input|output)_delay' $$@) port delays, $$$$(grep -c -E '^set_(false_path|max_delay|multicycle_path|case_analysis)' $$@) exceptions and cases"
 endef
