@@ -110,8 +110,7 @@ $(METAL_ECO_DIR)/final.gds: $(METAL_ECO_DIR)/final.def flow/common/stream.py $($
 metal-eco-picture: $(METAL_ECO_DIR)/final.png $(METAL_ECO_DIR)/change.png
 $(METAL_ECO_DIR)/change.png: $(METAL_ECO_DIR)/final.def flow/metal_eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_NETS=$(METAL_ECO_DIR)/changed_nets.txt \
-	  ADDITIONAL_LEFS="$(MACRO_LEFS) $(wildcard $(BUILD)/$(TILE)/abstract/$(TILE).lef)" \
-	  openroad -no_splash -exit flow/metal_eco/picture.tcl
+	  ADDITIONAL_LEFS="$($(METAL_ECO_LEVEL)_LEFS)" openroad -no_splash -exit flow/metal_eco/picture.tcl
 	magick $@ -colors 64 PNG8:$@
 
 # The bench on the changed sources, every run of the level's bench; METAL_ECO_BENCH_RUNS adds the change's own
