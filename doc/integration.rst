@@ -295,12 +295,12 @@ Static drop, tile                   0.42% VDD, 0.40% VSS
 Timing views
 ------------
 
-The views of release 1.2 are those of ``make handoff-eco1``, in
-``build/handoff_eco1``: the tile's views of release 1.1 and the views of the
-changed top ``mxe_cluster_eco1``, which keeps the module name ``mxe_cluster``
-and the pins, outline and timing arcs of release 1.1, and adds ``CTRL`` bit 1
-(``doc/interface.rst``, "Stop on error"). ``make handoff`` collects the views
-of release 1.1 in ``build/handoff``. Each collection has one folder a level.
+``make handoff`` collects the views of both levels in ``build/handoff``, one
+folder a level, with the SHA-256 of each file in ``manifest.txt``. The SPEF
+carries a fixed ``*DATE``, the epoch, so that the same layout extracts to the
+same file, and no other view holds a date or a host name.
+The views of release 1.2, with the changed top ``mxe_cluster_eco1``, are
+rebuilt from that release's commit (``doc/releases.rst``).
 Sign-off times setup at SS and hold at SS, TT and FF, all with
 5% OCV, 30 ps of setup and 8 ps of hold uncertainty.
 
@@ -411,37 +411,88 @@ flops are on no scan chain, and their clock pins are leaves of the level's
 tree like any other register's.
 
 A change is made on the final database of the level that it touches
-(``build/LEVEL/final.odb`` after ``make final-tile`` or ``make
-final-cluster``), with the constraints, parasitics and sign-off of that
-level:
+(``build/LEVEL/final.odb`` and ``final.def`` after ``make final-tile`` or
+``make final-cluster``), with the constraints, parasitics and sign-off of that
+level. It gets a design name of its own, such as ``mxe_cluster_eco2``, and
+its files stay in ``build/NAME``:
 
 1. Work out the change as gates and registers, from the RTL change
-   synthesized alone, and pick a group near the nets that it touches.
-2. In a layout session on the final database, disconnect each spare input
-   that the change uses from its tie net and connect it to its new net,
-   connect the spare outputs, and disconnect the old driver or load where the
-   change replaces one. Place, size or move no cell: ``detailed_placement``,
-   repair and fill are not run, so every cell stays where it is.
-3. Start an incremental route (``global_route -start_incremental``), destroy
-   the wires of every net whose pins changed (``odb::dbWire_destroy``) and
-   end it (``global_route -end_incremental``). Turn the wire of every other
-   net into special wire, which the router keeps as fixed metal, and run
+   synthesized alone, and pick a group near the nets that it touches. Put
+   the RTL and bench change in a patch, ``eco/NAME.patch``, against the
+   committed sources. ``make metal-eco-sources`` applies it to a copy in
+   ``build/NAME/src``, ``make metal-eco-synth`` synthesizes that copy as the
+   reference for equivalence, and ``make metal-eco-bench`` runs the bench on
+   it.
+2. Write the change's own layout script. It runs in a layout session on the
+   base database (``ECO_BASE``). It disconnects each spare input that the
+   change uses from its tie net and connects it to its new net, connects the
+   spare outputs, and disconnects the old driver or load where the change
+   replaces one. Place, size or move no cell: ``detailed_placement``, repair
+   and fill are not run, so every cell stays where it is.
+3. In the same script, start an incremental route
+   (``global_route -start_incremental``), destroy the wires of every net whose
+   pins changed (``odb::dbWire_destroy``) and end it
+   (``global_route -end_incremental``). Turn the wire of every other net into
+   special wire, which the router keeps as fixed metal, and run
    ``detailed_route`` between the level's routing layers only, with the vias
    kept inside the cells' M1 pins (``-via_in_pin_bottom_layer M1
-   -via_in_pin_top_layer M1``). Splice the changed nets' new wires into the
-   level's final DEF, so that every other net keeps its wire exactly. Without
-   the special wire the router moves neighbours to make room (14 nets on the
-   change of release 1.2).
-4. Extract, time every mode at SS and FF, write the final database, netlist,
-   GDS and views again, and run the level's whole sign-off. A tile change
-   needs the top's sign-off again too, on the new tile views, since the top
-   times the tile pins against the views as well as the budgets.
+   -via_in_pin_top_layer M1``). Without the special wire the router moves
+   neighbours to make room (14 nets on the change of release 1.2). The script
+   then writes ``change_routed.def`` and the list of changed nets
+   ``changed_nets.txt`` into its results folder and starts the record of the
+   change, ``change.rpt``, in its reports folder.
+4. ``make metal-eco`` runs that script, splices the changed nets' new wires
+   into the base DEF so that every other net keeps its wire exactly
+   (``flow/metal_eco/splice_nets.py``, which refuses a routed DEF whose cells
+   differ from the base's), then checks the wiring and placement and writes
+   the final database, netlist and SPEF (``flow/metal_eco/final.tcl``).
+   ``make metal-eco-timing`` times every mode at SS and FF
+   (``flow/metal_eco/timing.tcl``), ``make metal-eco-gds`` streams the GDS and
+   ``make metal-eco-picture`` draws the changed nets alone
+   (``flow/metal_eco/picture.tcl``). Give the change a sign-off configuration
+   of its own, with the level's limits, a ``[frozen]`` table on the base DEF
+   and its own goals, and run it whole. A tile change needs the top's
+   sign-off again too, on the new tile views, since the top times the tile
+   pins against the views as well as the budgets.
 5. Compare the new GDS with the old one: an XOR of every layer up to and
-   including M1 must be empty (``make check-base-layers`` does this for the
-   change of release 1.2).
+   including M1 must be empty (``make check-base-layers``). Where the change
+   makes a register of a spare flop, which no output shows, run the
+   four-state reset check on the changed netlist with that register's pin
+   named (``make check-reset-unknowns-netlist``).
 
-Release 1.2 made the first such change, on the top, in
-``flow/mxe_cluster_eco1`` (``doc/plan.rst``, "Stop on error").
+The make targets take the change from these variables:
+
+=========================  ====================================================  ===============================
+Variable                   Meaning                                               Default
+=========================  ====================================================  ===============================
+``METAL_ECO``              design name of the changed level                      none, required
+``METAL_ECO_LEVEL``        level that the change touches                         ``mxe_cluster``
+``METAL_ECO_BASE``         base database, the stem of its ``.odb`` and ``.def``  ``build/LEVEL/final``
+``METAL_ECO_SCRIPT``       the change's layout script                            none, required by ``metal-eco``
+``METAL_ECO_PATCH``        the change's RTL and bench patch                      none, the sources as committed
+``METAL_ECO_BENCH_RUNS``   the change's own bench runs, after the level's        none
+``BASE_LAYERS_REF``        GDS of the released level                             ``build/LEVEL/final.gds``
+``BASE_LAYERS_NEW``        GDS of the changed level                              ``build/NAME/final.gds``
+``RESET_CLUSTER_NETLIST``  cluster netlist of the reset check                    ``build/mxe_cluster/final.v``
+``RESET_TILE_NETLIST``     tile netlist of the reset check                       ``build/mxe_tile/final.v``
+``RESET_REGISTER``         pin of a register that the reset check also judges    none
+=========================  ====================================================  ===============================
+
+For example, a change of the top is made with ``make metal-eco
+METAL_ECO=mxe_cluster_eco2 METAL_ECO_SCRIPT=flow/mxe_cluster_eco2/change.tcl
+METAL_ECO_PATCH=eco/mxe_cluster_eco2.patch``, and its base layers are checked
+with ``make check-base-layers METAL_ECO=mxe_cluster_eco2``. For a tile change
+add ``METAL_ECO_LEVEL=mxe_tile``, and check its reset with
+``RESET_TILE_NETLIST=build/NAME/final.v``.
+
+Release 1.2 made the first such change, stop on error on the top
+(``doc/plan.rst``, "Stop on error"). Its layout script,
+``flow/mxe_cluster_eco1/eco.tcl`` at commit e421f2f, shows how a change finds
+its nets from the registers' names and picks the nearest spare groups. Run by
+``make metal-eco`` on the final database of the 1.1 top, with its three output
+files named as in step 3, it gives the changed top of release 1.2 byte for
+byte (final DEF ``b246b13e``, GDS ``9423ee4e``). Release 1.3 carries stop on
+error in the RTL, so that script and the changed top are no longer built.
 
 ======================  ================================  ================================
 Layer                   Tile                              Top
@@ -468,12 +519,7 @@ make target                     Run
 ``signoff-tile``                tile to GDS and views, then its whole sign-off run
 ``signoff-cluster``             the same for the cluster, after the tile
 ``signoff``                     every level, then the project's own checks (``signoff-checks``)
-``signoff-eco1``                the changed top of release 1.2 on the top's final database, then
-                                its whole sign-off run
-``handoff``                     the views of release 1.1, in ``build/handoff``
-``handoff-eco1``                the views of release 1.2, in ``build/handoff_eco1``
-``checks-eco1``                 the project's checks of the changed top: reset, scan shift, flat
-                                timing, port budgets, base layers and views
+``handoff``                     the views of both levels, in ``build/handoff``
 ``check-floorplan``             floorplan, pin and scan checks of the placed tile
 ``check-floorplan-cluster``     the same for the placed top
 ``flat-timing``                 timing of both levels flat, every mode at SS and FF

@@ -1280,8 +1280,8 @@ Stop on error
 
 Release 1.2 adds ``CTRL`` bit 1 (``doc/interface.rst``, "Stop on error") as a
 metal-only change of the top of release 1.1. The tile and every cell of the
-top stay as they are, and the top's layout becomes ``mxe_cluster_eco1``,
-which keeps the module name ``mxe_cluster``.
+top stay as they are, and the top's layout becomes ``mxe_cluster_eco1``, which
+keeps the module name ``mxe_cluster``.
 
 In the RTL the change is confined to the register file ``mxe_regs``. A new
 register ``stop_q`` is written with ``CTRL`` and cleared by the core reset,
@@ -1289,10 +1289,11 @@ register ``stop_q`` is written with ``CTRL`` and cleared by the core reset,
 output, which only the dispatch's start rule reads, becomes
 ``hold_q || (stop_q && error_q)``. The start rule and ``error_q`` are those of
 release 1.1, so the stop takes hold at the edge after the error is set and is
-released at the edge after ``STATUS[9]`` or ``CTRL[1]`` is cleared. The change
-is the patch ``eco/mxe_cluster_eco1.patch``, which make applies to a copy of
-the RTL, model and testbench in ``build/mxe_cluster_eco1/src``. The committed
-sources stay those of release 1.1, so that make rebuilds its layouts.
+released at the edge after ``STATUS[9]`` or ``CTRL[1]`` is cleared. In release 1.2 the
+change was the patch ``eco/mxe_cluster_eco1.patch``, which make applied to a
+copy of the RTL, model and testbench, so that the committed sources stayed
+those of release 1.1 and make rebuilt its layouts. From release 1.3 on, the
+committed RTL holds the change.
 
 Synthesized alone, the patched register file holds 5 cells more than that of
 release 1.1 (212 against 207): the register, its next state as one AND-OR gate
@@ -1321,13 +1322,13 @@ rule that took ``hold``, 7.5 um away, and takes ``hold`` from the repeater that
 fed that gate, so the start path gains one gate and keeps 173 ps of setup at
 SS.
 
-The ECO script (``flow/mxe_cluster_eco1/eco.tcl``) finds these nets from the
-registers' names (``u_regs.hold_q``, ``u_regs.error_q``,
-``u_ctrl_core.wdata_q[1]``, ``access_q``, ``rdata_q[0]`` and ``rdata_q[1]``)
-and the gates that synthesis built in front of them, checks each cell kind on
-the way, and stops on anything else. ``hold`` keeps its loads in its own next
-state, in read data bit 0 and on the scan chain, and every other load moves to
-the new gate's output.
+The ECO script of release 1.2 (``flow/mxe_cluster_eco1/eco.tcl`` at commit
+e421f2f) finds these nets from the registers' names (``u_regs.hold_q``,
+``u_regs.error_q``, ``u_ctrl_core.wdata_q[1]``, ``access_q``, ``rdata_q[0]``
+and ``rdata_q[1]``) and the gates that synthesis built in front of them,
+checks each cell kind on the way, and stops on anything else. ``hold`` keeps
+its loads in its own next state, in read data bit 0 and on the scan chain, and
+every other load moves to the new gate's output.
 
 The nets whose pins change are those that the plan counts as rerouted:
 
@@ -1344,14 +1345,14 @@ Count  Nets
 
 The router would also move neighbours of these nets to make room (14 in the
 first trial). So the script turns the wire of every other net into fixed
-special wire before it routes, routes the 24 nets between M2 and M7 around
-it, and splices their new wires into the final DEF of release 1.1, in which
-every other net keeps its wire exactly (``flow/mxe_cluster_eco1/splice_nets.py``).
-The vias into the spare cells' pins are kept inside the M1 pin shapes, so M1
-and every layer below it are unchanged in the GDS (``make check-base-layers``).
-The sign-off's ``frozen`` check counts those new V1 vias as M1 shapes of their
-nets, so ``signoff/mxe_cluster_eco1.toml`` lists the changed nets under
-``frozen.except`` with that reason.
+special wire before it routes, routes the 24 nets between M2 and M7 around it,
+and splices their new wires into the final DEF of release 1.1, in which every
+other net keeps its wire exactly (``flow/metal_eco/splice_nets.py``). The vias
+into the spare cells' pins are kept inside the M1 pin shapes, so M1 and every
+layer below it are unchanged in the GDS (``make check-base-layers``). The
+sign-off's ``frozen`` check counts those new V1 vias as M1 shapes of their
+nets, so the changed top's sign-off configuration of release 1.2 lists the
+changed nets under ``frozen.except`` with that reason.
 
 The stop register is a spare flop. Its scan enable and scan input stay on its
 group's tie net, so it is on no scan chain and the chains of release 1.1 are
@@ -1360,7 +1361,8 @@ register and its three next-state cells, and the stop inputs of the read and
 start gates, are covered only by functional tests (the bench's stop on error
 runs), not by the scan patterns. The register is cleared by the core reset
 like the others, which the four-state reset simulation of the changed top's
-netlist checks (``make check-reset-unknowns-eco1``).
+netlist checks (``make check-reset-unknowns-netlist`` with the stop
+register's pin named).
 
 The release run of 1.2 (``runs/release_1_2.rst``) signed the changed top off
 at +37.5 ps of setup at SS and +13.8 ps of hold at FF, against +37.9 and

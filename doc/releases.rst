@@ -4,16 +4,26 @@ Releases
 A release is a commit of ``main`` from which ``make signoff
 SIGNOFF_ARGS=--release`` in a clean checkout, with an empty build folder,
 gave SIGNOFF PASS for every level that it builds (``mxe_tile`` and
-``mxe_cluster``, and from release 1.2 ``mxe_cluster_eco1``) and passed every
+``mxe_cluster``, and in release 1.2 also ``mxe_cluster_eco1``) and passed every
 project check. A clone carries no tags, so this list is the record: each
-release names its commit, what changed, its verdicts and its known limits, and
-its run record in ``runs/`` names the commands and gives the figures.
+release names its commit, the command that rebuilds it, what changed, its
+verdicts and its known limits, and its run record in ``runs/`` gives the
+figures.
+
+To rebuild a release, check out its commit into a new folder and run its
+command there with an empty build folder. The make targets that an entry
+names are those of its commit, and a later commit may have renamed or
+dropped them.
 
 Release 1.2
 -----------
 
-Commit: e421f2f. Run record: ``runs/release_1_2.rst`` (the commits after
-e421f2f change only records and documents).
+Commit: e421f2f. Rebuild: ``make signoff SIGNOFF_ARGS=--release`` in a
+clean checkout of e421f2f. Run record: ``runs/release_1_2.rst`` (the commits
+after e421f2f change only records and documents). The changed top and its
+targets (``signoff-eco1``, ``handoff-eco1``, ``checks-eco1``,
+``bench-eco1-mutants``) were dropped after this release, when stop on error
+moved into the RTL.
 
 Changes against 1.1:
 
@@ -57,8 +67,9 @@ Known limits:
 Release 1.1
 -----------
 
-Commit: e589f67. Run record: ``runs/release_1_1.rst`` (the commits after
-e589f67 change only records and documents).
+Commit: e589f67. Rebuild: ``make signoff SIGNOFF_ARGS=--release THREADS=8``
+in a clean checkout of e589f67. Run record: ``runs/release_1_1.rst`` (the
+commits after e589f67 change only records and documents).
 
 Changes against 1.0:
 
@@ -103,9 +114,11 @@ Known limits:
 Release 1.0
 -----------
 
-Commit: 2eaa7bc. Run record: ``runs/release.rst`` (the release run was made
-on commit 5a9a01d; the commits up to 2eaa7bc changed only records,
-pictures, documents and ``tools/README.rst``).
+Commit: 2eaa7bc. Rebuild: ``make signoff SIGNOFF_ARGS=--release THREADS=8``
+in a clean checkout of 5a9a01d, the commit of the release run. Run record:
+``runs/release.rst`` (the commits up to 2eaa7bc changed only records,
+pictures, documents, comments and the paths that the port budget tables
+print).
 
 The first release: both levels from RTL to GDS at the 54% outline, tile
 77.76 x 120.96 um and cluster 195.264 x 250.56 um, on the RTL frozen at

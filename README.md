@@ -22,7 +22,9 @@ rebuilt the tile and the 1.1 top to the layouts recorded for release 1.1 and
 the changed top to the one recorded in `runs/signoff.csv`
 (`runs/release_1_2.rst`). Where the Run column names a make target that `make
 signoff` does not run, the figure comes from that target on the same layouts
-(SHA-256 equal) in the build of the recorded runs. Figures that involve the
+(SHA-256 equal) in the build of the recorded runs. The targets of the changed
+top, those that end in `-eco1`, exist at that commit only (`doc/releases.rst`
+gives the command that rebuilds each release). Figures that involve the
 SRAM macros rest on their typical-only views and planned power, and are
 estimates. The figures of earlier releases are in `runs/release.rst` and
 `runs/release_1_1.rst`.
@@ -82,7 +84,7 @@ Open, and not blocking sign-off:
   only test (`doc/plan.rst`, "Stop on error").
 - The sign-off's `frozen` check counts the change's new V1 vias on the spare
   cells' M1 pins as M1 shapes, so the changed nets are listed under
-  `frozen.except` in `signoff/mxe_cluster_eco1.toml`. `make
+  `frozen.except` in the changed top's sign-off configuration. `make
   check-base-layers` shows M1 and every layer below it unchanged in the GDS.
 - Five mutants survive the sign-off bench, three in the tile and two at the
   top (the same two at the changed top). Each holds a clock gate open, which
@@ -110,16 +112,16 @@ pictures. Everything else is built from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and design checks at both levels, the changed top's bench on its patched sources, the tile's flow through placement with its equivalence check, early sign-off of both levels and the floorplan and scan checks |
+| `make ci` | the test command: bench, mutants and design checks at both levels, the tile's flow through placement with its equivalence check, early sign-off of both levels, the floorplan and scan checks, and the failing cases of the metal-only change's scripts |
 | `make bench` | the twelve bench runs of the cluster testbench |
-| `make bench-eco1`, `make bench-eco1-mutants` | the same runs and the stop on error run on the patched sources of release 1.2, and that run on each of 13 planted faults |
+| `make bench-stop-mutants` | the stop on error run on each of 13 faults planted in the register file, one build each, which must fail on every one |
 | `make rows-sweep` | the GEMM runs against the model at 6, 7 and 8 rows |
-| `make signoff` | every level from RTL to GDS, the changed top of release 1.2 on the top's final database, the sign-off command on each, and the project's own checks; `SIGNOFF_ARGS=--release` for a release |
-| `make handoff`, `make handoff-eco1` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, and those of release 1.2 in `build/handoff_eco1` |
+| `make signoff` | every level from RTL to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_ARGS=--release` for a release |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make check-views` | the hand-off views read back: pins and grid in both orientations, the tile's Liberty against its own timing, the top's constraints |
 | `make flat-timing`, `make port-budgets` | flat timing across both levels, and the tile port budget tables in `doc/port_budgets.rst` |
 | `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its failing case |
-| `make checks-eco1` | the project's checks of the changed top: base layers against 1.1, reset of its netlist, scan shift, flat timing, port budgets and views |
+| `make metal-eco`, `make check-base-layers` | a metal-only change on a level's final database, and its base layers against the released GDS (`doc/integration.rst`, "Metal-only changes") |
 | `make rc-correlation` | the flow's extraction and timing of each final layout beside the sign-off run's, every mode at SS and FF |
 | `make leakage` | each level's leakage at SS on its final layout (estimate) |
 
