@@ -1456,8 +1456,8 @@ the edge after the error is set and is released at the edge after
 ``STATUS[9]`` or ``CTRL[1]`` is cleared.
 
 Release 1.2 made this change in metal on the spare cells of the 1.1 top, as
-the layout ``mxe_cluster_eco1``, and its record is
-``runs/mxe_cluster_eco1/01_stop_on_error.rst``. From release 1.3 on it is part
+the layout ``mxe_cluster_eco1`` (its scripts are at commit e421f2f), and its
+record is ``runs/mxe_cluster_eco1/01_stop_on_error.rst``. From release 1.3 on it is part
 of the RTL, so synthesis builds it from ordinary cells and ``stop_q`` is a
 reset register like any other: the scan step swaps it for a scan flop and
 stitches it into one of the top's chains, so scan patterns set and observe it.
