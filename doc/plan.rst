@@ -510,13 +510,13 @@ Gate                                               Level  Enable                
 ``u_dsp_out.u_data_gate``                          top    reset, or a tensor GEMM running                             ``scan_en``
 ``u_noc_st.u_data_gate``                           top    reset, or a STORE running                                   ``scan_en``
 ``u_down1_data_gate``                              top    reset, a command or tensor beat for any tile, or a BIST     ``scan_en``
-                                                          operation (``bist_valid``)
+                                                          run pending or running (``bist_run``)
 ``u_down1_lanes_gate``                             top    reset, or a LOAD beat taken at the port                     ``scan_en``
-``g_side[*].u_down2_data_gate``                    top    reset, a command or tensor beat for a tile of the side, or  ``scan_en``
-                                                          a BIST operation, from the first stations
+``g_side[*].u_down2_data_gate``                    top    reset, a command or tensor beat for a tile of the side in   ``scan_en``
+                                                          the first stations, or a BIST run (``bist_run``)
 ``g_side[*].u_down2_lanes_gate``                   top    reset, or a LOAD beat in the first stations                 ``scan_en``
 ``g_return[*].u_up1_data_gate``                    top    reset, the tile's store or tensor result valid, or a BIST   ``scan_en``
-                                                          run (``bist_active``)
+                                                          run (``bist_run``)
 ``g_return[*].u_up2_data_gate``                    top    reset, the store valid of the first return station, or a    ``scan_en``
                                                           BIST run
 ``u_queue.u_decode_gate``                          top    reset, or a push in any of its three decode cycles          ``scan_en``

@@ -28,7 +28,7 @@ read_built_constraints $free_case_objects
 
 # Repair setup, then hold at both corners
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 source $::env(HOLD_REPAIR)
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement

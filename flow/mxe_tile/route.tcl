@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # Route globally and repair on the routes
 global_route -congestion_report_file [report_file congestion.rpt]
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 source $::env(HOLD_REPAIR)
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement

@@ -77,6 +77,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set hold_margin 10
 
+# Repair setup 15 ps past the period in the tree and route steps. The gated array and drain branches leave the
+# multiplier paths about 10 ps of skew against them, and the tile must keep 25 ps of setup at sign-off.
+set setup_margin 15
+
 # The ECO repairs hold on the routed database only where it is below this target
 set eco_hold_target 0
 

@@ -91,6 +91,7 @@ module mxe_cluster
   logic         bist_start;
   logic         bist_active;
   logic         bist_clock_enable;
+  logic         bist_run;
   logic         bist_clk;
   logic         bist_en;
   logic         bist_valid;
@@ -463,6 +464,9 @@ module mxe_cluster
   // The reset opens the gate so that the controller's flops see it.
   assign bist_clock_enable = bist_active || bist_pending || !core_reset_n;
 
+  // open the stations that carry BIST fields for the whole run, through its last compare
+  assign bist_run = bist_pending || bist_active;
+
   mxe_clock_gate u_bist_gate (
     .clk        (core_clk),
     .enable     (bist_clock_enable),
@@ -506,7 +510,7 @@ module mxe_cluster
   // BIST fields travel with bist_valid.
   mxe_clock_gate u_down1_data_gate (
     .clk        (core_clk),
-    .enable     ((|op_valid) || dsp_beat_valid || bist_valid || !core_reset_n),
+    .enable     ((|op_valid) || dsp_beat_valid || bist_run || !core_reset_n),
     .test_enable(scan_en),
     .gated_clk  (down1_data_clk)
   );
@@ -569,7 +573,7 @@ module mxe_cluster
 
     mxe_clock_gate u_down2_data_gate (
       .clk        (core_clk),
-      .enable     ((|down1_op_valid[T1:T0]) || (|down1_tin_valid[T1:T0]) || down1_bist_valid || !core_reset_n),
+      .enable     ((|down1_op_valid[T1:T0]) || (|down1_tin_valid[T1:T0]) || bist_run || !core_reset_n),
       .test_enable(scan_en),
       .gated_clk  (data_clk)
     );
@@ -641,7 +645,7 @@ module mxe_cluster
     // The fail bits have no valid, so a BIST run opens both data stations up to its last sample.
     mxe_clock_gate u_up1_data_gate (
       .clk        (core_clk),
-      .enable     (tile_st_valid[t] || tile_tout_valid[t] || bist_active || !core_reset_n),
+      .enable     (tile_st_valid[t] || tile_tout_valid[t] || bist_run || !core_reset_n),
       .test_enable(scan_en),
       .gated_clk  (up1_clk)
     );
@@ -669,7 +673,7 @@ module mxe_cluster
 
     mxe_clock_gate u_up2_data_gate (
       .clk        (core_clk),
-      .enable     (up1_st_valid[t] || bist_active || !core_reset_n),
+      .enable     (up1_st_valid[t] || bist_run || !core_reset_n),
       .test_enable(scan_en),
       .gated_clk  (up2_clk)
     );
