@@ -53,10 +53,8 @@ estimate_parasitics -placement
 report_clock_skew > [report_file cts_skew.rpt]
 report_clock_latency > [report_file cts_latency.rpt]
 
-# Repair setup, then hold at both corners
+# Repair setup; hold waits for the routes
 repair_timing -setup
-source $::env(HOLD_REPAIR)
-repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -9,12 +9,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
-# Route globally and repair on the routes
+# Route globally and repair setup on the routes; hold waits for the extracted wires
 global_route -congestion_report_file [report_file congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup
-source $::env(HOLD_REPAIR)
-repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 detailed_placement
 connect_supplies
 global_route -congestion_report_file [report_file congestion.rpt]
