@@ -345,11 +345,19 @@ written during a run is ignored.
 Clock gating
 ------------
 
-Two clocks are gated. The array clock of a tile runs while the tile is in
-reset and from the edge at which a GEMM starts in the tile up to its
-``op_done``. The clock of the BIST controller runs while the core domain is in
-reset and while a run is pending or running. Outside these windows neither
-gated clock has an edge, and while ``scan_en`` is 1 both pass every edge.
+Registers that hold their value between loads run on gated clocks, so an idle
+cluster clocks only its control, valid and reset registers. The array clock
+of a tile runs while the tile is in reset and from the edge at which a GEMM
+starts in the tile up to its ``op_done``. The clock of the BIST controller
+runs while the core domain is in reset and while a run is pending or running.
+Every other gate opens at each edge at which one of its registers loads, and
+``doc/plan.rst`` ("Clock gates") lists them with their enables. The stations
+that carry the tiles' reset are never gated, so the tiles leave reset three
+edges after the top even on an idle spine, and the stations that carry the
+BIST fields run for the whole of a BIST run. While a domain is in reset, and
+while ``scan_en`` is 1, every gated clock passes every edge. No gating changes
+what the ports show when a valid is high, but a data output may hold a stale
+word while its valid is low.
 
 Resets
 ------

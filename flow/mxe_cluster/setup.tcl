@@ -109,11 +109,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 
-# Hold margins by stage. The tree and the global routes only estimate the wires, which mostly add to the data paths,
-# so hold is padded there only where it misses; the ECO on extracted wires pads every check to the full margin.
-set cts_hold_margin 0
-set route_hold_margin 0
-set hold_margin 8
+# Hold is repaired on the extracted wires of the ECO alone, to 7 ps. The gated branches leave neighbouring stations
+# 10 to 20 ps apart, and every ps of margin costs some 100 hold buffers; sign-off reads about 1 ps less than the flow.
+set hold_margin 7
 
 # Routing
 set min_routing_layer M2
