@@ -4,7 +4,7 @@
 # Each group has its own tie-low cell on every input and leaves its outputs open. The flop hangs on the clock, so
 # that a change can use it without a new clock route. The gates and the tie net are dont_touch, so that no repair sizes
 # or removes them. The flop stays free, because the clock tree builder stops on a dont_touch register.
-proc insert_spares {pitch_x pitch_y cells tie_cell flop_cell clock keepout} {
+proc insert_spares {pitch_x pitch_y cells tie_cell flop_cell clock keepout {skip {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set core [$block getCoreArea]
@@ -63,6 +63,10 @@ proc insert_spares {pitch_x pitch_y cells tie_cell flop_cell clock keepout} {
     for {set column 0} {$column < $columns} {incr column} {
       set centre_x [expr {$x0 + ($column + 0.5) * $pitch_x}]
       set centre_y [expr {$y0 + ($level + 0.5) * $pitch_y}]
+      if {"${level}_${column}" in $skip} {
+        incr unserved
+        continue
+      }
       set served 0
       foreach point $logic {
         lassign $point lx ly

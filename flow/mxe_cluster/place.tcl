@@ -39,7 +39,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # Add the spare cells
-insert_spares $spare_pitch_x $spare_pitch_y $spare_cells $spare_tie_cell $spare_flop_cell core_clk $spare_keepout
+insert_spares $spare_pitch_x $spare_pitch_y $spare_cells $spare_tie_cell $spare_flop_cell core_clk $spare_keepout \
+  $spare_skip
 
 # Repair slew, load and fan-out
 estimate_parasitics -placement

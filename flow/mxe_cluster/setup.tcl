@@ -98,6 +98,10 @@ set place_density 0.55
 set spare_pitch_x 19.53
 set spare_pitch_y 22.78
 set spare_keepout 1.0
+
+# Leave out the grid points of the channel east of the spine. Only wires cross it, but the spine's stations may spill
+# into its mouth, within a pitch of its first point.
+set spare_skip {5_6 5_7 5_8 5_9}
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_flop_cell SDFHx1_ASAP7_75t_L
 set spare_cells [list $spare_flop_cell AO22x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
