@@ -5,7 +5,8 @@ The plan was reviewed against the statement of work before design work began.
 The reviewers worked concrete cases through the plan and reported only faults
 that they could show. A second review added DR-12 to DR-14, a review of
 the laid-out design DR-15 to DR-20, the review of release 1.0 DR-21 to
-DR-25, and the review of release 1.1 and of its change DR-26 and DR-27. Each row gives the failing case, the fix
+DR-25, the review of release 1.1 and of its change DR-26 and DR-27, and the
+review of the recovery spin of release 1.3 DR-28 to DR-33. Each row gives the failing case, the fix
 that the specification now carries, and the bench run or flow run that covers
 it. A run is named by its bench plusargs (``test=...``) or by its make target.
 The Status column says whether that run has been made and what it gave. Tile
@@ -15,7 +16,8 @@ cluster sign-off is that of the top. For DR-1 to DR-20 these are the runs
 recorded in ``runs/mxe_tile/06_outline_signoff.rst`` and
 ``runs/mxe_cluster/08_outline_signoff.rst`` (release 1.0); for DR-21 to DR-25
 they are the runs of release 1.1 (``runs/release_1_1.rst``), and for DR-26 and
-DR-27 those of release 1.2 (``runs/release_1_2.rst``). The run
+DR-27 those of release 1.2 (``runs/release_1_2.rst``), and for DR-28 to
+DR-33 those of release 1.3 (``runs/release_1_3.rst``). The run
 records in ``runs/`` have the figures.
 
 .. list-table::
@@ -356,3 +358,81 @@ records in ``runs/`` have the figures.
        failing case
      - Passed in the sign-off of ``mxe_cluster_eco1``; the failing case fails
        as it must.
+   * - DR-28
+     - moderate
+     - The top's ECO timed the tile budgets from input and output delays
+       referenced to a top register whose clock path shares nothing with the
+       stations' in the timer, so each budget hold check carried the on-chip
+       variation of both trees. On the 1.1 top the two clocks lay 47.2 ps
+       apart at SS on the check from ``u_tile_nw/tout_data[38]`` to
+       ``g_return[0].u_up1_data.q[36]``, and the ECO spent about 1,380 hold
+       buffers on the budgets.
+     - The ECO times the tile pins through a budget model of the tile, whose
+       arcs from its clock pin are the tile's insertion delay at the corner
+       plus its budget share, with the model's derate at 1.0, so the common
+       path down to the tile pins' branch is credited and the tile's own
+       insertion delay is counted once. With the credit off the new checks
+       were shown to give the 1.1 budget slacks less the two parts of the
+       edge (``runs/mxe_cluster/10_budget_common_path.rst``).
+     - ``make check-budget-model`` and ``make check-budget-model-bad``
+       (a model without the insertion delay, the credit turned off);
+       ``make port-budgets``; ``make flat-timing``; the record above
+     - Passed on the 1.3 top: 10.69 ps of credit at SS and 6.53 ps at FF on
+       every one of the 1,708 budget hold checks, 899 hold buffers at the top
+       (2,006 in 1.2), every port budget margin 0 or more; both failing
+       cases fail as they must.
+   * - DR-29
+     - serious
+     - Gated by a stream's valid, the stations that carry the tiles' reset
+       (``u_down1_reset``, ``g_side[*].u_down2_reset``) would see no edge on
+       an idle spine after the top's reset is released, so the tiles would
+       stay in reset until the first command, and then drop it.
+     - The reset stations stay on the free clock, and every gate ORs the
+       synchronized reset of its domain into its enable (``doc/plan.rst``,
+       "Clock gates"; ``doc/interface.rst``, "Clock gating").
+     - ``make check-clock-gating`` (window ``reset_release``: each tile's
+       reset input high within four edges of an idle release) and its
+       failing case ``tests/cases/clock_gate_reset_station_gated.sed``
+     - Passed on the 1.3 RTL; the failing case fails as it must.
+   * - DR-30
+     - serious
+     - Gated only by a command, tensor or store valid, the stations that carry
+       ``bist_we``, ``bist_addr`` and ``bist_data`` down and ``bist_fail`` up
+       would hold still through a March C- run, which would then see a frozen
+       address and stale fail bits.
+     - Those stations open while a BIST run is pending or running
+       (``bist_run``), through its last compare.
+     - ``make check-clock-gating`` (windows ``bist``, ``bist_operations`` and
+       ``bist_last_compare``, on a run with a fault planted in B1 of every
+       tile, which must read ``BIST_FAIL`` 0x208208) and its failing cases
+       ``bist_operations_frozen``, ``fail_bits_early`` and
+       ``fail_bits_frozen``; ``test=bist`` and ``test=bist_fault`` in both
+       sign-off runs
+     - Passed; each failing case fails as it must.
+   * - DR-31
+     - moderate
+     - A spin that spends slack on power and hold buffers can meet the
+       specification's bars with no margin left, so that the next change at
+       either level breaks them. The first gated tile met setup by only
+       +18.8 ps at SS.
+     - Beyond the bars, setup at SS stays at least +25 ps at each level and in
+       flat timing, and hold at FF at least +5 ps. The tile repairs setup
+       15 ps past the period in its tree and route steps, and the top's ECO
+       pads hold to 7 ps.
+     - Whole sign-off runs of both levels; ``make flat-timing``
+     - Passed: tile +37.2 ps and +8.6 ps, top +54.6 ps and +6.4 ps, flat
+       timing +37.2 ps and +6.4 ps (``runs/release_1_3.rst``).
+   * - DR-32
+     - moderate
+     - The top's placement builds the ``scan_en`` tree with a repair that runs
+       before the constraints are read. It kept the clock ports' nets out,
+       but buffered the nets behind the new clock gates by fanout, so the
+       gated branches began with data buffers, the top's clock arrivals
+       spread from 341 to 375 ps at SS and the layout needed 6,918 hold
+       buffers.
+     - That repair leaves every clock gate's output net alone as well.
+     - The top's tree latency report and hold buffer count,
+       ``runs/mxe_cluster/11_clock_gating.rst``; the sign-off's ``clocks``
+       check
+     - Made: arrivals from 308 to 328 ps, and no data buffer on a gated
+       clock net.
