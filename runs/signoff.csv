@@ -5,20 +5,20 @@ mxe_cluster,bench_gemm64_end_ns,3529
 mxe_cluster,bench_gemm64_start_ns,1218
 mxe_cluster,bench_rows,8
 mxe_cluster,bench_tensor_latency_cycles,14
-mxe_cluster,cell_area_um2,4172.8
+mxe_cluster,cell_area_um2,3663.02
 mxe_cluster,core_area_um2,48819.9
 mxe_cluster,die_area_um2,48925.3
 mxe_cluster,excepted_endpoints,466
 mxe_cluster,exceptions,15
 mxe_cluster,gemm64_cycles_at_8_rows,2311
-mxe_cluster,hold_slack_ns,0.013778
+mxe_cluster,hold_slack_ns,0.006443
 mxe_cluster,max_delays_ns,1
 mxe_cluster,period_ns,1
-mxe_cluster,power_mw,190.769
-mxe_cluster,setup_slack_ns,0.037852
-mxe_cluster,synth_cells,19313
-mxe_cluster,timed_endpoints,44360
-mxe_cluster,wire_length_um,281721
+mxe_cluster,power_mw,170.295
+mxe_cluster,setup_slack_ns,0.054646
+mxe_cluster,synth_cells,14978
+mxe_cluster,timed_endpoints,44528
+mxe_cluster,wire_length_um,277561
 mxe_cluster_eco1,bench_bist_cycles,2571
 mxe_cluster_eco1,bench_gemm64_cycles,2311
 mxe_cluster_eco1,bench_gemm64_end_ns,3529
@@ -45,15 +45,15 @@ mxe_tile,bench_gemm64_end_ns,3529
 mxe_tile,bench_gemm64_start_ns,1218
 mxe_tile,bench_rows,8
 mxe_tile,bench_tensor_latency_cycles,14
-mxe_tile,cell_area_um2,3541
+mxe_tile,cell_area_um2,3477.24
 mxe_tile,core_area_um2,9192.4
 mxe_tile,die_area_um2,9405.85
 mxe_tile,excepted_endpoints,0
 mxe_tile,exceptions,4
-mxe_tile,hold_slack_ns,0.007419
+mxe_tile,hold_slack_ns,0.008576
 mxe_tile,period_ns,1
-mxe_tile,power_mw,43.8734
-mxe_tile,setup_slack_ns,0.029723
-mxe_tile,synth_cells,20115
-mxe_tile,timed_endpoints,28936
-mxe_tile,wire_length_um,151398
+mxe_tile,power_mw,41.6265
+mxe_tile,setup_slack_ns,0.037228
+mxe_tile,synth_cells,19618
+mxe_tile,timed_endpoints,29032
+mxe_tile,wire_length_um,153433
