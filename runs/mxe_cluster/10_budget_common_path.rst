@@ -219,3 +219,37 @@ sign-off, the hand-off views and ``doc/port_budgets.rst`` were not made again
 for this layout. Most of the remaining budget hold lies in the stations'
 clock, 18 ps later than the tile's edge at SS, which the tree sets and no
 timing model changes.
+
+Release 1.3
+-----------
+
+Release 1.3 lays the top out again with gated stations
+(``11_clock_gating.rst``), with the model in its ECO and every hold repair of
+the top on the ECO's extracted wires, padded to 7 ps. On its final layout
+``make check-budget-model`` reads the tile's insertion delay as 173.7 to
+174.2 ps at SS and 102.0 to 102.2 ps at FF, each tile's edge 4.8 to 6.2 ps
+after the top's mean arrival at SS, and the credit on every one of the 1,708
+budget hold checks of the four tiles:
+
+.. code-block:: text
+
+   check_budget_model: u_tile_nw credit 10.69 to 10.69 ps on 427 of 427 hold checks, worst budget hold +7.17 ps
+   check_budget_model: u_tile_nw credit 6.53 to 6.53 ps on 427 of 427 hold checks, worst budget hold +10.79 ps
+
+=================================================  ===============  ===============
+Figure                                             1.2              1.3
+=================================================  ===============  ===============
+Credit on a budget hold check, SS / FF             none             10.69 / 6.53
+Hold buffers at the top (``spine_figures.py``)     2,006            899
+Of these, tile outputs to the first returns        818              67
+Of these, tile inputs                              191              106
+Of these, the DSP input port                       390              313
+Port budgets, least setup / hold margin            +190.5 / +15.6   +200.9 / +11.0
+Flat timing, setup SS / hold FF                    +29.7 / +10.1    +37.2 / +6.4
+=================================================  ===============  ===============
+
+The budget checks of 1.3 still need 173 hold buffers, on the tile pins whose
+stations lie farthest from their tile's clock pin branch. The rest of the
+top's hold buffers serve its own ports, its scan links (157) and its
+register-to-register paths between stations on different gates (122). The
+figures are those of the sign-off runs of 1.3 (``runs/release_1_3.rst``).
