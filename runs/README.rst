@@ -237,3 +237,39 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0
      - layouts of 1.1 equal to its recorded ones by SHA-256
+   * - ``power_breakdown_1_2``: sign-off's power of release 1.2 by group of
+       cells
+     - sign-off tables of the 1.2 release run
+     -
+     -
+     -
+     -
+     -
+     - 43.873 mW tile, 190.769 mW cluster
+   * - ``mxe_tile/07_clock_gating``: 15 more clock gates in the tile, setup
+       repaired 15 ps past the period
+     - sign-off
+     - +18.8 first, +37.2 with the margin
+     - 0
+     - +7.3, +8.6
+     - 0
+     - 0
+     - 41.627 mW, 3,477.2 um2 of cells
+   * - ``mxe_cluster/11_clock_gating``: 36 more clock gates at the top, gated
+       clock nets kept out of the early repair, hold on the ECO's wires
+     - final layout, then sign-off
+     - +32.2 at 1,304 hold buffers, +54.6 at 899
+     - 0
+     - +7.4, +6.4
+     - 0
+     - 0
+     - hold buffers 6,918 first, 899 last
+   * - ``power_breakdown_1_3``: sign-off's power of release 1.3 by group, with
+       each change's figure
+     - sign-off tables of the 1.3 runs
+     -
+     -
+     -
+     -
+     -
+     - 41.627 mW tile, 170.295 mW cluster
