@@ -1,0 +1,3 @@
+# Invert the reset term of the first return stations' gates, which then open at every edge out of reset (rtl/cluster/mxe_cluster.sv)
+# Expected: FAIL clock_gating idle: g_return\[0\].u_up1_data_gate
+s/tile_st_valid\[t\] || tile_tout_valid\[t\] || bist_run || !core_reset_n/tile_st_valid[t] || tile_tout_valid[t] || bist_run || core_reset_n/
