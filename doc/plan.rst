@@ -644,8 +644,80 @@ every read of B1 in each tile (``+sram_fault=g_bank[1].u_bank_b``), so
 ``make check-clock-gating-bad`` plants each fault of ``tests/cases/clock_gate_*.sed``
 into a copy of the RTL and must see the check fail with the line that the
 case names. The cases hold a gate open or shut, open one on another side,
-bank, stream or tile, clock a reset station through a gate, and freeze the
-BIST fields down or the fail bits up during a run.
+bank, stream or tile, drop, invert or hold the reset term of an enable, clock
+a reset station through a gate, and freeze the BIST fields down or the fail
+bits up during a run.
+
+Directed checks
+~~~~~~~~~~~~~~~
+
+Some faults change nothing that the sign-off bench can see from the ports.
+``make check-directed`` runs its own bench (``scripts/directed_tb.sv``) on the
+RTL in four states for two of them, and ``make check-directed-bad`` plants
+each case of ``tests/cases/directed_*.sed`` and must see the line that the
+case names.
+
+The ``address_map`` run loads all 512 words of A and of B, each word holding
+its own word address, tile and group, and checks every write at the pins of
+the A and B macros. Word w of a bank must sit at macro address w modulo 256,
+the address that BIST applies. A fault that changes the functional address
+in the same way for writes and reads returns every word as written, and BIST
+bypasses the functional address and writes one background to every word, so
+neither reads nor ``+sram_march`` can see it. Only the pins show it.
+
+The ``gemm_beside_load`` run holds the queue, pushes a systolic GEMM (K = 64,
+two passes) from A0 and B0 into R0 and a LOAD of 16 words into A1, and then
+releases the hold. The LOAD starts beside the GEMM, since their banks are
+disjoint, so its command field reaches every tile's input while the GEMM
+runs. Its bits [58:50] read as a K - 1 of 0. The GEMM must retire, and a
+STORE of R0 must give the model's 32 result words in every tile. The run
+fails on its own if the LOAD's field never reaches ``u_tile_nw`` during the
+GEMM.
+
+The survivors of the release 1.3 sign-off runs are caught as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Level
+     - Case
+     - First failing window
+   * - ``addr_q[2]`` of B1's wrapper inverted (12)
+     - tile
+     - ``directed_b1_address_bit2``
+     - ``address_map``, B1 writes word 256 at macro address 4
+   * - ``array_busy`` set instead of cleared at the end of a GEMM (17)
+     - tile
+     - ``clock_gate_busy_kept``
+     - ``after_systolic``, array gates running
+   * - ``array_busy`` held at 1 in the array gate's enable (90)
+     - tile
+     - ``clock_gate_busy_in_enable``
+     - ``idle``, array gates running
+   * - ``slot_last`` loaded from the command input except at a GEMM's start (95)
+     - top
+     - ``directed_slot_last_from_command``
+     - ``gemm_beside_load``, the GEMM never retires
+   * - Reset term of the first return stations' gates (20)
+     - top
+     - ``clock_gate_return_reset_dropped``, ``clock_gate_return_reset_inverted``, ``clock_gate_return_reset_high``
+     - ``reset`` or ``idle``, ``g_return[0].u_up1_data_gate``
+   * - ``bist_active`` held at 1 in the BIST gate's enable (104)
+     - top
+     - ``clock_gate_bist_enable_high``
+     - ``idle``, ``u_bist_gate``
+   * - Reset term of the drain gate (110)
+     - top
+     - ``clock_gate_drain_reset_dropped``, ``clock_gate_drain_reset_inverted``, ``clock_gate_drain_open``
+     - ``reset`` or ``idle``, ``tile_nw.u_drain_gate``
+
+A case edits a source file, not one instance. The B1 case therefore inverts
+the bit in every tile, at the wrapper's address input, which equals the
+inverted output since ``addr_q`` feeds only the macro. The ``slot_last`` case
+changes all four sequencers, while the survivor changes that of
+``u_tile_nw`` alone. The reset terms are planted in each form that the
+sign-off note allows.
 
 Resets
 ------

@@ -11,9 +11,9 @@ FLAT_OUT ?= $(CHECKS)/flat_timing
 include tools/four_state.mk
 
 .PHONY: checks checks-bad
-checks: check-slvt check-sram-slack check-reset-unknowns check-clock-gating
+checks: check-slvt check-sram-slack check-reset-unknowns check-clock-gating check-directed
 checks-bad: check-slvt-bad check-sram-slack-bad check-reset-unknowns-bad flat-timing-bad check-clock-gating-bad \
-  check-reset-unknowns-netlist-bad check-base-layers-bad check-splice-nets-bad
+  check-directed-bad check-reset-unknowns-netlist-bad check-base-layers-bad check-splice-nets-bad
 
 # Floorplan checks on spoiled layouts, beside check-floorplan-bad
 .PHONY: check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-cluster-bad
@@ -160,6 +160,34 @@ $(CLOCK_GATING_BAD): check-clock-gating-bad-%: tests/cases/clock_gate_%.sed
 	echo "scripts/expect_failure \"$$verdict\" scripts/check_clock_gating ..."; \
 	scripts/expect_failure "$$verdict" scripts/check_clock_gating $(CHECKS)/clock_gating/$*/run.log \
 	  $(call four_state_sim,$(CHECKS)/clock_gating/$*/files.f,clock_gating_tb,$(CLOCK_GATING_ARGS))
+
+# Directed runs of the cluster in four states, against the model and at the macro pins
+DIRECTED_FILES = rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
+  $(sort $(wildcard rtl/cluster/*.sv)) $(sort $(wildcard sram/*.sv)) $(sort $(wildcard tb/cells/*.sv)) \
+  model/mxe_model_pkg.sv scripts/directed_tb.sv
+DIRECTED_BAD = $(patsubst tests/cases/directed_%.sed,check-directed-bad-%,$(wildcard tests/cases/directed_*.sed))
+
+.PHONY: check-directed check-directed-bad $(DIRECTED_BAD)
+check-directed:
+	@mkdir -p $(CHECKS)/directed
+	printf '%s\n' $(DIRECTED_FILES) > $(CHECKS)/directed/files.f
+	scripts/check_directed $(CHECKS)/directed/run.log $(call four_state_sim,$(CHECKS)/directed/files.f,directed_tb)
+
+# Each case plants one mutant into a copy of the sources and names, on its second line, the verdict it must draw.
+check-directed-bad: $(DIRECTED_BAD)
+$(DIRECTED_BAD): check-directed-bad-%: tests/cases/directed_%.sed
+	@rm -rf $(CHECKS)/directed/$* && mkdir -p $(CHECKS)/directed/$*
+	@planted=0; for file in $(DIRECTED_FILES); do \
+	  mkdir -p $(CHECKS)/directed/$*/$$(dirname $$file) && sed -f $< $$file > $(CHECKS)/directed/$*/$$file || exit 1; \
+	  cmp -s $$file $(CHECKS)/directed/$*/$$file || { echo "check-directed-bad: $* planted in $$file"; planted=1; }; \
+	done; \
+	[ $$planted = 1 ] || { echo "check-directed-bad: $< changes no source"; exit 1; }
+	printf '$(CHECKS)/directed/$*/%s\n' $(DIRECTED_FILES) > $(CHECKS)/directed/$*/files.f
+	@verdict="$$(sed -n 's/^# Expected: //p' $<)"; \
+	[ -n "$$verdict" ] || { echo "check-directed-bad: $< names no expected verdict"; exit 1; }; \
+	echo "scripts/expect_failure \"$$verdict\" scripts/check_directed ..."; \
+	scripts/expect_failure "$$verdict" scripts/check_directed $(CHECKS)/directed/$*/run.log \
+	  $(call four_state_sim,$(CHECKS)/directed/$*/files.f,directed_tb)
 
 # Flow against sign-off: the flow's extraction and timing of the final layout beside the sign-off run's, each mode at SS
 # and FF; RC_SIGNOFF_OUT names the sign-off runs' folder
