@@ -436,3 +436,22 @@ records in ``runs/`` have the figures.
        check
      - Made: arrivals from 308 to 328 ps, and no data buffer on a gated
        clock net.
+   * - DR-33
+     - minor
+     - Seven mutants of the 1.3 RTL survive the sign-off bench. Four hold a
+       clock gate open or shut its reset term (tile 17 and 90, top 20, 104
+       and 110), which changes no output. Tile 12 inverts one address bit of
+       the B1 wrapper at every access, which reads every word back as
+       written. Top 95 loads ``slot_last`` at every edge but a systolic
+       start, which shows only when another command's field passes the
+       spine during a systolic GEMM. The locked bench does neither.
+     - Own checks in which the bench may look inside the design: the gated
+       clock check counts each gate's edges in windows, and a directed bench
+       runs a LOAD beside a systolic GEMM and checks every A and B write at
+       the macro pins against the word's address (``doc/plan.rst``,
+       "Directed checks").
+     - ``make check-clock-gating-bad`` and ``make check-directed-bad``, each
+       survivor planted by a case in ``tests/cases``
+     - Passed: every case fails on its survivor, and both good runs pass.
+       The sign-off's bars are met (tile 28 of 30 and 19 of 20, top 29 of
+       30 and 17 of 20).

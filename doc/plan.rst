@@ -1542,54 +1542,57 @@ change in a copy of the RTL, and that run must catch each.
 Measured results
 ----------------
 
-The figures are those of the whole sign-off runs of release 1.1, which gave
+The figures are those of the whole sign-off runs of release 1.3, which gave
 SIGNOFF PASS for the tile and then for the top on the tile's GDS and views,
 and which the release run reproduced from a clean checkout
-(``runs/release_1_1.rst``). Both runs wrote their figures to
+(``runs/release_1_3.rst``). Both runs wrote their figures to
 ``runs/signoff.csv``. Slacks are at the slow corner for setup and at the worst
-corner for hold. Release 1.0's figures, and the two releases side by side,
-are in ``runs/release_1_1.rst``.
+corner for hold. The figures of earlier releases are in the release records
+that ``doc/releases.rst`` names.
 
 =========================================  ============================  ============================
 Figure                                     ``mxe_tile``                  ``mxe_cluster``
 =========================================  ============================  ============================
 Outline                                    77.76 x 120.96 um             195.264 x 250.56 um
 Die area (goal)                            9,405.8 um2 (9,550)           48,925 um2 (49,800)
-Setup WNS, ``func`` and ``bist``           +29.7 ps                      +37.9 ps
-Hold, every mode                           +7.4 ps (FF)                  +13.8 ps (FF)
+Cell area                                  3,477.2 um2                   3,663.0 um2
+Setup WNS, ``func`` and ``bist``           +37.2 ps                      +54.6 ps
+Hold, every mode                           +8.6 ps (FF)                  +6.4 ps (FF)
 TNS, every mode and corner                 0                             0
-Clock latency and skew (SS)                177 ps, 12.4 ps               294 ps, 11.9 ps
-Port registers from the mean arrival       4.3 ps at most                7.4 ps at most
-SRAM path setup slack, ``func``            351.2 ps at least (estimate)
-Static IR drop, VDD and VSS (limit)        0.42%, 0.40% (0.5%),          0.88%, 0.87% (2.5%),
+Clock latency and skew (SS)                186 ps, 16.6 ps               292 ps, 26.6 ps
+Port registers from the mean arrival       6.9 ps at most                7.3 ps at most
+Clock gates                                16                            37
+Hold buffers                               924                           899
+SRAM path setup slack, ``func``            321.3 ps at least (estimate)
+Static IR drop, VDD and VSS (limit)        0.42%, 0.40% (0.5%),          0.82%, 0.81% (2.5%),
                                            estimate                      estimate
-Power, ``test=workload`` at TT             43.9 mW, 32.9 mW of it in     190.8 mW with the four
+Power, ``test=workload`` at TT             41.6 mW, 32.9 mW of it in     170.3 mW with the four
                                            the macros (estimate)         tiles (estimate)
 Leakage at SS, own cells and macros        0.94 mW (estimate)            0.20 mW, tiles aside
-Spare cells                                22 groups, 0.75%              26 groups, 0.74%
-Routed wire                                151,398 um                    281,721 um
+Spare cells                                22 groups, 0.76%              26 groups, 0.83%
+Routed wire                                153,433 um                    277,561 um
 Router violations                          0                             0
 DRC, LVS                                   pass, macros as black boxes   pass, tiles traced to pins
-Mutants caught, all and control            28 of 30, 19 of 20            29 of 30, 19 of 20
+Mutants caught, all and control            28 of 30, 19 of 20            29 of 30, 17 of 20
 =========================================  ============================  ============================
 
 The macros' power is what their Liberty files and the figures planned above
 give, so power and IR drop are estimates, and so are the paths through the
-macros. The top takes each tile at the tile's own 43.9 mW. The two drops add
-to 1.30% at most, within the 3% of the specification. The SRAM path slack is
-that of ``make check-sram-slack CHECK_STAGE=final`` on the signed-off tile
-with the run's SS parasitics, and the leakage that of ``make leakage``. The
-DRC deck ran on 36 of the tile's 104 windows and on 104 of the top's 520, as
-the sign-off command draws them.
+macros. The top takes each tile at the tile's own 41.6 mW. The two drops add
+to 1.24% at most, within the 3% of the specification. The SRAM path slack is
+that of ``make check-sram-slack CHECK_STAGE=final`` on the tile's final
+layout with the flow's parasitics, and the leakage that of ``make leakage``.
+The DRC deck ran on 36 of the tile's 104 windows and on 104 of the top's 520,
+as the sign-off command draws them. ``runs/power_breakdown_1_3.rst`` gives
+the power by group of cells.
 
-The mutant figures are those of the same two runs. The checks in the macro
-models caught the earlier survivors in the first rows below. The five
-mutants that still survive change only when a gated clock has edges. An open
-gate changes no output, and the sign-off rules keep the bench outside the
-design, so the sign-off bench cannot see them. ``make check-clock-gating``
-counts the edges of every gated clock in its own simulation, and
-``make check-clock-gating-bad`` plants each survivor (``tests/cases``) and
-must see the check fail.
+The mutant figures are those of the same two runs. Seven mutants survive the
+sign-off bench. Five change only when a gated clock has edges: an open gate
+changes no output, and the sign-off rules keep the bench outside the design.
+The other two need a bench that looks at the macro pins or runs a LOAD beside
+a systolic GEMM. "Directed checks" above lists each with the own check that
+catches it. The survivors of earlier releases that the macro models' checks
+caught stay caught:
 
 .. list-table::
    :header-rows: 1
@@ -1608,34 +1611,18 @@ must see the check fail.
    * - BIST select held at 1 in an A or B bank (``bist_hit``)
      - tile
      - ``test=bist_fault`` with ``+sram_march``, an extra write before the run
-   * - Reset of ``ce_q`` in the R bank wrapper lost (top mutant 101)
+   * - Reset of ``ce_q`` in the R bank wrapper lost
      - top
-     - ``test=reset_core`` with ``+reset_at=220``, R0 of ``u_tile_ne``
-       enabled at edge 227, seven edges after the reset fell
-   * - Array clock enable held at 1 at the gate (tile survivor 7),
-       ``array_busy`` set by the reset (17), ``array_busy`` held at 1 in the
-       enable (91)
-     - tile
-     - Survive in sign-off. ``make check-clock-gating``, the array clock
-       runs while idle (``clock_gate_enable_high``,
-       ``clock_gate_busy_reset_set``, ``clock_gate_busy_in_enable``)
-   * - Test enable of ``u_tile_ne``'s array gate held at 1 (top survivor
-       21), ``bist_active`` held at 1 in ``bist_clock_enable`` (104)
-     - top
-     - Survive in sign-off. ``make check-clock-gating``, the gated clock runs
-       while idle (``clock_gate_ne_test_enable_high``,
-       ``clock_gate_bist_enable_high``)
+     - ``test=reset_core`` with ``+reset_at=220``, an R bank enabled seven
+       edges after the reset fell
 
 Flat timing across both levels (``make flat-timing``) reads each level's
 final netlist and parasitics, with each tile instance annotated by
 ``read_spef -path``, and times every mode at SS and FF. On the layouts of the
-sign-off runs of release 1.1 it passed with +29.7 ps of setup at SS, the
-tile's own worst path, and +10.1 ps of hold at FF, inside ``u_tile_sw``
-between two cells of its array (``runs/release_1_1.rst``); release 1.0 gave
-+49.4 ps and +9.1 ps (``runs/flat_timing.rst``). Paths across the tile edge meet the variation of both trees at once.
-On the previous outline, with the tile's deep tree, that made flat hold 6 to
-8 ps worse than either level alone, which is why each level keeps a hold
-margin of its own.
+sign-off runs of release 1.3 it passed with +37.2 ps of setup at SS, the
+tile's own worst path, and +6.4 ps of hold at FF (``runs/release_1_3.rst``).
+Paths across the tile edge meet the variation of both trees at once, which is
+why each level keeps a hold margin of its own.
 
 RTL freeze
 ----------
@@ -1650,4 +1637,9 @@ it is 195.264 x 250.56 um. Both levels were signed off again at that outline
 on the frozen RTL (``runs/mxe_tile/06_outline_signoff.rst``,
 ``runs/mxe_cluster/08_outline_signoff.rst``), and for release 1.1 with spare
 cells, at 54.5% placed and 56.6% final (``runs/release_1_1.rst``). Release
-1.1 changed no RTL.
+1.1 changed no RTL. Release 1.3 changes it for two reasons stated in its
+commits: stop on error moves into the register file from the metal-only
+change of release 1.2, and the clock gates cut the power that the sign-off's
+power table of release 1.2 showed in registers that hold their value. Both
+levels were laid out again on that RTL at the same outlines, at 53.5% placed
+in the tile.
