@@ -10,9 +10,9 @@ resets, a power mesh fed from the bumps above it, and the three interfaces that
 ``doc/interface.rst`` specifies. The design itself, its floorplan, its budgets
 and the measured results are in ``doc/plan.rst``.
 
-The measured figures below are those of the layouts of release 1.1, which the
+The measured figures below are those of the layouts of release 1.3, which the
 whole sign-off runs passed, unless the text names another run. The runs are
-recorded in ``runs/release_1_1.rst``, and the releases in
+recorded in ``runs/release_1_3.rst``, and the releases in
 ``doc/releases.rst``.
 
 Outline and placement
@@ -134,13 +134,13 @@ each clock pin as the cell's clock tree path, so your timer sees it.
 =================================================  ============================
 Figure, at the slow corner                         Value
 =================================================  ============================
-``core_clk``, mean arrival at the registers        294 ps
-``core_clk``, skew                                 11.9 ps
-``core_clk``, port registers from the mean         7.4 ps at most
-``reg_clk``, mean arrival at the registers         72 ps
+``core_clk``, mean arrival at the registers        292 ps
+``core_clk``, skew                                 26.6 ps
+``core_clk``, port registers from the mean         7.3 ps at most
+``reg_clk``, mean arrival at the registers         85 ps
 =================================================  ============================
 
-The figures are those of the cluster's sign-off run of release 1.1. The mean arrival at each
+The figures are those of the cluster's sign-off run of release 1.3. The mean arrival at each
 tile's registers, seen from the cluster's ``core_clk`` pin, is in the tile
 port budgets below.
 
@@ -213,10 +213,10 @@ tree to the enables of the output stage (129 and 257 flops). Every output
 comes from a flop, and the handshake outputs pass the reset gate after it. The
 scan ports of the ``reg_clk`` chain (chain 63) are timed against ``reg_clk``,
 all others against ``core_clk``. The least setup slack of these paths at the
-slow corner is +37.9 ps, from ``dsp_out_ready`` into the enables of the DSP
-output register, and the least slack of an output in ``func`` is +97.0 ps
-(``scan_out[50]``; ``dsp_in_ready`` +100.2 ps, timed in OpenSTA on the
-sign-off run's netlist and SS parasitics).
+slow corner is +49.5 ps, from ``dsp_out_ready`` into the enables of the DSP
+output register, and the least slack of an output in ``func`` is +57.4 ps
+(``dsp_out_data[10]``), timed in the layout tool on the sign-off run's
+netlist and SS parasitics.
 
 Tile port budgets
 -----------------
@@ -228,8 +228,11 @@ back. A station input changes no earlier than 25 ps after the tile's edge, and
 the tile holds its station outputs until 30 ps after it. The scan inputs,
 which come from the cluster's ports, give the spine 70% of the shift period,
 and the scan ports keep a minimum of 0. The top's ECO times every station pin
-against these budgets as well as through the tile's timing view, so a tile
-that keeps its budgets fits the top whatever its own timing. The derivation
+against these budgets through a budget model of the tile, whose arcs are the
+tile's insertion delay plus its budget share, with the clock path that the
+tile pins share with the stations credited, and the top's sign-off times the
+same pins through the tile's timing view. So a tile that keeps its budgets
+fits the top whatever its own timing. The derivation
 is in ``doc/plan.rst`` ("Tile ports"), with the steps to re-budget a tile
 placed elsewhere. The tables below compare each budget with what flat timing
 across both levels measures at each instance's pins. ``make port-budgets``
@@ -286,9 +289,9 @@ figure.
 ==================================  ================================
 Figure                              Value
 ==================================  ================================
-Power, cluster, workload at TT      190.8 mW, 175.5 mW in the tiles
-Power, one tile                     43.9 mW, 32.9 mW in the macros
-Static drop, top                    0.88% VDD, 0.87% VSS
+Power, cluster, workload at TT      170.3 mW, 166.5 mW in the tiles
+Power, one tile                     41.6 mW, 32.9 mW in the macros
+Static drop, top                    0.82% VDD, 0.81% VSS
 Static drop, tile                   0.42% VDD, 0.40% VSS
 ==================================  ================================
 
