@@ -15,6 +15,68 @@ command there with an empty build folder. The make targets that an entry
 names are those of its commit, and a later commit may have renamed or
 dropped them.
 
+Release 1.3
+-----------
+
+Commit: 9ac03ba. Rebuild: ``make signoff SIGNOFF_ARGS=--release`` in a
+clean checkout of 9ac03ba. Run record: ``runs/release_1_3.rst`` (the commits
+after 9ac03ba change only records and documents).
+
+Both levels are synthesized and laid out again from new RTL, at the same
+outlines.
+
+Changes against 1.2:
+
+- Stop on error is built in the register file's RTL (``doc/plan.rst``,
+  "Stop on error"). Its register is an ordinary reset register on one of the
+  top's scan chains, and the cluster's sign-off bench runs ``test=regs
+  +stop_on_error`` in place of ``test=regs``. ``make bench-stop-mutants``
+  plants the 13 faults of the change in a copy of the RTL. The changed top
+  ``mxe_cluster_eco1`` and its targets are gone, and the scripts that a
+  metal-only change on 1.3 would use are in ``flow/metal_eco`` and
+  ``scripts`` (``doc/integration.rst``, "Metal-only changes").
+- 51 more clock gates, 15 in each tile and 36 at the top, on the registers
+  that hold their value between loads: the cells' drain registers, the bank
+  wrappers' access and read registers and the port output registers of the
+  tile, and the spine's data stations, the port units' data registers, the
+  store FIFO entries, the GEMM result buffers and the command queue at the
+  top (``doc/plan.rst``, "Clock gates"). The stations that carry the tiles'
+  reset stay ungated, and those that carry BIST fields open for a whole BIST
+  run. ``make check-clock-gating`` counts the edges of all 101 gated clocks
+  in 21 windows, and ``make check-directed`` catches the two functional
+  mutants that the locked bench leaves alive.
+- The top's ECO times the tile pins through a budget model of the tile, with
+  the clock path that they share with the stations credited
+  (``runs/mxe_cluster/10_budget_common_path.rst``), and every hold repair of
+  the top is made on the ECO's extracted wires, padded to 7 ps. Every hold
+  repair of both levels pads only the checks that miss.
+- The tile repairs setup 15 ps past the period in its tree and route steps.
+- The top's placement keeps the gated clock nets out of its early repair,
+  and its spare step leaves out the grid points of the east channel.
+- ``make power-breakdown`` gives each level's sign-off power by group of
+  cells (``runs/power_breakdown_1_3.rst``). The hand-off SPEF carries a fixed
+  date, so the hand-off files are equal by content on a rebuild.
+
+Verdicts: SIGNOFF PASS ``mxe_tile`` and ``mxe_cluster`` with the release bars,
+every project check passed. Power at TT on the workload 170.3 mW for the
+cluster (190.8 mW in 1.2) and 41.6 mW for a tile (43.9 mW), estimates. Setup
+at SS +37.2 ps in the tile and +54.6 ps at the top, hold at FF +8.6 ps and
++6.4 ps, flat timing +37.2 ps and +6.4 ps. Hold buffers at the top 899
+(2,006). Cell area 3,477.2 um2 in the tile and 3,663.0 um2 at the top.
+
+Known limits:
+
+- The SRAM macros' clocks are not gated. Their Liberty views give each macro
+  2.69 mW of clock power whether it is accessed or not, but the locked macro
+  models count core edges at their clock pins for their test hooks, so the
+  change needs a bench change.
+- Seven mutants survive the sign-off bench. Own checks catch each
+  (``doc/plan.rst``, "Directed checks").
+- A data output of the cluster may hold a stale word while its valid is
+  low (``doc/interface.rst``, "Clock gating").
+- The limits of 1.1 that concern the DRC sample, LVS and the estimates still
+  hold.
+
 Release 1.2
 -----------
 
