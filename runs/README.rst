@@ -273,3 +273,13 @@ estimates. The record of each run is in the folder of its level.
      -
      -
      - 41.627 mW tile, 170.295 mW cluster
+   * - ``release_1_3``: release run of 1.3 from a clean checkout,
+       ``--release``
+     - sign-off, SIGNOFF PASS at both levels
+     - +37.2, +54.6
+     - 0
+     - +8.6, +6.4
+     - 0
+     - 0
+     - 3,477.2 and 3,663.0 um2 of cells; layouts equal to the recorded runs
+       by SHA-256
