@@ -73,6 +73,11 @@ handoff`` in the release build equals, file by file, the one made in the
 build of the recorded runs: all 20 views, GDS, LEF, Liberty, netlist, SPEF
 and SDCs of both levels, have the same SHA-256.
 
+The layout pictures ``runs/mxe_tile/final.png`` and
+``runs/mxe_cluster/final.png`` were drawn by ``make picture-tile
+picture-cluster`` in a rebuild of commit 3d374f7 into an empty build folder,
+whose final DEFs and GDS have the SHA-256 of the table above.
+
 Release 1.2 against release 1.3
 -------------------------------
 
