@@ -61,8 +61,18 @@ mxe_cluster_SDC_views := constraints/views/mxe_cluster.sdc
 mxe_cluster_CLOCKS := core_clk reg_clk
 mxe_cluster_SCAN_OUT := scan_out
 
-# Constraints of each mode
-$(foreach level,$(TILE) $(CLUSTER),$(foreach mode,func bist shift views,$(eval $(level)_SDC_$(mode) ?= constraints/$(level)_$(mode).sdc)))
+# Speed grades. Each level is laid out once and signed off at both grades on the same layouts: the flow closes on
+# the constraints of the faster grade, and the timing views, which hold no period, are written from the 1.0 GHz
+# grade's (doc/plan.rst, "Speed grades").
+GRADES := 1000 1100
+FLOW_GRADE := 1100
+grade_tag = $(if $(filter 1000,$(1)),,_$(1))
+
+# Constraints of each mode: those that the flow closes on, and those of each grade
+$(foreach level,$(TILE) $(CLUSTER),$(foreach mode,func bist shift,$(eval $(level)_SDC_$(mode) ?= constraints/$(level)$(call grade_tag,$(FLOW_GRADE))_$(mode).sdc)))
+$(foreach level,$(TILE) $(CLUSTER),$(eval $(level)_SDC_views ?= constraints/$(level)_views.sdc))
+$(TILE)_SDC_budget ?= constraints/$(TILE)$(call grade_tag,$(FLOW_GRADE))_views.sdc
+$(foreach grade,$(GRADES),$(foreach level,$(TILE) $(CLUSTER),$(foreach mode,func bist shift,$(eval $(level)_SDC_$(grade)_$(mode) := constraints/$(level)$(call grade_tag,$(grade))_$(mode).sdc))))
 
 export PLATFORM_DIR MXE_FLOW TECH_LEF SC_LEF
 

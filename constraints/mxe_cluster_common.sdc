@@ -77,11 +77,11 @@ port_budget output $control $control_half [dict get $scan control,output]
 
 # Crossings between the clocks
 # The control port's request and reset acknowledge enter core_clk through two-flop synchronizers, and its held fields are sampled only once the request has passed. Bound these paths to one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The two clocks have no phase relation, so a hold check from reg_clk into core_clk means nothing.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The acknowledge, the core reset flag and the read data cross back in the same way. Bound them to one core cycle as well.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # The two clocks have no phase relation, so a hold check from core_clk into reg_clk means nothing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
@@ -96,11 +96,11 @@ if {$test_mode} {
   port_budget input [list -clock reg_clk] 0 [get_ports reg_rst_n]
 
   # core_rst_n is asynchronous and enters only its synchronizer, since test_mode holds the bypass off. Synthesis can fold the bypass into the reset's loads, where case analysis does not cut it, so every path from the pin is bounded to one core cycle.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_max_delay $grade_period -ignore_clock_latency -from [get_ports core_rst_n]
   # core_rst_n has no phase relation to core_clk, so its hold check means nothing.
   set_false_path -hold -from [get_ports core_rst_n]
   # reg_rst_n is asynchronous in the same way, and its paths are bounded to one core cycle, well inside a control cycle.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports reg_rst_n]
+  set_max_delay $grade_period -ignore_clock_latency -from [get_ports reg_rst_n]
   # reg_rst_n has no phase relation to reg_clk, so its hold check means nothing.
   set_false_path -hold -from [get_ports reg_rst_n]
 }

@@ -1,7 +1,12 @@
 # Cluster constraints, functional mode
 
+# Core clock: the 1.0 GHz grade's period, unless a grade's constraints set grade_period before reading this file
+if {![info exists grade_period]} {
+  set grade_period 1000
+}
+
 # Clocks
-set core_period 1000
+set core_period $grade_period
 set control_period 5000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $control_period [get_ports reg_clk]
@@ -26,3 +31,6 @@ if {![file exists [file join $here mxe_cluster_common.sdc]]} {
   set here constraints
 }
 source [file join $here mxe_cluster_common.sdc]
+
+# Leave no grade behind for a later read in the same session
+unset -nocomplain grade_period

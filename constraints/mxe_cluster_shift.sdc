@@ -1,6 +1,11 @@
 # Cluster constraints, scan shift mode
 
-# Clocks
+# Core clock: the 1.0 GHz grade's period for the bounds on crossings and resets, unless a grade's constraints set grade_period before reading this file
+if {![info exists grade_period]} {
+  set grade_period 1000
+}
+
+# Clocks, at the shift rate
 set core_period 5000
 set control_period 5000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -33,3 +38,6 @@ if {![file exists [file join $here mxe_cluster_common.sdc]]} {
   set here constraints
 }
 source [file join $here mxe_cluster_common.sdc]
+
+# Leave no grade behind for a later read in the same session
+unset -nocomplain grade_period

@@ -1,7 +1,10 @@
 # Tile constraints, functional mode
 
-# Core clock
-set period 1000
+# Core clock: the 1.0 GHz grade's period, unless a grade's constraints set grade_period before reading this file
+if {![info exists grade_period]} {
+  set grade_period 1000
+}
+set period $grade_period
 create_clock -name core_clk -period $period [get_ports core_clk]
 
 # Hold the scan enable at 0, since the chains are closed in functional operation.
@@ -16,3 +19,6 @@ if {![file exists [file join $here mxe_tile_common.sdc]]} {
   set here constraints
 }
 source [file join $here mxe_tile_common.sdc]
+
+# Leave no grade behind for a later read in the same session
+unset -nocomplain grade_period

@@ -20,3 +20,6 @@ if {![file exists [file join $here mxe_tile_common.sdc]]} {
   set here constraints
 }
 source [file join $here mxe_tile_common.sdc]
+
+# Leave no grade behind for a later read in the same session
+unset -nocomplain grade_period

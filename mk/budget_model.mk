@@ -11,16 +11,16 @@ export TILE_BUDGET_MODEL_SLOW := $(TILE_BUDGET)/$(TILE)_budget_slow.lib
 export TILE_BUDGET_MODEL_FAST := $(TILE_BUDGET)/$(TILE)_budget_fast.lib
 
 # Generate the model of one corner, from the tile's final layout in a session of that corner alone and from its
-# timing view: $(1) corner
+# timing view, with the budget shares of the grade that the flow closes on: $(1) corner
 define budget_model_rules
 $(BUILD)/$(TILE)/stamps/budget_$(1).sha: $(BUILD)/$(TILE)/final.odb $(BUILD)/handoff/$(TILE)/$(TILE).spef \
-  $(BUILD)/$(TILE)/abstract/$(TILE)_$(1).lib $($(TILE)_SDC_views) $(wildcard constraints/$(TILE)_*.sdc) \
+  $(BUILD)/$(TILE)/abstract/$(TILE)_$(1).lib $($(TILE)_SDC_budget) $(wildcard constraints/$(TILE)_*.sdc) \
   scripts/budget_model_insertion.tcl scripts/budget_model.py flow/common/procs.tcl FORCE
 	$$(call stamp,$($(TILE)_LEFS) $($(TILE)_LIBS_$(1)) $(TILE_BUDGET_SETUP_ALLOWANCE) $(TILE_BUDGET_HOLD_ALLOWANCE))
 $(TILE_BUDGET)/$(TILE)_budget_$(1).lib: $(BUILD)/$(TILE)/stamps/budget_$(1).sha
 	@mkdir -p $(TILE_BUDGET) $(BUILD)/$(TILE)/logs
 	@echo "budget model: $(TILE) $(1)"
-	@$(call layout_env,$(TILE),$(1)) CORNER=$(1) SDC_FILE=$($(TILE)_SDC_views) VIEWS_SPEF=$(BUILD)/handoff/$(TILE)/$(TILE).spef \
+	@$(call layout_env,$(TILE),$(1)) CORNER=$(1) SDC_FILE=$($(TILE)_SDC_budget) VIEWS_SPEF=$(BUILD)/handoff/$(TILE)/$(TILE).spef \
 	  BUDGET_INSERTION_OUT=$(TILE_BUDGET)/insertion_$(1).txt \
 	  $(call timing_session,scripts/budget_model_insertion.tcl) 2>&1 | tee $(BUILD)/$(TILE)/logs/budget_$(1).log
 	$(call log_gate,$(BUILD)/$(TILE)/logs/budget_$(1).log)
@@ -58,7 +58,7 @@ check-budget-model-bad: $(TILE_BUDGET_MODEL_SLOW) $(BUILD)/$(CLUSTER)/$(BUDGET_C
 	  --output $(BUDGET_CHECK)/bad/$(TILE)_budget_slow.lib
 	scripts/expect_failure "FAIL check_budget_model slow: .*from the top.s mean arrival" \
 	  env TILE_BUDGET_MODEL_SLOW=$(BUDGET_CHECK)/bad/$(TILE)_budget_slow.lib $(call budget_check,slow)
-	cat constraints/$(CLUSTER)_func.sdc tests/cases/budget_credit_off.sdc > $(BUDGET_CHECK)/bad/credit_off.sdc
+	cat $($(CLUSTER)_SDC_func) tests/cases/budget_credit_off.sdc > $(BUDGET_CHECK)/bad/credit_off.sdc
 	scripts/expect_failure "FAIL check_budget_model slow: .*without credit" env $(call budget_check,slow,$(BUDGET_CHECK)/bad/credit_off.sdc)
 
 checks: check-budget-model
