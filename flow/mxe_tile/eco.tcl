@@ -38,7 +38,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_target} {
     repair_timing -setup
   }
   source $::env(HOLD_REPAIR)
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   detailed_placement
 
   # Take up the wires of every net whose pins changed, so the router joins them again

@@ -81,8 +81,11 @@ set hold_margin 10
 # multiplier paths about 10 ps of skew against them, and the tile must keep 25 ps of setup at sign-off.
 set setup_margin 15
 
-# The ECO repairs hold on the routed database only where it is below this target
-set eco_hold_target 0
+# Repair hold in the ECO on the routed database wherever it is under 12 ps on the flow's extraction. Sign-off
+# derates the early arrival at the budgets' reference pin too, which reads the station inputs about 6 ps tighter
+# than the flow does, and the tile must keep 5 ps of hold at FF.
+set eco_hold_target 12
+set eco_hold_margin 12
 
 # Repair
 # Objects that the functional constraints hold but repair and the timing views must see free: none, since the
