@@ -166,7 +166,8 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     continue
   }
-  set inst_name [string map {\\ {}} [$inst getName]]
+  # Name the cells of kept modules (u_dsp_out/...) as flat ones
+  set inst_name [string map {\\ {} / .} [$inst getName]]
   dict for {name specs} $station_specs {
     if {[station_member $inst_name $specs]} {
       set box [$inst getBBox]

@@ -86,7 +86,8 @@ def read_lef(path, directions, sizes):
 
 
 def clean(name):
-    return name.replace("\\", "")
+    """Instance name without escapes, with the cells of kept modules (u_dsp_out/...) named as flat ones"""
+    return name.replace("\\", "").replace("/", ".")
 
 
 def read_def(path):
