@@ -46,6 +46,20 @@ insert_spares $spare_pitch_x $spare_pitch_y $spare_cells $spare_tie_cell $spare_
 estimate_parasitics -placement
 repair_design
 
+# Repair test_mode's net on the placed cells as well. Case analysis holds it in every functional mode, so the repair
+# above leaves it with all its loads, and sign-off still limits the slew at the synchronizers' bypass cells. The
+# repair skips a net into cells under dont_touch, so the bypass cells are freed for it; it only buffers and sizes.
+# The estimate leaves out the wires of a net under case analysis, so it is made again first. The net runs from the
+# west edge to the core synchronizer in the north of the spine, whose routed slew came 1% over the limit, so the
+# repair keeps a 20% margin.
+set bypass_cells [get_cells {u_core_reset/u_bypass u_reg_reset/u_bypass}]
+unset_dont_touch $bypass_cells
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports test_mode]
+set_dont_touch $bypass_cells
+
 # Legalize
 detailed_placement
 check_placement -verbose
