@@ -1003,6 +1003,126 @@ release 1.0 (``runs/mxe_tile/06_outline_signoff.rst``). The previous outline
 gave 584.0 ps with the select still held by case analysis
 (``runs/make_signoff.rst``). All rest on the macros' typical view.
 
+Speed grades
+------------
+
+The block has two speed grades, 1.0 GHz and 1.1 GHz (909 ps), with one RTL
+and one layout of each level. The flow closes both levels on the 1.1 GHz
+constraints, and sign-off reads both grades on the same layouts: the 1.0 GHz
+grade with ``signoff/mxe_tile.toml`` and ``signoff/mxe_cluster.toml``, the
+1.1 GHz grade with ``signoff/mxe_tile_1100.toml`` and
+``signoff/mxe_cluster_1100.toml``. Each grade's constraints are those of the
+other but for the core period. A mode file takes it from ``grade_period``,
+1000 ps unless a grade's file has set it, and the 1.1 GHz files
+(``constraints/LEVEL_1100_MODE.sdc``) set 909 ps and read the 1.0 GHz ones.
+Shift stays at 200 MHz in both grades, and ``reg_clk`` stays at 200 MHz.
+The timing views of the tile hold no period, so both grades share them, and
+the hand-off gives one set of layout views with an SDC set for each grade.
+
+A budget scales with the period where it is a share of the cycle, and stays
+in ps where it stands for a delay of a cell or a margin:
+
+=============================================  ==============  ==============  =========
+Budget                                         1.0 GHz         1.1 GHz         Kind
+=============================================  ==============  ==============  =========
+Core period, ``func`` and ``bist``             1000 ps         909 ps
+Tile station ports, spine (60%)                600 ps          545.4 ps        share
+Tile station ports, tile (40%)                 400 ps          363.6 ps        share
+Tile scan inputs, spine (70%)                  700 ps          636.3 ps        share
+Top test controls and scan ports in ``func``   500 ps          454.5 ps        share
+Bounds on crossings and asynchronous resets    1000 ps         909 ps          share
+DSP port outside                               650 ps          650 ps          absolute
+DSP port inside                                350 ps          259 ps
+NoC port outside                               450 ps          450 ps          absolute
+NoC port inside                                550 ps          459 ps
+Control port, outside of 5 ns                  2.5 ns          2.5 ns          absolute
+Tile station inputs, minimum delay             25 ps           25 ps           ps
+Tile station outputs, held after the edge      30 ps           30 ps           ps
+Setup and hold uncertainty                     30 ps, 8 ps     30 ps, 8 ps     ps
+SRAM path setup slack required                 60 ps           60 ps           ps
+=============================================  ==============  ==============  =========
+
+The 25 ps minimum is the station flop's clock to output at FF less a margin,
+and the 30 ps hold is what a tile output register gives at FF, so neither
+changes with the clock. The flow's hold margins (``hold_margin`` and the ECO's
+in ``flow/LEVEL/setup.tcl``) stay in ps for the same reason. In the tile's 1.1 GHz sign-off configuration the
+25 ps read 2.75% of the period. The DSP and NoC figures are the SoC's own
+and do not scale, so the DSP port keeps 259 ps inside the cluster in both
+directions, and the 1.1 GHz grade takes its whole 91 ps from the inside share.
+The tile's budget model, which the top's ECO reads, carries the 1.1 GHz
+shares (``constraints/mxe_tile_1100_views.sdc``), so the top is repaired
+against the tighter grade. ``make port-budgets`` reads both grades, and
+every margin must be 0 or more in both.
+
+Paths at the faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path keeps its data delay and loses 91 ps at 909 ps, so every path under
++101 ps of setup at SS in the sign-off runs of release 1.3 misses the
+1.1 GHz grade's +10 ps target, unless its budget is a share of the period.
+These are all such paths of release 1.3, in every mode. ``bist`` gives the
+same paths as ``func``, and ``shift`` has none. The last column gives the
+slack of the same ends timed with the 1.1 GHz constraints on the layouts and
+parasitics of those sign-off runs, and for the scan inputs, whose budget
+shrinks with the period, the slack that this leaves.
+
+=========================================================  =====  ======  ===========  ===========
+Path class, start to end                                   Level  Ends    1.0 GHz      At 909 ps
+=========================================================  =====  ======  ===========  ===========
+``u_array.negate_row``, ``a_east``, ``b_south`` into       tile   90      +37.2 ps     -53.8 ps
+``product`` (multiplier stage)
+``u_array.tensor_row``, ``flags_product`` into ``drain``   tile   91      +51.8 ps     -39.2 ps
+(accumulate and drain)
+``u_array.tensor_row`` into ``sum`` (accumulate)           tile   24      +67.9 ps     -23.1 ps
+``scan_in`` into the port flops' scan inputs               tile   3       +92.0 ps     +65 ps
+``dsp_out_ready`` into ``u_gemm.entry_valid_q``,           top    105     +54.6 ps     -36.4 ps
+``pending_q`` and the DSP output register
+``scan_in`` into the tiles' ``scan_in`` pins               top    9       +68.4 ps     +23 ps
+``u_queue.r_linear_q`` into ``u_queue.banks_q``            top    2       +90.1 ps     -0.9 ps
+``u_dsp_out.data_q`` to ``dsp_out_data``                   top    18      +90.2 ps     -0.8 ps
+``u_queue.k_m1_q`` into ``a_low_q``, ``b_low_q``           top    2       +98.4 ps     +7.4 ps
+``noc_st_ready`` into the store FIFO's read pointer        top    1       +100.3 ps    +9.3 ps
+=========================================================  =====  ======  ===========  ===========
+
+The planned fix of each class:
+
+* Multiplier stage. Its data path at SS was about 890 ps, of which a second
+  carry chain negated the product behind the multiplier. The cell now forms
+  ``-(a*b)`` as ``(~a)*b + b``, an inverted operand and one more row of the
+  product's adder tree, and synthesis builds the tree for 909 ps. This is an
+  RTL change (see "RTL freeze").
+* Accumulate and drain. The adders of the accumulate stage were built for
+  1 ns. Synthesis at 909 ps builds them wider, with no RTL change.
+* Stream ready. The port's 650 ps leave 259 ps for the input buffer, the
+  ready's tree to some 105 flops, one select and the setup. Synthesis had
+  merged the GEMM engine's four-way result select into the output register's
+  hold select, which put the ready four gates deep. The output stage
+  ``mxe_stream_out`` is kept as a module in synthesis, so the ready passes
+  one select before each flop.
+* Queue decode and DSP output data. These are within a few ps of the grade on
+  a layout closed at 1 ns. The flow closes them at 909 ps by placement and
+  sizing; the output path is the output register, its driver and the wire to
+  the north pins.
+* Scan inputs. Their budgets are shares of the period (70% in the tile and
+  half the period at the top), so they lose only 27 ps and 45 ps. No fix.
+
+The other path kinds keep more than 101 ps at 1 GHz. The functional SRAM
+paths kept 321.3 ps in release 1.3 and keep about 230 ps at 909 ps, against
+the 60 ps required. The clock gates' enables are timed at the gate's clock
+pin, which lies ahead of its registers' clock by the gated tree, and kept
++175.5 ps in the tile (reset into a bank's access gate) and +191.1 ps at the
+top (reset into ``u_noc_st.u_data_gate``). The crossings between
+``reg_clk`` and ``core_clk`` are bounded to one core period and kept
++724.5 ps at 1 GHz (``u_ctrl_port.hold_wdata_q`` into
+``u_ctrl_core.wdata_q``), so about +633 ps at 909 ps. Moving a clock gate's enable
+onto a late path costs the gated tree's depth and the gate's setup, about
+200 ps at the top, so no late signal goes into a gate.
+
+No pipeline stage is added, so the latency tables, the store FIFO's round
+trip and the tensor latency of 14 cycles stay as above. The grade allows the
+SLVT cells of the kit on at most 28% of the cells of each level. The flow
+uses LVT and RVT, and SLVT only where a path misses after these fixes.
+
 Floorplan
 ---------
 
