@@ -32,9 +32,7 @@ module mxe_pe #(
 
   // pass flags, {last, first}
   logic [1:0]         flags_product;
-  logic signed [7:0]  a_operand;
-  logic signed [7:0]  b_addend;
-  logic signed [15:0] signed_product;
+  logic signed [15:0] raw_product;
   logic signed [23:0] addend_x;
   logic signed [23:0] addend_y;
   logic signed [23:0] total;
@@ -56,15 +54,11 @@ module mxe_pe #(
     end
   end
 
-  // Multiply, negating the product and never an operand. Since ~a = -a - 1, -(a * b) = (~a) * b + b, which holds
-  // for a = -128 too: the negation is an inverted operand and one more row of the product's adder tree, in place of
-  // a second carry chain behind the product.
-  assign a_operand = negate ? ~a_east : a_east;
-  assign b_addend  = negate ? b_south : 8'sd0;
-  assign signed_product = a_operand * b_south + b_addend;
+  // multiply, negating the product and never an operand
+  assign raw_product = a_east * b_south;
 
   always_ff @(posedge clk) begin
-    product <= signed_product;
+    product <= negate ? -raw_product : raw_product;
   end
 
   // accumulate, or add two tree inputs in tensor mode
