@@ -1086,11 +1086,10 @@ Path class, start to end                                   Level  Ends    1.0 GH
 
 The planned fix of each class:
 
-* Multiplier stage. Its data path at SS was about 890 ps, of which a second
-  carry chain negated the product behind the multiplier. The cell now forms
-  ``-(a*b)`` as ``(~a)*b + b``, an inverted operand and one more row of the
-  product's adder tree, and synthesis builds the tree for 909 ps. This is an
-  RTL change (see "RTL freeze").
+* Multiplier stage. Its data path at SS was about 890 ps, and its adders
+  were built for 1 ns, with a long carry chain of full adders. Synthesis for
+  909 ps builds them wider. Should that not suffice, the negation behind
+  the product can go into the product's adder tree, as ``(~a)*b + b``.
 * Accumulate and drain. The adders of the accumulate stage were built for
   1 ns. Synthesis at 909 ps builds them wider, with no RTL change.
 * Stream ready. The port's 650 ps leave 259 ps for the input buffer, the
@@ -1763,3 +1762,10 @@ change of release 1.2, and the clock gates cut the power that the sign-off's
 power table of release 1.2 showed in registers that hold their value. Both
 levels were laid out again on that RTL at the same outlines, at 53.5% placed
 in the tile.
+
+Release 1.4 changes no RTL. Synthesis keeps ``mxe_stream_out`` as a module of
+its own for the 1.1 GHz grade (see "Speed grades"). A fold of the array
+cell's negation into the product's adder tree was tried for the multiplier
+stage and dropped, since synthesis for 909 ps met that stage without it and
+the fold took the tile's outline past its die
+(``runs/mxe_tile/08_grade_1100.rst``).
