@@ -113,10 +113,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 
-# Hold is repaired on the extracted wires of the ECO alone, to 9 ps. The gated branches leave neighbouring stations
-# 10 to 20 ps apart, and every ps of margin costs some 130 hold buffers. On the first layouts at 909 ps sign-off read
-# 2 to 3 ps less than the flow at FF, and 10 ps took the top over its 1,300 hold buffers.
-set hold_margin 9
+# Hold is repaired on the extracted wires of the ECO alone, to 8 ps. The gated branches leave neighbouring stations
+# 10 to 20 ps apart, and every ps of margin costs some 120 hold buffers. On the layouts at 909 ps sign-off read the
+# top's hold at FF 1 to 2 ps below the flow, and 9 ps took the top to 1,339 hold buffers against its 1,300.
+set hold_margin 8
 
 # Routing
 set min_routing_layer M2
