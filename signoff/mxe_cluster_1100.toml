@@ -7,6 +7,10 @@ include = ["signoff/mxe_cluster_1100.limits.toml", "signoff/mxe_cluster_common.t
 tile_views = "build/mxe_tile/abstract"
 tile_run = "build/signoff/mxe_tile_1100"
 
+# Power from the workload run at the grade's core period
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mxe_cluster_1100_func.sdc"]

@@ -19,6 +19,10 @@ name = "scan_*"
 input_pct = [0.0, 70.0]
 output_pct = [0.0, 60.0]
 
+# Power from the workload run at the grade's core period
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mxe_tile_1100_func.sdc"]
