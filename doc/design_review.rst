@@ -6,7 +6,8 @@ The reviewers worked concrete cases through the plan and reported only faults
 that they could show. A second review added DR-12 to DR-14, a review of
 the laid-out design DR-15 to DR-20, the review of release 1.0 DR-21 to
 DR-25, the review of release 1.1 and of its change DR-26 and DR-27, and the
-review of the recovery spin of release 1.3 DR-28 to DR-33. Each row gives the failing case, the fix
+review of the recovery spin of release 1.3 DR-28 to DR-33, and the review of the
+1.1 GHz grade of release 1.4 DR-34 to DR-39. Each row gives the failing case, the fix
 that the specification now carries, and the bench run or flow run that covers
 it. A run is named by its bench plusargs (``test=...``) or by its make target.
 The Status column says whether that run has been made and what it gave. Tile
@@ -17,7 +18,8 @@ recorded in ``runs/mxe_tile/06_outline_signoff.rst`` and
 ``runs/mxe_cluster/08_outline_signoff.rst`` (release 1.0); for DR-21 to DR-25
 they are the runs of release 1.1 (``runs/release_1_1.rst``), and for DR-26 and
 DR-27 those of release 1.2 (``runs/release_1_2.rst``), and for DR-28 to
-DR-33 those of release 1.3 (``runs/release_1_3.rst``). The run
+DR-33 those of release 1.3 (``runs/release_1_3.rst``), and for DR-34 to DR-39
+those of release 1.4 (``runs/release_1_4.rst``). The run
 records in ``runs/`` have the figures.
 
 .. list-table::
@@ -455,3 +457,76 @@ records in ``runs/`` have the figures.
      - Passed: every case fails on its survivor, and both good runs pass.
        The sign-off's bars are met (tile 28 of 30 and 19 of 20, top 29 of
        30 and 17 of 20).
+   * - DR-34
+     - major
+     - The specification gives the macros' power at 1.0 GHz. Signed off at
+       1.1 GHz with the same figures, the tile would count its 24 macros'
+       accesses at the faster clock with the slower clock's energy, and the
+       cluster's power would read about 13 mW low.
+     - The 1.1 GHz grade's tile limits give the macros 3.3, 3.3 and 2.2 mW,
+       for the same accesses per cycle, and both 1.1 GHz configurations run
+       the workload at 909 ps. The cluster's power is capped at 177 mW at
+       1.0 GHz and 195 mW at 1.1 GHz.
+     - Sign-off ``power`` of ``mxe_tile_1100`` and ``mxe_cluster_1100``
+     - See ``runs/release_1_4.rst`` for the figures of both grades.
+   * - DR-35
+     - major
+     - ``--release`` allows nothing open. If the faster grade stays OPEN
+       under the three-attempt rule, a release run with ``--release`` on all
+       four levels fails, and the project's checks after it never run.
+     - ``make signoff`` takes ``SIGNOFF_GRADE_ARGS`` for the two 1.1 GHz levels,
+       ``SIGNOFF_ARGS`` by default, so that a release can hold the 1.0 GHz
+       levels to the release bars and run the faster grade without them. The
+       project's checks run after the four sign-offs whatever the faster
+       grade's verdict.
+     - ``make signoff SIGNOFF_ARGS=--release`` (``mk/signoff.mk``)
+     - Not needed for release 1.4: both grades passed with the release
+       bars.
+   * - DR-36
+     - major
+     - A path keeps its delay and loses 91 ps at 909 ps, so every path of the
+       release 1.3 sign-off under +101 ps at SS misses the grade's +10 ps.
+       These were the tile's multiplier and accumulate stages (-53.8 ps at
+       909 ps) and the top's ``dsp_out_ready`` into the DSP output register
+       and the GEMM engine's result flags (-36.4 ps).
+     - Every such path class is listed with its fix in ``doc/plan.rst``,
+       "Speed grades", before the flow changed. Synthesis builds the array's
+       adders for 909 ps, and keeps the stream output stage as a module, so
+       that the ready passes one select before each flop.
+     - ``runs/mxe_tile/08_grade_1100.rst``,
+       ``runs/mxe_cluster/12_grade_1100.rst``; whole sign-off runs of
+       ``mxe_tile_1100`` and ``mxe_cluster_1100``
+     - Passed (``runs/release_1_4.rst``).
+   * - DR-37
+     - moderate
+     - A late signal moved into a clock gate's enable is checked at the
+       gate's clock pin, which lies a gated branch ahead of its registers.
+       Moving ``dsp_out_ready`` into the DSP output register's gate lost
+       139 ps of tree and 67 ps of the gate's setup at SS.
+     - No late port signal goes into a gate's enable. ``doc/plan.rst``,
+       "Speed grades", gives the enables' slack at both grades.
+     - Flow run of the top in ``runs/mxe_cluster/12_grade_1100.rst``;
+       sign-off ``slack`` of both grades
+     - Made: the change was dropped, and the enables keep their margin.
+   * - DR-38
+     - moderate
+     - Budgets that stand for a delay of a cell were written as shares of
+       the period in places. The tile's sign-off configuration gave the
+       station inputs' 25 ps as 2.5%, which at 909 ps would ask the top for
+       22.7 ps only.
+     - ``doc/plan.rst``, "Speed grades", lists each budget as a share or in
+       ps. The 1.1 GHz tile configuration gives the minimum as 2.75% (25 ps),
+       and the constraints keep 25 ps and 30 ps in both grades.
+     - ``make port-budgets`` at both grades; sign-off ``sdc`` of both tile
+       configurations
+     - See ``runs/release_1_4.rst``.
+   * - DR-39
+     - minor
+     - Case analysis holds ``test_mode`` in every mode, so the placement's
+       estimate gave its net no wire and the repair left it alone. On the
+       first top at 909 ps the core synchronizer, placed in the north of the
+       spine, saw 0.344 ns of slew against 0.32 ns at SS.
+     - The placement step repairs that net with the case lifted, after a new
+       estimate, with a 20% margin.
+     - Sign-off ``electrical`` of both top configurations
+     - Passed.

@@ -283,3 +283,21 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 3,477.2 and 3,663.0 um2 of cells; layouts equal to the recorded runs
        by SHA-256
+   * - ``mxe_tile/08_grade_1100``: the tile at 909 ps, negation folded into
+       the product and dropped, ECO hold under 12 ps
+     - sign-off at both grades
+     - +33.1 folded, +29.5 at 1.1 GHz and +101.8 at 1.0 GHz last
+     - 0
+     - +1.7 first, +8.8 last
+     - 0
+     - 0
+     - 3,571.5 um2 of cells, 54.2% placed; 129.60 um of height with the fold
+   * - ``mxe_cluster/12_grade_1100``: the top at 909 ps, stream output stage
+       kept in synthesis, ``test_mode`` repaired, ECO hold margin 8 ps
+     - sign-off at both grades
+     - -36.4 on the 1.3 layout, +25.2 at 1.1 GHz and +89.3 at 1.0 GHz last
+     - 0
+     - +3.7 first, +7.1 last
+     - 0
+     - 0
+     - 3,699 um2 of cells, 1,217 hold buffers
