@@ -1,20 +1,37 @@
-# Sign-off of both levels from a clean checkout
+# Sign-off of both levels at both speed grades from a clean checkout
 
 SIGNOFF_JOBS ?= 8
 
-# Arguments of both sign-off runs, such as --release for a release
+# Arguments of the sign-off runs, such as --release for a release. The 1.1 GHz runs take SIGNOFF_GRADE_ARGS, which
+# a release empties when the faster grade has to stay open.
 SIGNOFF_ARGS ?=
+SIGNOFF_GRADE_ARGS ?= $(SIGNOFF_ARGS)
 
-.PHONY: signoff signoff-tile signoff-cluster signoff-checks
+# Configuration and arguments of a run: $(1) level, $(2) grade
+signoff_config = signoff/$(1)$(call grade_tag,$(2)).toml
+signoff_args = $(if $(filter 1000,$(2)),$(SIGNOFF_ARGS),$(SIGNOFF_GRADE_ARGS))
 
-# Build every level to GDS, tile first, sign off each level and run the project's own checks
-signoff: signoff-tile signoff-cluster signoff-checks
+.PHONY: signoff signoff-layouts signoff-layout-tile signoff-layout-cluster signoff-tile signoff-cluster signoff-checks
 
-signoff-tile: final-tile gds-tile abstract-tile picture-tile
-	signoff run signoff/mxe_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+# Build every level to GDS, tile first, then sign off both grades on the same layouts and run the project's own checks
+signoff: signoff-layouts signoff-tile signoff-cluster signoff-checks
 
-signoff-cluster: signoff-tile final-cluster gds-cluster picture-cluster
-	signoff run signoff/mxe_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+signoff-layouts: signoff-layout-tile signoff-layout-cluster
+signoff-layout-tile: final-tile gds-tile abstract-tile picture-tile
+signoff-layout-cluster: signoff-layout-tile final-cluster gds-cluster picture-cluster
+
+signoff-tile: $(GRADES:%=signoff-tile-%)
+signoff-cluster: $(GRADES:%=signoff-cluster-%)
+
+# Sign-off runs of one grade: $(1) grade. Each top reads the report of the tile's run of its grade.
+define signoff_grade_rules
+.PHONY: signoff-tile-$(1) signoff-cluster-$(1)
+signoff-tile-$(1): signoff-layout-tile
+	signoff run $(call signoff_config,$(TILE),$(1)) -j $(SIGNOFF_JOBS) $$(call signoff_args,$(TILE),$(1))
+signoff-cluster-$(1): signoff-tile-$(1) signoff-layout-cluster
+	signoff run $(call signoff_config,$(CLUSTER),$(1)) -j $(SIGNOFF_JOBS) $$(call signoff_args,$(CLUSTER),$(1))
+endef
+$(foreach grade,$(GRADES),$(eval $(call signoff_grade_rules,$(grade))))
 
 signoff-checks: signoff-cluster
 	$(MAKE) check-floorplan check-floorplan-cluster check-floorplan-bad check-floorplan-cluster-bad
