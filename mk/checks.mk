@@ -112,23 +112,36 @@ check-reset-unknowns-netlist-bad: tests/cases/reset_unknowns_small_netlists.py
 	  $(RESET_NETLIST_CHECKS)/case/cluster_unreset.v $(RESET_NETLIST_CHECKS)/case/tile.v u_state.QN -- \
 	  $(call four_state_sim,$(RESET_NETLIST_CHECKS)/case/bad/files.f,reset_unknowns_tb,-nospecify -f $(RESET_NETLIST_CHECKS)/case/bad/defines.f)
 
-# Flat timing across both levels, from the netlists and parasitics of the sign-off runs
+# Flat timing across both levels at each grade, from the netlists and parasitics of the grade's sign-off runs
+FLAT_GRADES ?= $(GRADES)
+
+# Name a grade by its frequency, such as 1.1 GHz
+grade_label = $$(awk -v grade=$(1) 'BEGIN { printf "%.1f GHz", grade / 1000 }')
+
+# Time the modes of one grade at one corner side by side: $(1) grade, $(2) corner
+flat_timing_modes = echo "flat-timing: $(FLAT_MODES) at $(2), $(call grade_label,$(1))"; pids=""; $(foreach mode,$(FLAT_MODES),\
+  scripts/flat_timing --grade $(1) $(2) $(mode) $($(CLUSTER)_SDC_$(1)_$(mode)) > $(FLAT_OUT)/$(1).$(mode).$(2).log 2>&1 & pids="$$pids $$!";) \
+  for pid in $$pids; do wait $$pid || status=1; done;
+
 .PHONY: flat-timing flat-timing-bad
 flat-timing:
 	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/*.log
-	@status=0; for corner in $(FLAT_CORNERS); do pids=""; \
-	  for mode in $(FLAT_MODES); do \
-	    scripts/flat_timing $$corner $$mode > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; $(foreach grade,$(FLAT_GRADES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing_modes,$(grade),$(corner)))) \
+	for log in $(foreach grade,$(FLAT_GRADES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_MODES:%=$(FLAT_OUT)/$(grade).%.$(corner).log))); do \
+	  grep -h -E '^(PASS|FAIL) flat_timing' $$log || { echo "FAIL flat_timing: no verdict in $$log"; status=1; }; \
 	done; \
-	grep -h -E '^(PASS|FAIL)' $(FLAT_OUT)/*.log; \
-	for log in $(FLAT_OUT)/*.log; do grep -q -E '^(PASS|FAIL) flat_timing' $$log || { echo "FAIL flat_timing: no verdict in $$log"; status=1; }; done; \
 	exit $$status
+
+# Squeeze the functional mode of each grade, which must then fail at SS
 flat-timing-bad:
 	@mkdir -p $(CHECKS)/flat_timing
-	cat constraints/$(CLUSTER)_func.sdc tests/cases/flat_timing_squeezed.sdc > $(CHECKS)/flat_timing/squeezed.sdc
-	scripts/expect_failure "FAIL flat_timing func SS" scripts/flat_timing SS func $(CHECKS)/flat_timing/squeezed.sdc
+	@for pair in $(foreach grade,$(FLAT_GRADES),$(grade):$($(CLUSTER)_SDC_$(grade)_func)); do \
+	  grade=$${pair%%:*} sdc=$${pair#*:}; \
+	  echo "flat-timing-bad: $$sdc with tests/cases/flat_timing_squeezed.sdc"; \
+	  cat $$sdc tests/cases/flat_timing_squeezed.sdc > $(CHECKS)/flat_timing/squeezed_$$grade.sdc; \
+	  scripts/expect_failure "FAIL flat_timing func SS $(call grade_label,$$grade)" \
+	    scripts/flat_timing --grade $$grade SS func $(CHECKS)/flat_timing/squeezed_$$grade.sdc || exit 1; \
+	done
 
 # Gated clocks of the cluster, counted edge by edge in four states
 CLOCK_GATING_FILES = rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \

@@ -2,6 +2,7 @@
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+set check "flat_timing $mode $corner $::env(FLAT_GRADE)"
 set platform $::env(PLATFORM_DIR)
 set macros {fakeram_256x64 fakeram7_256x32 fakeram7_128x64}
 
@@ -21,10 +22,10 @@ read_verilog $::env(FLAT_CLUSTER_NETLIST)
 link_design mxe_cluster
 set tiles [get_cells -filter "ref_name == mxe_tile" *]
 if {[llength $tiles] != 4} {
-  puts "FAIL flat_timing: [llength $tiles] tile instances linked, 4 expected"
+  puts "FAIL $check: [llength $tiles] tile instances linked, 4 expected"
   exit 1
 }
-puts "flat_timing: tiles [lmap tile $tiles {get_full_name $tile}]"
+puts "$check: tiles [lmap tile $tiles {get_full_name $tile}]"
 
 # Read the parasitics, the tile's once for each copy
 read_spef $::env(FLAT_CLUSTER_SPEF)
@@ -43,7 +44,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells [lmap macro $macros {str
 # Stop on a loaded net that the parasitics leave out
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found \d+ unannotated} $annotation]} {
-  puts "FAIL flat_timing: no annotation report"
+  puts "FAIL $check: no annotation report"
   exit 1
 }
 set missing {}
@@ -62,10 +63,10 @@ foreach line [split $annotation "\n"] {
   }
 }
 if {[llength $missing]} {
-  puts "FAIL flat_timing: [llength $missing] loaded nets without parasitics, such as [lrange $missing 0 4]"
+  puts "FAIL $check: [llength $missing] loaded nets without parasitics, such as [lrange $missing 0 4]"
   exit 1
 }
-puts "flat_timing: every loaded net carries parasitics"
+puts "$check: every loaded net carries parasitics"
 
 # Report the worst paths of both kinds
 report_checks -path_delay max -group_path_count 5 -format end
@@ -73,9 +74,18 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap input fanout}
 report_checks -path_delay min -fields {slew cap input fanout}
 
-# Judge setup and hold together
+# Judge setup and hold together against the grade's bars at this corner
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
-puts [format "%s flat_timing %s %s: setup %.1f ps, hold %.1f ps, setup total %.1f ps" $verdict $mode $corner $setup $hold [sta::total_negative_slack -max]]
+foreach {kind slack} [list setup $setup hold $hold] {
+  if {abs($slack) > 1e20} {
+    puts "FAIL $check: no constrained $kind path"
+    exit 1
+  }
+}
+set setup_bar $::env(FLAT_SETUP_BAR)
+set hold_bar $::env(FLAT_HOLD_BAR)
+set verdict [expr {$setup >= $setup_bar && $hold >= $hold_bar ? "PASS" : "FAIL"}]
+puts [format "%s %s: setup %+.1f ps (bar %+g ps), hold %+.1f ps (bar %+g ps), setup total %.1f ps" \
+  $verdict $check $setup $setup_bar $hold $hold_bar [sta::total_negative_slack -max]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
