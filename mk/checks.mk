@@ -60,15 +60,15 @@ check-slvt-bad:
 # Setup slack of the tile's SRAM paths in the functional mode
 .PHONY: check-sram-slack check-sram-slack-bad
 check-sram-slack: $(BUILD)/$(TILE)/$(CHECK_STAGE).def
-	CHECK_SESSION="$(call check_session,$(THREADS))" CHECK_TREE=$(CHECK_TREE) scripts/check_sram_slack $(TILE) $< constraints/$(TILE)_func.sdc $(CHECK_SPEF)
+	CHECK_SESSION="$(call check_session,$(THREADS))" CHECK_TREE=$(CHECK_TREE) scripts/check_sram_slack $(TILE) $< $($(TILE)_SDC_func) $(CHECK_SPEF)
 
 # Each bad case adds its lines to the functional constraints: a squeezed margin, and a macro input left untimed.
 check-sram-slack-bad: $(BUILD)/$(TILE)/$(CHECK_STAGE).def
 	@mkdir -p $(CHECKS)/sram_slack
-	cat constraints/$(TILE)_func.sdc tests/cases/sram_slack_squeezed.sdc > $(CHECKS)/sram_slack/squeezed.sdc
+	cat $($(TILE)_SDC_func) tests/cases/sram_slack_squeezed.sdc > $(CHECKS)/sram_slack/squeezed.sdc
 	CHECK_SESSION="$(call check_session,$(THREADS))" CHECK_TREE=$(CHECK_TREE) scripts/expect_failure "macro sides under 60 ps" \
 	  scripts/check_sram_slack $(TILE) $< $(CHECKS)/sram_slack/squeezed.sdc $(CHECK_SPEF)
-	cat constraints/$(TILE)_func.sdc tests/cases/sram_untimed_input.sdc > $(CHECKS)/sram_slack/untimed.sdc
+	cat $($(TILE)_SDC_func) tests/cases/sram_untimed_input.sdc > $(CHECKS)/sram_slack/untimed.sdc
 	CHECK_SESSION="$(call check_session,$(THREADS))" CHECK_TREE=$(CHECK_TREE) scripts/expect_failure "untimed pins without a reason" \
 	  scripts/check_sram_slack $(TILE) $< $(CHECKS)/sram_slack/untimed.sdc $(CHECK_SPEF)
 
