@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] check_views_read.tcl]
 suppress_message STA 1212
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set check "views_modes $mode $corner"
+set check "views_modes $mode $corner $::env(VIEWS_GRADE)"
 
 # Link the cluster's netlist over the tile's Liberty view, and read its parasitics
 read_corner_libraries $::env(VIEWS_LIBS)
