@@ -1,6 +1,6 @@
 # Tile port budget tables
 
-set folder $::env(PORT_BUDGETS_DIR)
+set folders $::env(PORT_BUDGETS_DIR)
 set target $::env(PORT_BUDGETS_RST)
 set root [file normalize [file join [file dirname [info script]] ..]]
 set share 0.6
@@ -66,113 +66,136 @@ proc signed {value} {
   format %+.1f $value
 }
 
-# Read the measurements of every mode at both corners
-set inputs {}
-foreach mode {func bist shift} {
-  foreach corner {SS FF} {
-    set file [file join $folder $mode.$corner.txt]
-    if {![file exists $file]} {
-      puts "FAIL port_budgets: no measurement $file"
-      exit 1
-    }
-    set channel [open $file]
-    while {[gets $channel line] >= 0} {
-      switch [lindex $line 0] {
-        inputs {
-          lassign $line - tile_netlist tile_spef cluster_netlist cluster_spef sdc
-          lappend inputs [list $mode $corner $tile_netlist $tile_spef $cluster_netlist $cluster_spef $sdc]
-        }
-        period {
-          set period($mode,$corner) [lindex $line 1]
-        }
-        clock {
-          set edge($mode,$corner,[lindex $line 1]) [lindex $line 2]
-        }
-        pin {
-          lassign $line - tile port direction arrival_max arrival_min required_max required_min slack_max slack_min
-          set group [interface_of $port]
-          dict lappend pins($mode,$corner,$tile) $group,$direction \
-            [list $port $arrival_max $arrival_min $required_max $required_min $slack_max $slack_min]
-        }
-        default {
-          puts "FAIL port_budgets: unreadable line in $file: $line"
-          exit 1
-        }
-      }
-    }
-    close $channel
-    puts "port_budgets: read $file"
-  }
+# Name a grade by the functional mode's core clock, such as 1.1 GHz for 909 ps
+proc grade_of {period} {
+  format "%.1f GHz" [expr {1000.0 / $period}]
 }
 
-# Work out each interface of each tile
+# Read the measurements of every mode at both corners, one folder for each grade
+set inputs {}
+set grades {}
+foreach folder $folders {
+  foreach mode {func bist shift} {
+    foreach corner {SS FF} {
+      set file [file join $folder $mode.$corner.txt]
+      if {![file exists $file]} {
+        puts "FAIL port_budgets: no measurement $file"
+        exit 1
+      }
+      set channel [open $file]
+      while {[gets $channel line] >= 0} {
+        switch [lindex $line 0] {
+          inputs {
+            lassign $line - tile_netlist tile_spef cluster_netlist cluster_spef sdc
+            lappend inputs [list $folder $mode $corner $tile_netlist $tile_spef $cluster_netlist $cluster_spef $sdc]
+          }
+          period {
+            set period($folder,$mode,$corner) [lindex $line 1]
+          }
+          clock {
+            set edge($folder,$mode,$corner,[lindex $line 1]) [lindex $line 2]
+          }
+          pin {
+            lassign $line - tile port direction arrival_max arrival_min required_max required_min slack_max slack_min
+            set group [interface_of $port]
+            dict lappend pins($folder,$mode,$corner,$tile) $group,$direction \
+              [list $port $arrival_max $arrival_min $required_max $required_min $slack_max $slack_min]
+          }
+          default {
+            puts "FAIL port_budgets: unreadable line in $file: $line"
+            exit 1
+          }
+        }
+      }
+      close $channel
+      puts "port_budgets: read $file"
+    }
+  }
+
+  # Name the folder's grade, and stop on two folders of one grade, whose tables would carry one name
+  if {![info exists period($folder,func,SS)]} {
+    puts "FAIL port_budgets: no period in [file join $folder func.SS.txt]"
+    exit 1
+  }
+  set grade($folder) [grade_of $period($folder,func,SS)]
+  if {$grade($folder) in $grades} {
+    puts "FAIL port_budgets: two folders measure the $grade($folder) grade"
+    exit 1
+  }
+  lappend grades $grade($folder)
+  puts "port_budgets: $folder holds the $grade($folder) grade, core period [ps $period($folder,func,SS)] ps"
+}
+
+# Work out each interface of each tile at each grade
 set rows {}
 set failures {}
-foreach {tile place orientation} $tiles {
-  foreach {group mode} $interfaces {
-    set found 0
-    foreach direction {input output} {
-      if {![dict exists $pins($mode,SS,$tile) $group,$direction]} continue
-      incr found
-      set slow [dict get $pins($mode,SS,$tile) $group,$direction]
-      set fast [dict get $pins($mode,FF,$tile) $group,$direction]
-      set total [llength $slow]
-      set setup_pins 0
-      set hold_pins 0
-      set outside [expr {($group eq "scan_" && $direction eq "input" ? $scan_input_share : $share) * $period($mode,SS)}]
-      if {$direction eq "input"} {
-        set setup -Inf
-        foreach item $slow {
-          lassign $item port arrival_max - - - slack_max
-          if {[finite $slack_max] && [finite $arrival_max]} {
-            incr setup_pins
-            set setup [expr {max($setup, $arrival_max - $edge($mode,SS,$tile))}]
+foreach folder $folders {
+  foreach {tile place orientation} $tiles {
+    foreach {group mode} $interfaces {
+      set found 0
+      foreach direction {input output} {
+        if {![dict exists $pins($folder,$mode,SS,$tile) $group,$direction]} continue
+        incr found
+        set slow [dict get $pins($folder,$mode,SS,$tile) $group,$direction]
+        set fast [dict get $pins($folder,$mode,FF,$tile) $group,$direction]
+        set total [llength $slow]
+        set setup_pins 0
+        set hold_pins 0
+        set outside [expr {($group eq "scan_" && $direction eq "input" ? $scan_input_share : $share) * $period($folder,$mode,SS)}]
+        if {$direction eq "input"} {
+          set setup -Inf
+          foreach item $slow {
+            lassign $item port arrival_max - - - slack_max
+            if {[finite $slack_max] && [finite $arrival_max]} {
+              incr setup_pins
+              set setup [expr {max($setup, $arrival_max - $edge($folder,$mode,SS,$tile))}]
+            }
           }
-        }
-        set hold Inf
-        foreach item $fast {
-          lassign $item port - arrival_min - - - slack_min
-          if {[finite $slack_min] && [finite $arrival_min]} {
-            incr hold_pins
-            set hold [expr {min($hold, $arrival_min - $edge($mode,FF,$tile))}]
+          set hold Inf
+          foreach item $fast {
+            lassign $item port - arrival_min - - - slack_min
+            if {[finite $slack_min] && [finite $arrival_min]} {
+              incr hold_pins
+              set hold [expr {min($hold, $arrival_min - $edge($folder,$mode,FF,$tile))}]
+            }
           }
-        }
-        set setup_budget $outside
-        set setup_margin [expr {$setup_budget - $setup}]
-        set hold_budget [expr {$group eq "scan_" ? 0.0 : $station_min}]
-        set hold_margin [expr {$hold - $hold_budget}]
-      } else {
-        set setup Inf
-        foreach item $slow {
-          lassign $item port - - required_max - slack_max
-          if {[finite $slack_max] && [finite $required_max]} {
-            incr setup_pins
-            set setup [expr {min($setup, $required_max - $edge($mode,SS,$tile))}]
+          set setup_budget $outside
+          set setup_margin [expr {$setup_budget - $setup}]
+          set hold_budget [expr {$group eq "scan_" ? 0.0 : $station_min}]
+          set hold_margin [expr {$hold - $hold_budget}]
+        } else {
+          set setup Inf
+          foreach item $slow {
+            lassign $item port - - required_max - slack_max
+            if {[finite $slack_max] && [finite $required_max]} {
+              incr setup_pins
+              set setup [expr {min($setup, $required_max - $edge($folder,$mode,SS,$tile))}]
+            }
           }
-        }
-        set hold -Inf
-        foreach item $fast {
-          lassign $item port - - - required_min - slack_min
-          if {[finite $slack_min] && [finite $required_min]} {
-            incr hold_pins
-            set hold [expr {max($hold, $required_min - $edge($mode,FF,$tile))}]
+          set hold -Inf
+          foreach item $fast {
+            lassign $item port - - - required_min - slack_min
+            if {[finite $slack_min] && [finite $required_min]} {
+              incr hold_pins
+              set hold [expr {max($hold, $required_min - $edge($folder,$mode,FF,$tile))}]
+            }
           }
+          set setup_budget [expr {$period($folder,$mode,SS) - $outside}]
+          set setup_margin [expr {$setup - $setup_budget}]
+          set hold_budget [expr {$group eq "scan_" ? 0.0 : $station_hold}]
+          set hold_margin [expr {$hold_budget - $hold}]
         }
-        set setup_budget [expr {$period($mode,SS) - $outside}]
-        set setup_margin [expr {$setup - $setup_budget}]
-        set hold_budget [expr {$group eq "scan_" ? 0.0 : $station_hold}]
-        set hold_margin [expr {$hold_budget - $hold}]
+        if {!$setup_pins || !$hold_pins} {
+          lappend failures "$grade($folder) $tile $group $direction: $setup_pins pins timed at SS and $hold_pins at FF, of $total"
+          continue
+        }
+        set timed [expr {$setup_pins == $hold_pins ? "$setup_pins of $total" : "$setup_pins (SS), $hold_pins (FF) of $total"}]
+        lappend rows [list $folder $tile $group $direction $timed $mode \
+          [ps $setup_budget] [ps $setup] [signed $setup_margin] [ps $hold_budget] [ps $hold] [signed $hold_margin]]
       }
-      if {!$setup_pins || !$hold_pins} {
-        lappend failures "$tile $group $direction: $setup_pins pins timed at SS and $hold_pins at FF, of $total"
-        continue
+      if {!$found} {
+        lappend failures "$grade($folder) $tile $group: no pin"
       }
-      set timed [expr {$setup_pins == $hold_pins ? "$setup_pins of $total" : "$setup_pins (SS), $hold_pins (FF) of $total"}]
-      lappend rows [list $tile $group $direction $timed $mode \
-        [ps $setup_budget] [ps $setup] [signed $setup_margin] [ps $hold_budget] [ps $hold] [signed $hold_margin]]
-    }
-    if {!$found} {
-      lappend failures "$tile $group: no pin"
     }
   }
 }
@@ -213,7 +236,7 @@ lappend text "parasitics:"
 lappend text ""
 set listed {}
 foreach item $inputs {
-  lassign $item mode corner tile_netlist tile_spef cluster_netlist cluster_spef sdc
+  lassign $item folder mode corner tile_netlist tile_spef cluster_netlist cluster_spef sdc
   foreach path [list $tile_netlist $cluster_netlist $tile_spef $cluster_spef] {
     if {$path ni $listed} {
       lappend listed $path
@@ -222,81 +245,99 @@ foreach item $inputs {
   }
 }
 lappend text ""
-lappend text "The constraints of each mode are those of the cluster (``[join [lsort -unique [lmap item $inputs {shown [lindex $item 6]}]] {``, ``}]``)."
+foreach folder $folders {
+  set constraints [lsort -unique [lmap item $inputs {
+    if {[lindex $item 0] ne $folder} continue
+    shown [lindex $item 7]
+  }]]
+  lappend text "At the $grade($folder) grade, the constraints of each mode are those of the cluster (``[join $constraints {``, ``}]``)."
+}
 lappend text ""
 lappend text "Every time is counted from the instance's clock edge, the mean clock arrival at its registers at the same"
 lappend text "corner, without clock uncertainty, which the tile's analysis and the flat one subtract alike. An input's setup"
 lappend text "figure is the latest arrival at any of its pins at SS, and its hold figure the earliest arrival at FF. An"
 lappend text "output's setup figure is the earliest required time at SS, the latest that the tile may deliver, and its hold"
 lappend text "figure the latest time at FF that the spine needs the old value held. A positive margin means that the"
-lappend text "spine uses less than the tile's budget. Pins that no path reaches are not timed: the command bits that the"
-lappend text "tile ignores, the sign extension of ``st_data`` and ``tout_data``, which the top does not read, ``st_valid``"
-lappend text "of every tile but ``u_tile_nw``, since the tiles store in lockstep. ``scan_en`` is timed in shift mode alone,"
-lappend text "as a scan input, since the functional and BIST modes hold it."
-lappend text ""
+lappend text "spine uses less than the tile's budget. The setup budgets are shares of each grade's period, while the"
+lappend text "station minimum and hold budgets are delays of a flop and stay the same at every grade. Pins that no path"
+lappend text "reaches are not timed: the command bits that the tile ignores, the sign extension of ``st_data`` and"
+lappend text "``tout_data``, which the top does not read, ``st_valid`` of every tile but ``u_tile_nw``, since the tiles store"
+lappend text "in lockstep. ``scan_en`` is timed in shift mode alone, as a scan input, since the functional and BIST modes"
+lappend text "hold it."
 
-# Show the clock edges of one mode where every mode has the same
-set columns {func}
-foreach {tile place orientation} $tiles {
-  foreach mode {bist shift} {
-    foreach corner {SS FF} {
-      if {abs($edge($mode,$corner,$tile) - $edge(func,$corner,$tile)) > 0.05} {
-        set columns {func bist shift}
-      }
-    }
-  }
-}
-set header {Instance}
-foreach mode $columns {
-  foreach corner {SS FF} {
-    lappend header [expr {[llength $columns] > 1 ? "$mode, $corner" : $corner}]
-  }
-}
-set body {}
-foreach {tile place orientation} $tiles {
-  set row [list "``$tile``"]
-  foreach mode $columns {
-    foreach corner {SS FF} {
-      lappend row [ps $edge($mode,$corner,$tile)]
-    }
-  }
-  lappend body $row
-}
-lappend text "The clock edge of each instance lies this long after the edge at the cluster's ``core_clk`` pin (ps):"
-lappend text ""
-lappend text [table $header $body]
-foreach {tile place orientation} $tiles {
+foreach folder $folders {
+  set title "$grade($folder) grade"
   lappend text ""
-  set title "``$tile`` ($place, $orientation)"
   lappend text $title
   lappend text [string repeat ~ [string length $title]]
   lappend text ""
-  set body {}
-  foreach row $rows {
-    lassign $row name group direction timed mode setup_budget setup setup_margin hold_budget hold hold_margin
-    if {$name ne $tile} continue
-    set label [expr {$group eq "reset" ? "reset" : "``$group``"}]
-    set time [expr {$direction eq "input" ? "arrival" : "required"}]
-    lappend body [list $label $direction $timed $mode $time $setup_budget $setup $setup_margin $hold_budget $hold $hold_margin]
+
+  # Show the clock edges of one mode where every mode has the same
+  set columns {func}
+  foreach {tile place orientation} $tiles {
+    foreach mode {bist shift} {
+      foreach corner {SS FF} {
+        if {abs($edge($folder,$mode,$corner,$tile) - $edge($folder,func,$corner,$tile)) > 0.05} {
+          set columns {func bist shift}
+        }
+      }
+    }
   }
-  lappend text [table {Interface Direction {Pins timed} Mode Time {Budget, SS} SS Margin {Budget, FF} FF Margin} $body]
+  set header {Instance}
+  foreach mode $columns {
+    foreach corner {SS FF} {
+      lappend header [expr {[llength $columns] > 1 ? "$mode, $corner" : $corner}]
+    }
+  }
+  set body {}
+  foreach {tile place orientation} $tiles {
+    set row [list "``$tile``"]
+    foreach mode $columns {
+      foreach corner {SS FF} {
+        lappend row [ps $edge($folder,$mode,$corner,$tile)]
+      }
+    }
+    lappend body $row
+  }
+  lappend text "The core period is [ps $period($folder,func,SS)] ps. The clock edge of each instance lies this long after the"
+  lappend text "edge at the cluster's ``core_clk`` pin (ps):"
+  lappend text ""
+  lappend text [table $header $body]
+
+  # List each tile's interfaces
+  foreach {tile place orientation} $tiles {
+    lappend text ""
+    set title "``$tile`` ($place, $orientation), $grade($folder)"
+    lappend text $title
+    lappend text [string repeat ^ [string length $title]]
+    lappend text ""
+    set body {}
+    foreach row $rows {
+      lassign $row row_folder name group direction timed mode setup_budget setup setup_margin hold_budget hold hold_margin
+      if {$row_folder ne $folder || $name ne $tile} continue
+      set label [expr {$group eq "reset" ? "reset" : "``$group``"}]
+      set time [expr {$direction eq "input" ? "arrival" : "required"}]
+      lappend body [list $label $direction $timed $mode $time $setup_budget $setup $setup_margin $hold_budget $hold $hold_margin]
+    }
+    lappend text [table {Interface Direction {Pins timed} Mode Time {Budget, SS} SS Margin {Budget, FF} FF Margin} $body]
+  }
 }
 set channel [open $target.new w]
 puts $channel [join $text "\n"]
 close $channel
 file rename -force $target.new $target
-puts "port_budgets: [llength $rows] rows for [expr {[llength $tiles] / 3}] instances written to $target"
+puts "port_budgets: [llength $rows] rows for [expr {[llength $tiles] / 3}] instances at [join $grades { and }] written to $target"
 
 # Fail on any budget that the spine breaks
 set broken 0
 foreach row $rows {
-  lassign $row tile group direction timed mode setup_budget setup setup_margin hold_budget hold hold_margin
+  lassign $row folder tile group direction timed mode setup_budget setup setup_margin hold_budget hold hold_margin
   if {$setup_margin < 0} {
-    puts "FAIL port_budgets: $tile $group $direction uses $setup ps at SS against a budget of $setup_budget ps"
+    puts "FAIL port_budgets: $grade($folder) $tile $group $direction uses $setup ps at SS against a budget of $setup_budget ps"
     incr broken
   }
   if {$hold_margin < 0} {
-    puts "FAIL port_budgets: $tile $group $direction holds $hold ps at FF against a budget of $hold_budget ps"
+    puts "FAIL port_budgets: $grade($folder) $tile $group $direction holds $hold ps at FF against a budget of $hold_budget ps"
     incr broken
   }
 }
@@ -304,4 +345,4 @@ if {$broken} {
   puts "FAIL port_budgets: $broken budgets broken"
   exit 1
 }
-puts "port_budgets: every budget met"
+puts "port_budgets: every budget met at [join $grades { and }]"
