@@ -13,10 +13,17 @@ ci-function:
 	signoff run signoff/mxe_tile.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/tile_function
 	signoff run signoff/mxe_cluster.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/cluster_function
 
-# Constraints and taps before routing: the tile's placed DEF, the top's synthesized netlist
-ci-early: place-tile abstract-tile synth-cluster
-	signoff run signoff/mxe_tile.toml -j $(CI_JOBS) --early $(BUILD)/$(TILE)/place.def --out $(SIGNOFF_CI)/tile_early
-	signoff run signoff/mxe_cluster.toml -j $(CI_JOBS) --early $(BUILD)/$(CLUSTER)/synth/synth.v --out $(SIGNOFF_CI)/cluster_early
+# Constraints and taps before routing at each grade: the tile's placed DEF, the top's synthesized netlist
+ci-early: $(GRADES:%=ci-early-%)
+
+# Early runs of one grade: $(1) grade
+define ci_early_rules
+.PHONY: ci-early-$(1)
+ci-early-$(1): place-tile abstract-tile synth-cluster
+	signoff run $$(call signoff_config,$(TILE),$(1)) -j $(CI_JOBS) --early $(BUILD)/$(TILE)/place.def --out $(SIGNOFF_CI)/tile$(call grade_tag,$(1))_early
+	signoff run $$(call signoff_config,$(CLUSTER),$(1)) -j $(CI_JOBS) --early $(BUILD)/$(CLUSTER)/synth/synth.v --out $(SIGNOFF_CI)/cluster$(call grade_tag,$(1))_early
+endef
+$(foreach grade,$(GRADES),$(eval $(call ci_early_rules,$(grade))))
 
 # Own checks that need no routed layout, each with its failing case, and the failing cases of the metal-only change's
 # scripts on small inputs of their own
