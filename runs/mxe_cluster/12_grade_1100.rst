@@ -102,7 +102,7 @@ Setup at SS                        +54.6 ps         +89.3 ps        +25.2 ps
 Hold at FF                         +6.4 ps          +7.1 ps         +7.1 ps
 Cell area                          3,663.0 um2      3,699 um2
 Hold buffers                       899              1,217
-Repeaters                          4,594            3,497
+Repeaters, by spine figures        3,663            3,497
 Power, ``test=workload`` at TT     170.3 mW         171.1 mW        187.6 mW
 Static IR drop                     0.82%            0.82%           0.90%
 =================================  ===============  ==============  ==============

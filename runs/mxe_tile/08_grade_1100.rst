@@ -62,7 +62,7 @@ Hold, worst corner                 +8.6 ps (FF)     +8.8 ps         +8.8 ps
 Synthesized cells                  19,618           19,881
 Cell area                          3,477.2 um2      3,571.5 um2
 Placed utilization                 53.5%            54.2%
-Hold buffers, repeaters            924, 817         987, 860
+Hold buffers, repeater cells       924, 817         987, 860
 Power, ``test=workload`` at TT     41.6 mW          41.8 mW         45.8 mW
 Static IR drop                     0.42%            0.42%           0.46%
 SLVT share                         0%               0%
