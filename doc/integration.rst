@@ -317,7 +317,9 @@ LEF abstract                   outline, pins and obstructions
 Netlist                        final netlist, scan chains stitched, without fill and taps
 SPEF                           extracted parasitics of the final layout, one RC corner that
                                serves all three timing corners
-SDC                            the constraints of each mode (``func``, ``shift``, ``bist``)
+SDC                            the constraints of each mode (``func``, ``shift``, ``bist``) at
+                               each speed grade: ``LEVEL_MODE.sdc`` at 1.0 GHz and
+                               ``LEVEL_1100_MODE.sdc`` at 1.1 GHz
 GDS                            the merged layout with the tiles' layout inside. The SRAM
                                macros are empty cells, since the kit has no drawn view.
 =============================  =============================================================
@@ -328,7 +330,10 @@ Each holds the setup and hold arcs of every port against its clock and the
 clock tree path from each clock pin. They model ``func`` only, so time
 ``shift`` and ``bist`` with the netlist, the SPEF and the SDC of the mode. The
 macros have a typical view only, so their arcs carry a 10% derate at every
-corner, and timing through them is an estimate. The same views exist for the
+corner, and timing through them is an estimate. The views hold no period, so
+both speed grades use the same views, and only the SDC differs: at 1.1 GHz
+the core clock is 909 ps, and the DSP and NoC ports keep their 650 ps and
+450 ps outside the cluster (``doc/plan.rst``, "Speed grades"). The same views exist for the
 tile (``mxe_tile_*``), which the top's own flow uses.
 
 Test

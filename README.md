@@ -107,14 +107,14 @@ pictures. Everything else is built from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and design checks at both levels, the tile's flow through placement with its equivalence check, early sign-off of both levels, the floorplan and scan checks, and the failing cases of the metal-only change's scripts |
+| `make ci` | the test command: bench, mutants and design checks at both levels, the tile's flow through placement on the 1.1 GHz constraints with its equivalence check, early sign-off of all four levels, the floorplan and scan checks, and the failing cases of the metal-only change's scripts |
 | `make bench` | the twelve bench runs of the cluster testbench |
 | `make bench-stop-mutants` | the stop on error run on each of 13 faults planted in the register file, one build each, which must fail on every one |
 | `make rows-sweep` | the GEMM runs against the model at 6, 7 and 8 rows |
-| `make signoff` | every level from RTL to GDS, the sign-off command on each, and the project's own checks; `SIGNOFF_ARGS=--release` for a release |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | every level from RTL to GDS once, the sign-off command on each at both grades (`signoff-tile-1000`, `signoff-tile-1100`, `signoff-cluster-1000`, `signoff-cluster-1100`), and the project's own checks; `SIGNOFF_ARGS=--release` for a release, and `SIGNOFF_GRADE_ARGS` for the 1.1 GHz runs alone |
+| `make handoff` | GDS, LEF, Liberty, netlist and SPEF of both levels in `build/handoff`, shared by the grades, and an SDC set for each grade |
 | `make check-views` | the hand-off views read back: pins and grid in both orientations, the tile's Liberty against its own timing, the top's constraints |
-| `make flat-timing`, `make port-budgets` | flat timing across both levels, and the tile port budget tables in `doc/port_budgets.rst` |
+| `make flat-timing`, `make port-budgets` | flat timing across both levels, and the tile port budget tables in `doc/port_budgets.rst`, each at both grades |
 | `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its failing case |
 | `make metal-eco`, `make check-base-layers` | a metal-only change on a level's final database, and its base layers against the released GDS (`doc/integration.rst`, "Metal-only changes") |
 | `make rc-correlation` | the flow's extraction and timing of each final layout beside the sign-off run's, every mode at SS and FF |
