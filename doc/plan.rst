@@ -1122,6 +1122,14 @@ trip and the tensor latency of 14 cycles stay as above. The grade allows the
 SLVT cells of the kit on at most 28% of the cells of each level. The flow
 uses LVT and RVT, and SLVT only where a path misses after these fixes.
 
+In release 1.4 every class above met the grade without SLVT cells and
+without an RTL change. The sign-off runs of both grades on the same layouts
+read +29.5 ps and +25.2 ps of setup at SS at 1.1 GHz in the tile and at the
+top, on the accumulate stage into the drain registers and on the DSP port's
+paths, and +101.8 ps and +89.3 ps at 1.0 GHz; hold at FF is +8.8 ps and
++7.1 ps at both grades (``runs/release_1_4.rst``). The functional SRAM
+paths keep 203.5 ps at 909 ps on the flow's parasitics (estimate).
+
 Floorplan
 ---------
 

@@ -4,7 +4,8 @@ Releases
 A release is a commit of ``main`` from which ``make signoff
 SIGNOFF_ARGS=--release`` in a clean checkout, with an empty build folder,
 gave SIGNOFF PASS for every level that it builds (``mxe_tile`` and
-``mxe_cluster``, and in release 1.2 also ``mxe_cluster_eco1``) and passed every
+``mxe_cluster``, in release 1.2 also ``mxe_cluster_eco1``, and from release
+1.4 on ``mxe_tile_1100`` and ``mxe_cluster_1100``) and passed every
 project check. A clone carries no tags, so this list is the record: each
 release names its commit, the command that rebuilds it, what changed, its
 verdicts and its known limits, and its run record in ``runs/`` gives the
@@ -14,6 +15,61 @@ To rebuild a release, check out its commit into a new folder and run its
 command there with an empty build folder. The make targets that an entry
 names are those of its commit, and a later commit may have renamed or
 dropped them.
+
+Release 1.4
+-----------
+
+Commit: 16cb5c6. Rebuild: ``make signoff SIGNOFF_ARGS=--release`` in a
+clean checkout of 16cb5c6. Run record: ``runs/release_1_4.rst`` (the commits
+after 16cb5c6 change only records and documents).
+
+Release 1.4 adds the 1.1 GHz speed grade. Both levels are laid out once, at
+909 ps, on the RTL of release 1.3 and at its outlines, and each layout is
+signed off at 1.0 GHz and at 1.1 GHz (``doc/plan.rst``, "Speed grades").
+
+Changes against 1.3:
+
+- The 1.1 GHz grade's levels ``mxe_tile_1100`` and ``mxe_cluster_1100``, with
+  their limits, constraints (``constraints/LEVEL_1100_MODE.sdc``) and
+  sign-off configurations. The flow closes on the 1.1 GHz constraints, and
+  the tile's budget model takes that grade's shares.
+- Synthesis keeps the stream output stage ``mxe_stream_out`` as a module,
+  so that the ready of the DSP and NoC output ports passes one select before
+  each flop (``runs/mxe_cluster/12_grade_1100.rst``).
+- The tile's ECO repairs hold under 12 ps, and the top's ECO pads hold to
+  8 ps. The top's placement repairs ``test_mode``'s net with its case lifted.
+- ``make signoff`` runs four sign-offs on the same layouts, then the
+  project's checks, with flat timing and port budgets at both grades. The
+  hand-off gives one set of layout views and an SDC set for each grade, and
+  ``make check-views`` reads both. CI runs the early sign-off of all four
+  levels.
+- A fold of the array cell's negation into the product's adder tree was
+  tried and dropped (``runs/mxe_tile/08_grade_1100.rst``), so the RTL is
+  that of release 1.3.
+
+Verdicts: SIGNOFF PASS ``mxe_tile``, ``mxe_tile_1100``, ``mxe_cluster``
+and ``mxe_cluster_1100`` with the release bars, every project check passed.
+Setup at SS at 1.0 GHz +101.8 ps in the tile and +89.3 ps at the top, at
+1.1 GHz +29.5 ps and +25.2 ps; hold at FF +8.8 ps and +7.1 ps at both
+grades; flat timing +90.1 ps and +26.0 ps of setup, +6.6 ps of hold. Power
+at TT on the workload 171.1 mW for the cluster at 1.0 GHz (170.3 mW in 1.3)
+and 187.6 mW at 1.1 GHz, estimates. Hold buffers at the top 1,217 (899).
+Cell area 3,571.5 um2 in the tile and 3,699 um2 at the top, on the dies of
+1.3.
+
+Known limits:
+
+- The 1.1 GHz grade keeps +25.2 ps of setup at SS at the top, on the DSP
+  ports' paths inside the cluster.
+- The SRAM macros' clocks are not gated, for the reason given in 1.3.
+- Seven mutants survive the sign-off bench. Own checks catch each
+  (``doc/plan.rst``, "Directed checks").
+- A data output of the cluster may hold a stale word while its valid is
+  low (``doc/interface.rst``, "Clock gating").
+- ``make rc-correlation`` compares the flow with the 1.0 GHz sign-off runs
+  alone.
+- The limits of 1.1 that concern the DRC sample, LVS and the estimates still
+  hold.
 
 Release 1.3
 -----------

@@ -13,66 +13,73 @@ by a mode bit in its command.
 
 ## Targets and results
 
-Release 1.3, commit 9ac03ba (`doc/releases.rst`). It is a full spin of both
-levels: stop on error (`CTRL` bit 1) moves from the metal-only change of
-release 1.2 into the RTL, 51 more clock gates cut the power of registers that
-hold their value, and the top's budget checks credit the clock path that the
-tile pins share with the stations. The figures are those of the release run,
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
-(`runs/release_1_3.rst`). Where the Run column names a make target that `make
+Release 1.4, commit 16cb5c6 (`doc/releases.rst`). It adds the block's 1.1 GHz
+speed grade: one RTL and one layout of each level, closed by the flow at
+909 ps and signed off twice on the same layouts, at the 1.0 GHz grade of the
+specification (`mxe_tile`, `mxe_cluster`) and at the 1.1 GHz grade
+(`mxe_tile_1100`, `mxe_cluster_1100`). `doc/plan.rst`, "Speed grades", gives
+the grade's budgets and the paths that it moved. The figures are those of
+the release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of that commit (`runs/release_1_4.rst`), which builds each level once and
+runs all four sign-offs. Where the Run column names a make target that `make
 signoff` does not run, the figure comes from that target on the same layouts
 (SHA-256 equal) in the build of the recorded runs. Figures that involve the
 SRAM macros rest on their typical-only views and planned power, and are
 estimates. The figures of earlier releases are in the release records that
 `doc/releases.rst` names.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, and at least +25 ps at each level | tile +37.2 ps, top +54.6 ps | release run, both levels |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation, and at least +5 ps at FF | tile +8.6 ps, top +6.4 ps (FF) | release run, both levels |
-| Modes | func, shift (200 MHz), bist | all three timed at SS, TT and FF | release run, both levels |
-| Tensor latency, last operand beat in to first result out | at most 18 cycles | 14 cycles | bench `test=tensor_real`, `test=tensor_complex` in every sign-off run |
-| 64 x 64 x 64 GEMM from loaded scratchpads | at most 2,600 cycles at 8 rows | 2,311 cycles | bench `test=workload` in every sign-off run |
-| March C- over all 24 macros | under 16,000 cycles | 2,571 cycles | bench `test=bist` in every sign-off run |
-| Stop on error (`CTRL` bit 1) | as `doc/interface.rst` specifies, its register on the scan chains | `test=regs +stop_on_error` passes on the RTL and both netlists; 13 of 13 planted faults caught; the register on a top chain | cluster sign-off, `make bench-stop-mutants`, `make check-floorplan-cluster` |
-| Power, cluster, TT, `test=workload`, four tiles included | at most 183 mW | 170.3 mW (190.8 in 1.2), a tile 41.6 mW (estimate) | sign-off `power` at both levels, `make power-breakdown` |
-| Hold buffers at the top | at most 1,300 | 899 (2,006 in 1.2) | `scripts/spine_figures.py` on the final DEF |
-| Cell area | at most 1.2's: tile 3,541.0 um2, top 4,172.8 um2 | tile 3,477.2 um2, top 3,663.0 um2 | sign-off at both levels |
-| Die area | tile at most 9,550 um2, cluster at most 49,800 um2 | 9,405.8 um2, 48,925 um2 | sign-off `goals` at every level |
-| Tile outline | about 1:1.6 | 77.76 x 120.96 um (1:1.56) | `make floorplan-tile`, tile sign-off |
-| Tile utilization (cells, spares and taps over core less macros) | 54%, within 53% to 55% placed | 53.5% placed; sign-off's `utilisation_pct` (macros counted) 69.2% | `make check-floorplan` |
-| Tile pins | all on the spine-side long edge | 499 signal pins on the east edge, M4 and M6 | `make check-floorplan` |
-| Channel between tiles | at most 10 um | 8.64 um | `make check-floorplan-cluster` |
-| Cluster edges | DSP north, NoC south, control and test west | as specified | `make check-floorplan-cluster` |
-| Spine stations | on their data flow | every group between its sources and destinations | `make check-floorplan-cluster` |
-| Spare cells for metal-only changes | about 0.5% to 1% of cell area, spread; tile 22 and top 26 groups | tile 22 groups, 0.76%; top 26 groups, 0.83%; every logic cell within 25 um of a group | `make check-floorplan`, `make check-floorplan-cluster` |
-| Tile port budgets met by the top | every margin 0 or more | least margin +200.9 ps setup, +11.0 ps hold | `make port-budgets` (`doc/port_budgets.rst`) |
-| Routing layers | tile M1 to M6, top M7, M8 and M9 power | as specified | sign-off `routing` at every level |
-| SLVT share | at most 28% at each level | 0% at both | `make check-slvt CHECK_STAGE=final` |
-| Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42% VDD, 0.40% VSS; top 0.82% VDD, 0.81% VSS; 1.24% in all (estimate) | sign-off `ir` at every level |
-| Functional SRAM path setup slack | at least 60 ps | 321.3 ps on the flow's parasitics (estimate) | `make check-sram-slack CHECK_STAGE=final` |
-| Scan chains | at most 450 flops | tile 11 chains of 413 at most; top 20 chains of 342 at most | `make check-floorplan`, `make check-floorplan-cluster`, `make scan-shift` |
-| Flat timing across both levels, every mode at SS and FF | no violation, setup at least +25 ps, hold at least +5 ps | setup +37.2 ps, hold +6.4 ps | `make flat-timing` |
-| Hand-off views read back | every check passes | 17 of 17 | `make handoff check-views` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS `mxe_tile` and `mxe_cluster`, with the release bars | release run, `runs/release_1_3.rst`, figures in `runs/signoff.csv` |
+| Target | Specification | 1.0 GHz | 1.1 GHz | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz with at least +25 ps at each level; 1.1 GHz (909 ps) with at least +10 ps | tile +101.8 ps, top +89.3 ps | tile +29.5 ps, top +25.2 ps | release run, all four levels |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation, and at least +5 ps at FF | tile +8.8 ps, top +7.1 ps (FF) | tile +8.8 ps, top +7.1 ps (FF) | release run, all four levels |
+| Modes | func, shift (200 MHz in both grades), bist | all three timed at SS, TT and FF | all three timed at SS, TT and FF | release run, all four levels |
+| Tensor latency, last operand beat in to first result out | at most 18 cycles | 14 cycles | 14 cycles | bench `test=tensor_real`, `test=tensor_complex` in every sign-off run |
+| 64 x 64 x 64 GEMM from loaded scratchpads | at most 2,600 cycles at 8 rows | 2,311 cycles | 2,311 cycles | bench `test=workload` in every sign-off run |
+| March C- over all 24 macros | under 16,000 cycles | 2,571 cycles | 2,571 cycles | bench `test=bist` in every sign-off run |
+| Stop on error (`CTRL` bit 1) | as `doc/interface.rst` specifies, its register on the scan chains | `test=regs +stop_on_error` passes on the RTL and both netlists; 13 of 13 planted faults caught; the register on a top chain | as at 1.0 GHz | cluster sign-off, `make bench-stop-mutants`, `make check-floorplan-cluster` |
+| Power, cluster, TT, `test=workload`, four tiles included | at most 177 mW at 1.0 GHz and 195 mW at 1.1 GHz, the macros at the grade's power | 171.1 mW (170.3 in 1.3), a tile 41.8 mW (estimate) | 187.6 mW, a tile 45.8 mW (estimate) | sign-off `power` at all four levels |
+| Hold buffers at the top | at most 1,300 | 1,217 (899 in 1.3) | the same layout | `scripts/spine_figures.py` on the final DEF |
+| Cell area | top at most 3,846 um2 (1.3 plus 5%) | tile 3,571.5 um2, top 3,699 um2 | the same layouts | sign-off at all four levels |
+| Die area | tile at most 9,550 um2, cluster at most 49,800 um2, both as in 1.3 | 9,405.8 um2, 48,925 um2 | the same layouts | sign-off `goals` at every level |
+| Tile outline | about 1:1.6 | 77.76 x 120.96 um (1:1.56) | the same layout | `make floorplan-tile`, tile sign-off |
+| Tile utilization (cells, spares and taps over core less macros) | 54%, within 53% to 55% placed | 54.2% placed; sign-off's `utilisation_pct` (macros counted) 70.3% | the same layout | `make check-floorplan` |
+| Tile pins | all on the spine-side long edge | 499 signal pins on the east edge, M4 and M6 | the same layout | `make check-floorplan` |
+| Channel between tiles | at most 10 um | 8.64 um | the same layout | `make check-floorplan-cluster` |
+| Cluster edges | DSP north, NoC south, control and test west | as specified | the same layout | `make check-floorplan-cluster` |
+| Spine stations | on their data flow | every group between its sources and destinations | the same layout | `make check-floorplan-cluster` |
+| Spare cells for metal-only changes | about 0.5% to 1% of cell area, spread; tile 22 and top 26 groups | tile 22 groups, 0.75%; top 26 groups, 0.83%; every logic cell within 25 um of a group | the same layouts | `make check-floorplan`, `make check-floorplan-cluster` |
+| Tile port budgets met by the top | every margin 0 or more | least margin +198.3 ps setup, +6.2 ps hold | least margin +143.7 ps setup, +6.2 ps hold | `make port-budgets` (`doc/port_budgets.rst`) |
+| Routing layers | tile M1 to M6, top M7, M8 and M9 power | as specified | the same layouts | sign-off `routing` at every level |
+| SLVT share | at most 28% at each level | 0% at both; leakage tile 0.94 mW at SS and 0.79 mW at TT, top 0.21 mW and 0.02 mW (estimate) | the same layouts | `make check-slvt CHECK_STAGE=final`, `make leakage`, sign-off `power` |
+| Static IR drop, 0.5% tile and 2.5% top | 3% per rail in all | tile 0.42%, top 0.82% (estimate) | tile 0.46%, top 0.90% (estimate) | sign-off `ir` at every level |
+| Functional SRAM path setup slack | at least 60 ps | bounded by the 1.1 GHz figure, since the check reads the constraints the flow closes on | 203.5 ps on the flow's parasitics (321.3 at 1.0 GHz in 1.3, estimate) | `make check-sram-slack CHECK_STAGE=final` |
+| Scan chains | at most 450 flops | tile 11 chains of 413 at most; top 20 chains of 342 at most | the same layouts | `make check-floorplan`, `make check-floorplan-cluster`, `make scan-shift` |
+| Flat timing across both levels, every mode at SS and FF | no violation, setup at least +25 ps (1.0 GHz) and +10 ps (1.1 GHz), hold at least +5 ps | setup +90.1 ps, hold +6.6 ps | setup +26.0 ps, hold +6.6 ps | `make flat-timing` |
+| Hand-off views read back, with an SDC set for each grade | every check passes | VIEWS_COUNT | | `make handoff check-views` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS `mxe_tile` and `mxe_cluster`, with the release bars | SIGNOFF PASS `mxe_tile_1100` and `mxe_cluster_1100`, with the release bars | release run, `runs/release_1_4.rst`, figures in `runs/signoff.csv` |
 
 ## Status
 
-Release 1.3, commit 9ac03ba. Both levels are laid out again at the 54%
-outline on the RTL of release 1.3, which changes the RTL frozen at commit
-86336c6 for stop on error and the clock gates, each for a reason stated in
-its commit (`doc/plan.rst`, "RTL freeze"). `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout into an empty build folder gave
-SIGNOFF PASS for `mxe_tile` and `mxe_cluster` with the release bars, and every
-project check passed (`runs/release_1_3.rst`). The releases, with their
-commits, changes and known limits, are listed in `doc/releases.rst`. The
-review's findings are listed with the run that covers each in
-`doc/design_review.rst`. A change after a release is made on a copy of the
-sources, or in metal on the spare cells (`doc/integration.rst`, "Metal-only
-changes").
+Release 1.4, commit 16cb5c6. Both levels are laid out once at 909 ps on the
+RTL of release 1.3, and each layout is signed off at 1.0 GHz and at 1.1 GHz.
+No RTL changed: synthesis builds the array's adders for the shorter period,
+and keeps the stream output stage as a module, so that the DSP port's ready
+passes one select before each flop (`runs/mxe_tile/08_grade_1100.rst`,
+`runs/mxe_cluster/12_grade_1100.rst`). `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout into an empty build folder gave SIGNOFF PASS for all
+four levels with the release bars, and every project check passed
+(`runs/release_1_4.rst`). The releases, with their commits, changes and known
+limits, are listed in `doc/releases.rst`. The review's findings are listed
+with the run that covers each in `doc/design_review.rst`. A change after a
+release is made on a copy of the sources, or in metal on the spare cells
+(`doc/integration.rst`, "Metal-only changes").
 
 Open, and not blocking sign-off:
 
+- The 1.1 GHz grade keeps little margin at the top: +25.2 ps of setup at SS,
+  on `dsp_out_ready` into the DSP output register and on `dsp_in_data` into
+  the DSP input register, whose 650 ps outside the cluster leave 259 ps
+  inside at 909 ps.
 - Seven mutants survive the sign-off bench, which is locked: five change only
   the edges of a gated clock, one inverts an address bit of one bank wrapper
   at every access, and one shows only when a LOAD's command field passes a
@@ -83,16 +90,15 @@ Open, and not blocking sign-off:
   macro models count core edges at the clock pin for their test hooks, so
   the change needs a bench change.
 - A data output of the cluster may hold a stale word while its valid is low.
-- The top's hold buffers depend on how the placer groups each stream's
-  stations: the same settings gave 1,200 and 899 on two placements
-  (`runs/mxe_cluster/11_clock_gating.rst`).
+- The top's hold buffers depend on the placement: the same settings gave
+  1,168 and 1,339 on two tiles with equal ports
+  (`runs/mxe_cluster/12_grade_1100.rst`).
+- `make rc-correlation` still compares the flow with the 1.0 GHz sign-off
+  runs alone, and the design descriptions (`designs/*.json`) name the
+  1.0 GHz constraints, which the 1.1 GHz runs note.
 - The spine's stations are placed freely and checked against their data
-  flow. Holding them in bands cost wire, repeaters and hold buffers, because
-  the placer closes a band to all other cells
-  (`runs/mxe_cluster/09_spine_stations.rst`).
-- The spine could be about 31 um wide by its buses and cells, but a trial at
-  31.1 um left routing violations at the east tiles' pin edge, so it stays
-  39.744 um (`doc/plan.rst`, "Spine width").
+  flow (`runs/mxe_cluster/09_spine_stations.rst`). The spine stays
+  39.744 um wide (`doc/plan.rst`, "Spine width").
 - The DRC deck runs on a sample of windows, with the SRAM macros as black
   boxes. LVS traces metal to the cells' pins, since the kit has no LVS deck.
 - Power, IR drop and the SRAM paths are estimates, because the macros have
