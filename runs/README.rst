@@ -301,3 +301,13 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 0
      - 3,699 um2 of cells, 1,217 hold buffers
+   * - ``release_1_4``: release run of 1.4 from a clean checkout,
+       ``--release``, four levels on the same layouts
+     - sign-off, SIGNOFF PASS at all four levels
+     - +101.8, +89.3 at 1.0 GHz; +29.5, +25.2 at 1.1 GHz
+     - 0
+     - +8.8, +7.1
+     - 0
+     - 0
+     - 3,571.5 and 3,699 um2 of cells; layouts equal to the recorded runs
+       by SHA-256

@@ -55,7 +55,7 @@ estimates. The figures of earlier releases are in the release records that
 | Functional SRAM path setup slack | at least 60 ps | bounded by the 1.1 GHz figure, since the check reads the constraints the flow closes on | 203.5 ps on the flow's parasitics (321.3 at 1.0 GHz in 1.3, estimate) | `make check-sram-slack CHECK_STAGE=final` |
 | Scan chains | at most 450 flops | tile 11 chains of 413 at most; top 20 chains of 342 at most | the same layouts | `make check-floorplan`, `make check-floorplan-cluster`, `make scan-shift` |
 | Flat timing across both levels, every mode at SS and FF | no violation, setup at least +25 ps (1.0 GHz) and +10 ps (1.1 GHz), hold at least +5 ps | setup +90.1 ps, hold +6.6 ps | setup +26.0 ps, hold +6.6 ps | `make flat-timing` |
-| Hand-off views read back, with an SDC set for each grade | every check passes | VIEWS_COUNT | | `make handoff check-views` |
+| Hand-off views read back, with an SDC set for each grade | every check passes | 23 of 23, both grades' SDCs | the same views | `make handoff check-views` |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS `mxe_tile` and `mxe_cluster`, with the release bars | SIGNOFF PASS `mxe_tile_1100` and `mxe_cluster_1100`, with the release bars | release run, `runs/release_1_4.rst`, figures in `runs/signoff.csv` |
 
 ## Status
