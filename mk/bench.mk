@@ -9,6 +9,9 @@ BENCH_FAULT := g_bank[0]
 BENCH_RESET_EDGE := 220
 BENCH_RESET_BUSY := g_bank[0].u_bank_r
 
+# The macro models' test hooks reach the enclosing tile's core clock, so every bench that holds a tile builds them
+SRAM_HOOKS_DEFINE := MXE_SRAM_HOOKS
+
 BENCH_RTL = rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
   $(sort $(wildcard rtl/cluster/*.sv)) $(sort $(wildcard sram/*.sv))
 BENCH_TB = model/mxe_model_pkg.sv tb/mxe_tb_pkg.sv $(sort $(wildcard tb/cells/*.sv)) tb/mxe_stream_checker.sv \
@@ -39,7 +42,7 @@ ROWS_SWEEP := 6 7 8
 ROWS_SWEEP_RUNS := workload short_k wrap loadstore
 
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
-  --top-module mxe_cluster_tb
+  --top-module mxe_cluster_tb +define+$(SRAM_HOOKS_DEFINE)
 
 .PHONY: bench bench-build bench-stop-mutants rows-sweep
 
@@ -62,7 +65,7 @@ bench: $(if $(BENCH_SIMULATE),,$(BENCH)/rows_8/mxe_cluster_tb)
 	  log=$(BENCH)/logs/$$(echo $$name | tr -c 'A-Za-z0-9_,=\n' '_').log; \
 	  run_start=$$(date +%s.%N); \
 	  if [ -n "$(BENCH_SIMULATE)" ]; then \
-	    $(BENCH_SIMULATE) $(BENCH_RTL) $(BENCH_TB) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    $(BENCH_SIMULATE) +define+$(SRAM_HOOKS_DEFINE) $(BENCH_RTL) $(BENCH_TB) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  else \
 	    $(BENCH)/rows_8/mxe_cluster_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  fi; \
