@@ -1515,6 +1515,121 @@ VDD and 2.86% on VSS. The 6 um pairs brought it to 1.87% and 2.41%
 (``runs/mxe_cluster/03_placed_tile_views.rst``, estimate). The power and drops
 that sign-off measured are under Measured results.
 
+SRAM macro clocks
+~~~~~~~~~~~~~~~~~
+
+Each macro's Liberty view charges 1.345 pJ at its ``clk`` pin on every rising
+and every falling edge, with no condition on the access, so a macro whose
+clock runs draws 2.69 mW at 1.0 GHz whether it is accessed or not. Its other
+pins charge 0.013 pJ a toggle. In release 1.4 the six macros of a tile drew
+16.14 mW of this clock pin power at 1.0 GHz, 47 mW of the cluster's
+128.6 mW in its macros. From release 1.5 each macro's clock passes its own
+gate only at the macro's accesses.
+
+Gate and enable
+^^^^^^^^^^^^^^^
+
+Each ``mxe_sram_wrap`` holds one gate, ``u_macro_gate``, between the wrapper's
+clock and the macro's ``clk`` pin, 6 in each tile and 24 in the cluster. Its
+enable is ``macro_ce``, the chip enable that the macro itself samples at the
+same edge, taken after the BIST select, so a BIST access opens the gate as a
+functional one does. No other term may close the clock of an access, and the
+gate adds no cycle. As for every functional gate (DR-14), the wrapper's
+synchronized reset is OR-ed into the enable and ``scan_en`` drives the test
+enable.
+
+==============  ======================================================  ==============  =================
+Phase           Enable of ``u_macro_gate``                              Edges at clk    ``ce_in``
+==============  ======================================================  ==============  =================
+Reset           1 (reset term)                                          every edge      0
+Function        ``ce_q``, the registered chip enable                    each access     ``ce_q``
+BIST            ``bist_hit``, the BIST operation for this macro         each operation  ``bist_hit``
+Scan shift      1 (``scan_en``)                                         every edge      follows the chain
+Scan capture    the functional enable, from chain flops                 as in function  as in function
+==============  ======================================================  ==============  =================
+
+In scan shift the macro sees every edge with a chip enable that the shifting
+``ce_q`` and BIST registers give, as it did with an ungated clock, so the
+contents of the macros are not kept across a scan test. The chains control
+the gate's enable, because every register in its cone is a scan flop, but they
+do not observe the gate: its enable and its output reach only the macro. The
+March C- run covers the enable, because each of its operations passes through
+the gate and an operation whose edge is lost leaves a stale read that the
+compare flags. Nothing tests the gate's test pin beyond the shift itself,
+which keeps the macro's ``ce_in`` toggling but whose result no chain sees.
+``make check-clock-gating`` covers all 24 gates in the RTL (see "Gated clock
+check").
+
+Power
+^^^^^
+
+The prediction takes the share of cycles in which each macro's ``ce_in`` was
+high in the workload run of the release 1.4 sign-off of ``mxe_tile``
+(``u_tile_nw``, 3,628 cycles at TT), and adds the 57 cycles of reset at the
+start of the run, in which every gate passes every edge. Each macro's clock
+pin power is then 2.69 pJ times its edges a cycle times the clock frequency.
+The other Liberty figures of the macros (0.77 mW of leakage and 0.01 mW of
+switching a tile) and their planned power of 16 mW a tile do not change.
+
+=============================  ==========  ============  ===========  ===========
+Macro                          ``ce_in``   Edges a       Clock pin    Clock pin
+                               high        cycle         1.0 GHz      1.1 GHz
+=============================  ==========  ============  ===========  ===========
+``g_bank[0].u_bank_a``         63.5%       0.651         1.751 mW     1.926 mW
+``g_bank[1].u_bank_a``         0%          0.016         0.042 mW     0.046 mW
+``g_bank[0].u_bank_b``         35.3%       0.369         0.991 mW     1.090 mW
+``g_bank[1].u_bank_b``         35.3%       0.369         0.991 mW     1.090 mW
+``g_bank[0].u_bank_r``         14.1%       0.157         0.422 mW     0.464 mW
+``g_bank[1].u_bank_r``         14.1%       0.157         0.422 mW     0.464 mW
+Tile                                       1.717         4.619 mW     5.081 mW
+Tile, clock ungated (1.4)                  6             16.140 mW    17.754 mW
+=============================  ==========  ============  ===========  ===========
+
+The gates save 11.52 mW in each tile at 1.0 GHz and 12.67 mW at 1.1 GHz,
+46.1 and 50.7 mW in the cluster. From the cluster's 171.08 and 187.56 mW of
+release 1.4 that predicts 125.0 mW at 1.0 GHz and 136.9 mW at 1.1 GHz,
+against the targets of 135 and 148 mW (estimates, since they rest on the
+abstract macro views and their planned power). The gates' own power is a few
+microwatts each, and the clock tree drives a gate's 2.2 fF clock pin in place
+of the macro's 25 fF. The power that sign-off measured stands under Measured
+results, with each macro's Liberty figure beside this prediction.
+
+Clock tree
+^^^^^^^^^^
+
+The tree builder balances the macro's ``clk`` pin against the flops, so it
+absorbs the gate's delay by placing the gate's clock pin earlier in the tree.
+The other choice, a gate at the leaf with the macro's pin clocked later,
+would cost every macro input its hold margin, since the macro would capture
+later than the flops that launch into it. In release 1.4, 374 of the tile's
+378 macro input pins kept under 30 ps of hold at FF, the least +12.2 ps
+(``g_bank[1].u_bank_r`` ``wd_in[40]``), so a later macro clock would need hold
+buffers on almost every one. The balanced tree was chosen. On the first
+layout of the gated RTL (``runs/mxe_tile/10_macro_clock_gates.rst``, flow
+timing on the 1.1 GHz constraints) it gave these figures:
+
+==================================================  ===================  ===================
+Figure                                              Release 1.4          Gated macro clocks
+==================================================  ===================  ===================
+Clock arrival at the macros' clk pins, SS           189.0 to 197.0 ps    196.0 to 207.5 ps
+Clock arrival at the gates' clock pins, SS                               127.0 to 143.3 ps
+Gate enable setup slack at 909 ps, SS                                    +179.3 ps or more
+Macro input pins under 30 ps of hold, FF            372 of 378           375 of 378
+Least hold at a macro input pin, FF                 +12.4 ps             +12.3 ps
+Hold buffers in the tile                            987                  908
+Placed utilization                                  54.2%                54.3%
+Slew at a macro's clk pin, SS (limit 227 ps)        26.3 to 29.9 ps      26.3 to 28.9 ps
+Least functional SRAM path slack at 909 ps          203.5 ps             215.8 ps
+==================================================  ===================  ===================
+
+The gate's clock pin lies 53 to 77 ps ahead of its macro's pin at SS, which
+the enable pays. The enable is ``ce_q`` or a BIST register through the BIST
+select, one register and two levels of logic, so it keeps more than 179 ps of
+setup at 909 ps. The gate is the kit's ``ICGx2_ASAP7_75t_R``, which drives
+the macro's 25 fF pin alone, a few microns away, well inside the macro view's
+227 ps slew limit. Hold at the macro pins does not move, and neither do the
+functional SRAM paths, which keep far more than the 60 ps they need.
+
 Test
 ----
 
