@@ -350,6 +350,7 @@ cluster clocks only its control, valid and reset registers. The array clock
 of a tile runs while the tile is in reset and from the edge at which a GEMM
 starts in the tile up to its ``op_done``. The clock of the BIST controller
 runs while the core domain is in reset and while a run is pending or running.
+Each SRAM macro's clock runs only at the macro's own accesses, BIST's included.
 Every other gate opens at each edge at which one of its registers loads, and
 ``doc/plan.rst`` ("Clock gates") lists them with their enables. The stations
 that carry the tiles' reset are never gated, so the tiles leave reset three

@@ -1892,3 +1892,10 @@ cell's negation into the product's adder tree was tried for the multiplier
 stage and dropped, since synthesis for 909 ps met that stage without it and
 the fold took the tile's outline past its die
 (``runs/mxe_tile/08_grade_1100.rst``).
+
+Release 1.5 changes the RTL for one reason, the power table of the release
+1.4 sign-off, in which the SRAM macros' clock pins drew 16.14 mW of each
+tile's 41.81 mW in cycles with and without an access. Each ``mxe_sram_wrap``
+gains one clock gate for its macro (see "SRAM macro clocks"), 24 in the
+cluster, and nothing else changes. Tensor latency (14 cycles), the GEMM
+(2,311 cycles) and March C- (2,571 cycles) are unchanged.

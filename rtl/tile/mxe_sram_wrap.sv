@@ -39,6 +39,7 @@ module mxe_sram_wrap #(
   logic [ADDR_BITS-1:0] macro_addr;
   logic [WIDTH-1:0]     macro_wd;
   logic [WIDTH-1:0]     macro_rd;
+  logic                 macro_clk;
 
   logic                 compare_issue;
   logic                 compare_ready;
@@ -76,6 +77,15 @@ module mxe_sram_wrap #(
   assign macro_addr = bist_en ? bist_addr[ADDR_BITS-1:0] : addr_q;
   assign macro_wd   = bist_en ? {WIDTH{bist_data}} : wd_q;
 
+  // Clock the macro only at its own accesses, BIST's included, and at every edge in reset. Nothing else closes the
+  // clock of an access: the enable is the macro's own chip enable after the BIST select.
+  mxe_clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (macro_ce || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (macro_clk)
+  );
+
   // pick the macro by size
   if (WORDS == 128) begin : g_128x64
     fakeram7_128x64 u_macro (
@@ -83,7 +93,7 @@ module mxe_sram_wrap #(
       .addr_in(macro_addr),
       .we_in  (macro_we),
       .wd_in  (macro_wd),
-      .clk    (clk),
+      .clk    (macro_clk),
       .ce_in  (macro_ce)
     );
   end else if (WIDTH == 32) begin : g_256x32
@@ -92,7 +102,7 @@ module mxe_sram_wrap #(
       .addr_in(macro_addr),
       .we_in  (macro_we),
       .wd_in  (macro_wd),
-      .clk    (clk),
+      .clk    (macro_clk),
       .ce_in  (macro_ce)
     );
   end else begin : g_256x64
@@ -101,7 +111,7 @@ module mxe_sram_wrap #(
       .addr_in(macro_addr),
       .we_in  (macro_we),
       .wd_in  (macro_wd),
-      .clk    (clk),
+      .clk    (macro_clk),
       .ce_in  (macro_ce)
     );
   end
