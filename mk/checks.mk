@@ -143,7 +143,7 @@ flat-timing-bad:
 	    scripts/flat_timing --grade $$grade SS func $(CHECKS)/flat_timing/squeezed_$$grade.sdc || exit 1; \
 	done
 
-# Gated clocks of the cluster, counted edge by edge in four states
+# Gated clocks of the cluster and the SRAM macro pins, counted edge by edge in four states
 CLOCK_GATING_FILES = rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
   $(sort $(wildcard rtl/cluster/*.sv)) $(sort $(wildcard sram/*.sv)) $(sort $(wildcard tb/cells/*.sv)) scripts/clock_gating_tb.sv
 CLOCK_GATING_BAD = $(patsubst tests/cases/clock_gate_%.sed,check-clock-gating-bad-%,$(wildcard tests/cases/clock_gate_*.sed))

@@ -60,6 +60,8 @@ module clock_gating_tb;
   localparam int STORE_R0 = 1 << 16;
   localparam int STORE_R1 = 1 << 17;
   localparam int BIST = 1 << 18;
+  localparam int DRAIN_R0 = 1 << 19;
+  localparam int DRAIN_R1 = 1 << 20;
 
   // A gate open for the whole BIST run through its last compare, or at each of its operations
   localparam int BIST_RUN = 1 << 29;
@@ -69,13 +71,35 @@ module clock_gating_tb;
   localparam logic [3:0] NORTH = 4'b0011;
   localparam logic [3:0] SOUTH = 4'b1100;
 
-  localparam int TILE_GATES = 16;
+  localparam int TILE_GATES = 22;
   localparam int TOP_GATES = 37;
   localparam int TOP = 4 * TILE_GATES;
   localparam int GATES = TOP + TOP_GATES;
 
+  // SRAM macros of each tile, whose gates follow the tile's other gates in the table
+  localparam int TILE_MACROS = 6;
+  localparam int FIRST_MACRO_GATE = TILE_GATES - TILE_MACROS;
+  localparam int MACROS = 4 * TILE_MACROS;
+
   typedef enum int {NONE, SOME, EVERY, ANY} expect_t;
   typedef enum int {BY_CONDITION, ALL_OPEN, TILE_RESET, BIST_OPERATIONS, LAST_COMPARE} window_t;
+
+  // Core edges at one macro's clk pin: an idle edge is a pin edge that no access claims, and a predicted one is a core
+  // edge without an access at which reset or scan holds the macro's gate open.
+  typedef struct {
+    int edges;
+    int accesses;
+    int idle;
+    int predicted;
+    int lost;
+    int unknown;
+  } macro_count_t;
+
+  typedef struct {
+    string        name;
+    int           cycles;
+    macro_count_t count;
+  } macro_row_t;
 
   logic                   core_clk = 1'b0;
   logic                   reg_clk = 1'b0;
@@ -107,6 +131,13 @@ module clock_gating_tb;
   int                     gate_conditions [GATES];
   bit                     gate_defined [GATES];
   int                     edges [GATES] = '{default: 0};
+  string                  macro_names [MACROS];
+  bit                     macro_defined [MACROS];
+  wire [MACROS-1:0]       macro_ce_in;
+  wire [MACROS-1:0]       macro_reset_n;
+  int                     pin_edges [MACROS] = '{default: 0};
+  macro_count_t           macro_counts [MACROS];
+  macro_row_t             macro_rows [$];
   int                     core_edges = 0;
   int                     failures = 0;
   int                     windows = 0;
@@ -162,6 +193,18 @@ module clock_gating_tb;
     gate_defined[index] = 1'b1;
   endfunction
 
+  function automatic void define_macro(input int index, input string name);
+    macro_names[index] = name;
+    macro_defined[index] = 1'b1;
+  endfunction
+
+  // Each macro's gate opens at the macro's own accesses: a LOAD or GEMM read of its bank, a drain into it, a STORE
+  // read of it, or a BIST operation.
+  localparam int MACRO_CONDITIONS [TILE_MACROS] = '{
+    LOAD_A0 | READ_A0 | BIST, LOAD_A1 | READ_A1 | BIST, LOAD_B0 | READ_B0 | BIST, LOAD_B1 | READ_B1 | BIST,
+    DRAIN_R0 | STORE_R0 | BIST, DRAIN_R1 | STORE_R1 | BIST
+  };
+
   // count the edges of one gate's clock and enter it in the table
   `define TOP_GATE(index, path, tiles, conditions) \
     always @(posedge dut.path.gated_clk) edges[TOP + index]++; \
@@ -170,6 +213,14 @@ module clock_gating_tb;
   `define TILE_GATE(t, tile, index, path, conditions) \
     always @(posedge dut.tile.path.gated_clk) edges[t * TILE_GATES + index]++; \
     initial define_gate(t * TILE_GATES + index, {tile_names[t], ".", `"path`"}, 1'b1, 4'(1 << t), conditions);
+
+  // count the edges at one macro's clk pin, and give the bench its chip enable and its wrapper's reset
+  `define MACRO(t, tile, index, bank, block) \
+    always @(posedge dut.tile.bank.block.u_macro.clk) pin_edges[t * TILE_MACROS + index]++; \
+    assign macro_ce_in[t * TILE_MACROS + index] = dut.tile.bank.block.u_macro.ce_in; \
+    assign macro_reset_n[t * TILE_MACROS + index] = dut.tile.bank.rst_n; \
+    initial define_macro(t * TILE_MACROS + index, {tile_names[t], ".", `"bank.block.u_macro`"}); \
+    `TILE_GATE(t, tile, FIRST_MACRO_GATE + index, bank.u_macro_gate, MACRO_CONDITIONS[index])
 
   `define TILE(t, tile) \
     `TILE_GATE(t, tile, 0, u_array_gate, ARRAY) \
@@ -187,7 +238,13 @@ module clock_gating_tb;
     `TILE_GATE(t, tile, 12, g_bank[0].u_bank_b.u_read_gate, READ_B0 | BIST) \
     `TILE_GATE(t, tile, 13, g_bank[1].u_bank_b.u_read_gate, READ_B1 | BIST) \
     `TILE_GATE(t, tile, 14, g_bank[0].u_bank_r.u_read_gate, STORE_R0 | BIST) \
-    `TILE_GATE(t, tile, 15, g_bank[1].u_bank_r.u_read_gate, STORE_R1 | BIST)
+    `TILE_GATE(t, tile, 15, g_bank[1].u_bank_r.u_read_gate, STORE_R1 | BIST) \
+    `MACRO(t, tile, 0, g_bank[0].u_bank_a, g_256x64) \
+    `MACRO(t, tile, 1, g_bank[1].u_bank_a, g_256x64) \
+    `MACRO(t, tile, 2, g_bank[0].u_bank_b, g_256x32) \
+    `MACRO(t, tile, 3, g_bank[1].u_bank_b, g_256x32) \
+    `MACRO(t, tile, 4, g_bank[0].u_bank_r, g_128x64) \
+    `MACRO(t, tile, 5, g_bank[1].u_bank_r, g_128x64)
 
   `TILE(0, u_tile_nw)
   `TILE(1, u_tile_ne)
@@ -252,6 +309,52 @@ module clock_gating_tb;
   assign tile_bist_data = {dut.u_tile_se.bist_data, dut.u_tile_sw.bist_data, dut.u_tile_ne.bist_data,
                            dut.u_tile_nw.bist_data};
 
+  // Macro pins
+
+  // Sample each macro's access and its gate's reset and scan terms at the core edge, before any register moves, as the
+  // macro and the gate's latch see them.
+  logic [MACROS-1:0] access_due;
+  logic [MACROS-1:0] open_due;
+  bit                edge_due = 1'b0;
+  int                pin_seen [MACROS] = '{default: 0};
+
+  initial macro_counts = '{default: '{default: 0}};
+
+  always @(posedge core_clk) begin
+    access_due = macro_ce_in;
+    open_due = ~macro_reset_n | {MACROS{scan_en}};
+    edge_due = 1'b1;
+  end
+
+  // Book the core edge just passed, once, at the falling edge after it. Windows open and close at that falling edge
+  // too, so they call this before they read the counts, whichever process runs first.
+  function automatic void book_macro_edge();
+    int pinned;
+    if (!edge_due)
+      return;
+    edge_due = 1'b0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      pinned = pin_edges[macro] - pin_seen[macro];
+      pin_seen[macro] = pin_edges[macro];
+      macro_counts[macro].edges += pinned;
+      if (access_due[macro] === 1'b1) begin
+        macro_counts[macro].accesses++;
+        if (pinned == 0)
+          macro_counts[macro].lost++;
+        else
+          macro_counts[macro].idle += pinned - 1;
+      end else begin
+        macro_counts[macro].idle += pinned;
+        if (access_due[macro] !== 1'b0 || $isunknown(open_due[macro]))
+          macro_counts[macro].unknown++;
+        else if (open_due[macro])
+          macro_counts[macro].predicted++;
+      end
+    end
+  endfunction
+
+  always @(negedge core_clk) book_macro_edge();
+
   // Windows
 
   function automatic void fail(input string name, input string text);
@@ -276,18 +379,69 @@ module clock_gating_tb;
   endfunction
 
   // Windows open and close at a falling edge, so that a gated edge and its core edge fall in the same window.
-  task automatic take(output int core, output int counts [GATES]);
+  task automatic take(output int core, output int counts [GATES], output macro_count_t macros [MACROS]);
+    book_macro_edge();
     core = core_edges;
     counts = edges;
+    macros = macro_counts;
   endtask
 
+  function automatic macro_count_t macro_difference(input macro_count_t later, input macro_count_t earlier);
+    macro_difference.edges = later.edges - earlier.edges;
+    macro_difference.accesses = later.accesses - earlier.accesses;
+    macro_difference.idle = later.idle - earlier.idle;
+    macro_difference.predicted = later.predicted - earlier.predicted;
+    macro_difference.lost = later.lost - earlier.lost;
+    macro_difference.unknown = later.unknown - earlier.unknown;
+  endfunction
+
+  // Check every macro's pin over a window: each access gets its edge, and the idle edges are the predicted ones.
+  function automatic int judge_macros(input string name, input int cycles, input macro_count_t start [MACROS]);
+    macro_count_t count;
+    macro_count_t total;
+    int bad;
+    book_macro_edge();
+    total = '{default: 0};
+    bad = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      count = macro_difference(macro_counts[macro], start[macro]);
+      total.edges += count.edges;
+      total.accesses += count.accesses;
+      total.idle += count.idle;
+      total.predicted += count.predicted;
+      total.lost += count.lost;
+      total.unknown += count.unknown;
+      if (count.lost != 0) begin
+        bad++;
+        $display("FAIL clock_gating %s: %s lost %0d of %0d accesses, with no edge at its clk pin", name,
+                 macro_names[macro], count.lost, count.accesses);
+      end
+      if (count.unknown != 0) begin
+        bad++;
+        $display("FAIL clock_gating %s: %s has ce_in or its gate's reset unknown at %0d core edges", name,
+                 macro_names[macro], count.unknown);
+      end
+      if (count.idle != count.predicted) begin
+        bad++;
+        $display("FAIL clock_gating %s: %s has %0d idle edges at its clk pin, predicted %0d", name, macro_names[macro],
+                 count.idle, count.predicted);
+      end
+    end
+    $display("clock_gating %s: %0d macro pins, %0d edges, %0d accesses, %0d idle edges, predicted %0d, %0d lost",
+             name, MACROS, total.edges, total.accesses, total.idle, total.predicted, total.lost);
+    macro_rows.push_back('{name: name, cycles: cycles, count: total});
+    return bad;
+  endfunction
+
   function automatic void judge(input string name, input window_t kind, input int conditions, input logic [3:0] tiles,
-                                input int core_start, input int start [GATES]);
+                                input int core_start, input int start [GATES],
+                                input macro_count_t macro_start [MACROS]);
     int cycles;
     int count;
     int bad;
     int clocked;
     expect_t wanted;
+    book_macro_edge();
     cycles = core_edges - core_start;
     bad = 0;
     clocked = 0;
@@ -302,6 +456,7 @@ module clock_gating_tb;
                  cycles, wanted == NONE ? "none" : wanted == SOME ? "some" : "every one");
       end
     end
+    bad += judge_macros(name, cycles, macro_start);
     windows++;
     failures += bad;
     if (bad == 0)
@@ -309,19 +464,37 @@ module clock_gating_tb;
                GATES);
   endfunction
 
-  int window_core;
-  int window_start [GATES];
+  int           window_core;
+  int           window_start [GATES];
+  macro_count_t window_macro_start [MACROS];
 
   task automatic open_window(input string name);
     @(negedge core_clk);
     window = name;
-    take(window_core, window_start);
+    take(window_core, window_start, window_macro_start);
   endtask
 
   task automatic close_window(input window_t kind, input int conditions = 0, input logic [3:0] tiles = ALL_TILES);
     @(negedge core_clk);
-    judge(window, kind, conditions, tiles, window_core, window_start);
+    judge(window, kind, conditions, tiles, window_core, window_start, window_macro_start);
   endtask
+
+  function automatic string padded(input string text, input int width);
+    padded = text;
+    while (padded.len() < width)
+      padded = {padded, " "};
+  endfunction
+
+  // print the macro pins of every window, and of the whole run from the reset window on
+  function automatic void report_macros();
+    $display("clock_gating: macro pins by window, idle edges against their prediction");
+    $display("  %s %8s %9s %9s %9s %9s %6s", padded("window", 18), "cycles", "edges", "accesses", "idle", "predicted",
+             "lost");
+    foreach (macro_rows[row])
+      $display("  %s %8d %9d %9d %9d %9d %6d", padded(macro_rows[row].name, 18), macro_rows[row].cycles,
+               macro_rows[row].count.edges, macro_rows[row].count.accesses, macro_rows[row].count.idle,
+               macro_rows[row].count.predicted, macro_rows[row].count.lost);
+  endfunction
 
   task automatic wait_core(input int count);
     repeat (count)
@@ -524,17 +697,18 @@ module clock_gating_tb;
   // Judge the gates carrying the run, first over its operations at the north-west tile, then from the last
   // operation through its compare and the return stations.
   initial begin
-    int core;
-    int start [GATES];
+    int           core;
+    int           start [GATES];
+    macro_count_t macro_start [MACROS];
     wait (operations[0] == 1);
-    take(core, start);
+    take(core, start, macro_start);
     wait (operations[0] == MARCH_OPERATIONS - 1);
-    judge("bist_operations", BIST_OPERATIONS, 0, ALL_TILES, core, start);
+    judge("bist_operations", BIST_OPERATIONS, 0, ALL_TILES, core, start, macro_start);
     wait (operations[0] == MARCH_OPERATIONS);
-    take(core, start);
+    take(core, start, macro_start);
     repeat (LAST_COMPARE_EDGES)
       @(negedge core_clk);
-    judge("bist_last_compare", LAST_COMPARE, 0, ALL_TILES, core, start);
+    judge("bist_last_compare", LAST_COMPARE, 0, ALL_TILES, core, start, macro_start);
     run_judged = 1'b1;
   end
 
@@ -547,22 +721,31 @@ module clock_gating_tb;
   // Sequence
 
   initial begin
-    logic [31:0] value;
-    string       fault;
-    int          released [4];
+    logic [31:0]  value;
+    string        fault;
+    int           released [4];
+    int           run_core;
+    macro_count_t run_macro_start [MACROS];
+    int           run_bad;
 
     @(negedge core_clk);
     for (int gate = 0; gate < GATES; gate++)
       if (!gate_defined[gate])
         $fatal(1, "FAIL clock_gating reset: gate %0d has no entry in the table", gate);
+    for (int macro = 0; macro < MACROS; macro++)
+      if (!macro_defined[macro])
+        $fatal(1, "FAIL clock_gating reset: macro %0d has no entry in the table", macro);
     if (!$value$plusargs("sram_fault=%s", fault) || fault != SRAM_FAULT)
       $fatal(1, "FAIL clock_gating bist: the run needs +sram_fault=%s", SRAM_FAULT);
-    $display("clock_gating: %0d gated clocks, %0d in each tile and %0d in the top", GATES, TILE_GATES, TOP_GATES);
+    $display("clock_gating: %0d gated clocks, %0d in each tile (%0d of them at SRAM macros) and %0d in the top", GATES,
+             TILE_GATES, TILE_MACROS, TOP_GATES);
 
     // check that every gate is open in reset
     $display("clock_gating: resets held");
     wait_core(SETTLE);
     open_window("reset");
+    run_core = window_core;
+    run_macro_start = window_macro_start;
     wait_core(WINDOW / 10);
     close_window(ALL_OPEN);
 
@@ -581,7 +764,7 @@ module clock_gating_tb;
         if (released[t] == 0 && tile_reset_n[t] === 1'b1)
           released[t] = edge_count;
       if (edge_count == TILE_RELEASE_EDGES)
-        judge(window, TILE_RESET, 0, ALL_TILES, window_core, window_start);
+        judge(window, TILE_RESET, 0, ALL_TILES, window_core, window_start, window_macro_start);
     end
     for (int t = 0; t < 4; t++) begin
       if (released[t] == 0)
@@ -660,7 +843,7 @@ module clock_gating_tb;
     push(systolic_command(8, 256, 0, 128));
     retired++;
     wait_retired();
-    close_window(BY_CONDITION, PUSH | COMMAND | ARRAY | DRAIN | READ_A1 | READ_B0);
+    close_window(BY_CONDITION, PUSH | COMMAND | ARRAY | DRAIN | DRAIN_R1 | READ_A1 | READ_B0);
 
     open_window("after_systolic");
     wait_core(WINDOW);
@@ -684,7 +867,7 @@ module clock_gating_tb;
     push(systolic_command(8, 0, 256, 0));
     retired++;
     wait_retired();
-    close_window(BY_CONDITION, PUSH | COMMAND | ARRAY | DRAIN | READ_A0 | READ_B1);
+    close_window(BY_CONDITION, PUSH | COMMAND | ARRAY | DRAIN | DRAIN_R0 | READ_A0 | READ_B1);
 
     open_window("store_r0");
     push(store_command(0, 16));
@@ -723,6 +906,16 @@ module clock_gating_tb;
     close_window(ALL_OPEN);
     @(negedge core_clk);
     scan_en = 1'b0;
+
+    // check the macro pins over the whole run, the edges between windows included
+    wait_core(SETTLE);
+    @(negedge core_clk);
+    run_bad = judge_macros("whole_run", core_edges - run_core, run_macro_start);
+    failures += run_bad;
+    if (run_bad == 0)
+      $display("PASS clock_gating whole_run: %0d core cycles, every macro access clocked and every idle edge predicted",
+               core_edges - run_core);
+    report_macros();
 
     // report
     if (failures > 0)
