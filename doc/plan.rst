@@ -504,6 +504,8 @@ Gate                                               Level  Enable                
 ``g_bank[*].u_bank_b.u_access_gate``               tile   reset, a GEMM issuing from the bank, or a LOAD beat for it  ``scan_en``
 ``g_bank[*].u_bank_r.u_access_gate``               tile   reset, a drain running, or a STORE read of the bank         ``scan_en``
 ``g_bank[*].u_bank_*.u_read_gate``                 tile   reset, or a macro read at the last edge (``read_q``)        ``scan_en``
+``g_bank[*].u_bank_*.u_macro_gate``                tile   reset, or an access of the macro, functional or BIST        ``scan_en``
+                                                          (``macro_ce``)
 ``u_bist_gate``                                    top    reset, or a BIST run pending or running                     ``scan_en``
 ``u_dsp_in.u_data_gate``                           top    reset, or the port's ready offered at this edge             ``scan_en``
 ``u_noc_ld.u_data_gate``                           top    reset, or the port's ready offered at this edge             ``scan_en``
@@ -536,6 +538,7 @@ Gate                               Registers
 ``u_store_gate``                   ``st_data``
 ``u_access_gate``                  ``we_q``, ``addr_q`` and ``wd_q`` of the wrapper
 ``u_read_gate``                    ``rd`` of the wrapper
+``u_macro_gate``                   none, it clocks the wrapper's SRAM macro
 ``u_bist_gate``                    the BIST controller
 ``u_data_gate``                    ``data_q`` of the port unit
 station gates                      ``q`` of the station of the same name (without ``_gate``)
@@ -591,12 +594,14 @@ Gated clock check
 
 An open gate changes no output, so ``make check-clock-gating`` runs its own
 bench (``scripts/clock_gating_tb.sv``) on the RTL in four states and counts
-the edges of all 101 gated clocks, 16 in each tile and 37 in the top. The run
-is cut into windows. A gate must have at least one edge in a window in which
-one of its load conditions from the table above holds, and none in a window in
-which none holds. A gate held open, or opened by another stream, another bank
-or another tile, therefore fails in the same way as one that never opens. In
-reset and with ``scan_en`` at 1 every gate must pass every edge.
+the edges of all 125 gated clocks, 22 in each tile and 37 in the top. Six of
+each tile's gates are the ``u_macro_gate`` of its SRAM wrappers, which clock
+the macros. The run is cut into windows. A gate must have at least one edge in
+a window in which one of its load conditions from the table above holds, and
+none in a window in which none holds. A gate held open, or opened by another
+stream, another bank or another tile, therefore fails in the same way as one
+that never opens. In reset and with ``scan_en`` at 1 every gate must pass
+every edge.
 
 =====================  ============================================  ===========================================================
 Window                 What runs                                     Gates that must have edges
@@ -606,20 +611,20 @@ Window                 What runs                                     Gates that 
                        rises, with no command
 ``idle``               register reads                                none
 ``bist``               a BIST run, from the start write to done      ``u_bist_gate``, the data stations toward the tiles, the
-                                                                     return stations and every bank's read gate
+                                                                     return stations, and every bank's read and macro gates
 ``bist_operations``    from the second to the next-to-last           ``u_bist_gate``, the data stations toward the tiles and the
                        operation at ``u_tile_nw``                    return stations, at every edge
 ``bist_last_compare``  eight edges after the last operation          ``u_bist_gate`` and the return stations, at every edge
                        reaches the tiles
 ``queued``             a LOAD pushed while ``CTRL.hold`` is 1        the queue's two gates
 ``load_a0_b1``         that LOAD into A0 released, then a LOAD       the queue, ``u_noc_ld``, the data and lane stations, and
-                       into B1                                       the access gates of A0 and B1
+                       into B1                                       the access and macro gates of A0 and B1
 ``systolic_a1_b0``     a systolic GEMM from A1 and B0 into R1        the queue, the data stations, the array and drain gates,
-                                                                     the access gates of A1, B0, R0 and R1, and the read gates
-                                                                     of A1 and B0
+                                                                     the access gates of A1, B0, R0 and R1, the read gates of
+                                                                     A1 and B0, and the macro gates of A1, B0 and R1
 ``store_r1``           a STORE of 16 words from R1                   the queue, the data stations, ``u_noc_st``, the FIFO
                                                                      entries, the return stations, the tile's store gate, and
-                                                                     the access and read gates of R1
+                                                                     the access, read and macro gates of R1
 ``load_a1_b0``         a LOAD into A1, then a LOAD into B0           as in ``load_a0_b1``, with A1 and B0
 ``systolic_a0_b1``     a systolic GEMM from A0 and B1 into R0        as in ``systolic_a1_b0``, with A0 and B1
 ``store_r0``           a STORE of 16 words from R0                   as in ``store_r1``, with R0
@@ -641,12 +646,46 @@ every read of B1 in each tile (``+sram_fault=g_bank[1].u_bank_b``), so
 ``BIST_CTRL`` must read done without pass and ``BIST_FAIL`` must read
 0x208208.
 
+The check also watches the ``clk`` pin and the ``ce_in`` of each of the 24
+macros at every core edge, in every window, the BIST windows included, and
+over the whole run from the ``reset`` window on (``whole_run``), which takes
+in the edges between windows too. An access is a core edge at which
+``ce_in`` is 1. It must reach the pin, or the window fails with the access
+counted as lost. A pin edge that no access claims is an idle edge. The bench
+predicts an idle edge at each core edge without an access at which the
+wrapper's reset is low or ``scan_en`` is 1, since the gate then passes every
+edge, and none elsewhere, since the gate opens only at the macro's own
+accesses. A window fails when a macro's idle edges differ from that
+prediction. Each window prints its macro pin edges, accesses and idle edges
+beside the prediction, and the run ends with a table of all windows.
+``make check-clock-gating`` on commit 2563d8e printed these, among others:
+
+==================  ======  =========  ========  ==========  =========  ====
+Window              Cycles  Pin edges  Accesses  Idle edges  Predicted  Lost
+==================  ======  =========  ========  ==========  =========  ====
+``reset``               30        720         0         720        720     0
+``reset_release``        5        120         0         120        120     0
+``idle``               394          0         0           0          0     0
+``bist``             2,640     51,200    51,200           0          0     0
+``load_a0_b1``         189         64        64           0          0     0
+``systolic_a1_b0``     158        128       128           0          0     0
+``store_r1``           118         64        64           0          0     0
+``scan``                30        720         0         720        720     0
+``whole_run``        6,158     53,368    51,712       1,656      1,656     0
+==================  ======  =========  ========  ==========  =========  ====
+
+The whole run has 96 idle edges more than its windows, four for each macro.
+They fall between windows, one in reset before ``reset_release`` opens and
+three with ``scan_en`` at 1 around the ``scan`` window, and each is
+predicted.
+
 ``make check-clock-gating-bad`` plants each fault of ``tests/cases/clock_gate_*.sed``
 into a copy of the RTL and must see the check fail with the line that the
 case names. The cases hold a gate open or shut, open one on another side,
 bank, stream or tile, drop, invert or hold the reset term of an enable, clock
 a reset station through a gate, and freeze the BIST fields down or the fail
-bits up during a run.
+bits up during a run. Four of them spoil the macro gates, as "Directed
+checks" lists.
 
 Directed checks
 ~~~~~~~~~~~~~~~
@@ -718,6 +757,35 @@ inverted output since ``addr_q`` feeds only the macro. The ``slot_last`` case
 changes all four sequencers, while the survivor changes that of
 ``u_tile_nw`` alone. The reset terms are planted in each form that the
 sign-off note allows.
+
+The SRAM macro gates came after release 1.4, and no sign-off run has judged
+their mutants yet. A macro gate held open changes power alone, because the
+macro still sees its chip enable at the same edges. The sign-off's mutant
+analysis may set it aside, or it may survive the bench. ``make
+check-clock-gating`` catches it, and the other faults of the macro gates
+below. Each case spoils the gate in every wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - First failing window
+   * - Macro gate held open, enable tied to 1
+     - ``clock_gate_macro_open``
+     - ``idle``, 394 idle edges at each macro pin, predicted 0
+   * - Reset term dropped from the macro gate's enable
+     - ``clock_gate_macro_reset_dropped``
+     - ``reset``, no idle edge at each macro pin, predicted 30
+   * - Macro gate enabled by ``ce_q`` instead of ``macro_ce``
+     - ``clock_gate_macro_functional_ce``
+     - ``bist_operations``, every BIST access lost
+   * - Test enable of the macro gate tied to 0
+     - ``clock_gate_macro_test_enable_low``
+     - ``scan``, no idle edge at each macro pin, predicted 30
+
+The macro models' own lost-access check also reports each lost BIST access
+of the ``ce_q`` case, one error line per access.
 
 Resets
 ------
