@@ -2,3 +2,7 @@
 
 # Simulate a bench in four states: $(1) file list, $(2) top, $(3) more arguments
 four_state_sim = poppy sim --timescale 1ns/1ps --seed 1 -D $(SRAM_HOOKS_DEFINE) -f $(1) --top $(2) $(3)
+
+# Simulate a bench around netlists, with the kit's cell models and without their timing: $(1) file list, $(2) top,
+# $(3) more arguments
+four_state_netlist_sim = $(call four_state_sim,$(1),$(2),-nospecify $(3))
