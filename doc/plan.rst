@@ -787,6 +787,19 @@ below. Each case spoils the gate in every wrapper.
 The macro models' own lost-access check also reports each lost BIST access
 of the ``ce_q`` case, one error line per access.
 
+The test hooks of the macro models are checked in the same way. ``make
+check-sram-hooks`` passes the bench runs that carry the hooks on the
+unchanged RTL, and then plants one fault for each hook from
+``tests/cases/sram_hook_*``: a March C- operation out of order, an access
+while BIST drains, a reset that meets no write in the bank that
+``+reset_busy`` names, an access in the quiet window after the reset, a stuck
+bit that the BIST must report, and a macro gate enabled one cycle late. Each
+run must print its hook's own line. ``make check-sram-hooks-netlist`` runs
+the same faults with the tile's final netlist in place of its RTL, the late
+gate planted in a copy of the netlist, and ``make check-sram-hooks-bad`` must
+see an equivalent gate enable survive. The tile's run record "Planted faults
+for the SRAM model hooks" gives the line that each fault drew at both levels.
+
 Resets
 ------
 

@@ -1,0 +1,136 @@
+Planted faults for the SRAM model hooks
+=======================================
+
+The macro models in ``sram/`` check their own traffic when they are built
+with ``MXE_SRAM_HOOKS``. Under ``+sram_march`` each model checks one March C-
+run for its order and for a quiet macro while the controller drains. Under
+``+reset_at`` and ``+reset_busy`` it checks that the core reset meets a write
+in flight and that no access follows in the quiet window. Since each macro's
+clock is gated, every model also checks that no enabled access misses an edge
+at its clock pin. ``+sram_fault`` sticks bit 0 of each read of the macros that
+it names, which the BIST must report. This record shows each of these hooks
+failing once on a planted fault, on the RTL and with the tile's final netlist.
+
+Runs
+----
+
+You run the faults with ``make check-sram-hooks`` on the RTL and ``make
+check-sram-hooks-netlist`` with the netlist, both in the four-state simulator
+on the cluster bench. Each first passes the runs that the faults use on the
+unchanged sources, and then plants one fault a run. The RTL is that of commit
+c7b4136, which gates each macro's clock in ``mxe_sram_wrap``. The netlist is
+``build/mxe_tile/final.v`` from ``make final-tile THREADS=4`` on the same RTL,
+22,803 cell instances with SHA-256 ``577695fb5c1bbc33``.
+
+At the cluster level the tile is a hardened block, so the cluster's netlist
+holds no macro gate. The netlist runs therefore take the cluster's RTL with
+this netlist in all four tile instances, the kit's cell models and no cell
+delays.
+
+=================================================================  ==================  ==================
+Run on the unchanged sources                                       RTL                 Netlist
+=================================================================  ==================  ==================
+``+test=bist_fault +sram_fault=g_bank[0] +sram_march``             BENCH PASS, 0.5 s   BENCH PASS, 0.8 s
+``+test=bist``                                                     BENCH PASS, 0.6 s   BENCH PASS, 1.0 s
+``+test=reset_core +reset_at=220 +reset_busy=g_bank[0].u_bank_r``  BENCH PASS, 0.6 s   BENCH PASS, 1.5 s
+=================================================================  ==================  ==================
+
+Faults
+------
+
+Each fault is a case in ``tests/cases``. A ``.sed`` case edits a copy of the
+sources, and a ``.args`` case replaces a plusarg of its run. A fault counts as
+caught only when its run prints the hook's own line, which the case names,
+and the run fails and ends with the bench's verdict. Both levels printed the
+same first line for every fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Where planted
+     - Hook that fired
+     - First line printed
+   * - A March C- operation out of order
+     - ``sram_hook_march_order.sed``, in the BIST controller of the spine at
+       both levels. The first down element writes before it reads.
+     - March C- order, in all 24 macros
+     - ``March C- operation 1280 is w at 255, expected r1 at 255``
+   * - An access in the drain window
+     - ``sram_hook_drain_access.sed``, in the BIST controller at both levels.
+       One more read of address 255 on the fourth edge of the drain.
+     - Drain window, in the 16 A and B macros. The R banks ignore the address.
+     - ``enabled 4 edges after the last March C- operation``
+   * - No write in flight at the reset
+     - ``sram_hook_reset_idle_bank.args``, ``+reset_busy=g_bank[1].u_bank_r``.
+       The GEMM that the reset cuts writes R0, not R1.
+     - Write in flight at the reset, in R1 of each tile
+     - ``no write at edge 226, so the reset after edge 220 met no write in
+       flight``
+   * - An access in the quiet window after the reset
+     - ``sram_hook_reset_late_tiles.sed``, in ``mxe_cluster`` at both levels.
+       The tiles' reset passes one more flop.
+     - Quiet window, in A0, B0 and R0 of each tile
+     - ``enabled at edge 227, 7 edges after the reset fell``
+   * - A stuck bit in a run that expects a clean BIST
+     - ``sram_hook_stuck_bit.args``, ``+sram_fault=g_bank[1].u_bank_b`` added
+       to ``+test=bist``
+     - The stuck bit, which the BIST reports to the bench
+     - ``ERROR cycle 5548: bist: BIST_CTRL reads 00000002, expected done and
+       pass``, then ``BIST_FAIL`` 0x208208
+   * - A macro gate enabled one cycle late
+     - RTL: ``sram_hook_gate_late_rtl.sed``, every wrapper's gate enable from
+       a flop. Netlist: ``sram_hook_gate_late_netlist.sed`` on a copy of
+       ``final.v``, A0's gate enable through a new ``DFFHQNx1`` and
+       ``INVx1`` on the gate's own clock net.
+     - Lost access, in every macro on the RTL and in A0 of each tile on the
+       netlist
+     - ``access enabled at core edge 142 (write at 1) lost: no edge at the
+       macro's clk pin``
+
+The table quotes the text that each model passes to ``$error``, and the
+bench's own line for the stuck bit. Where a model fired, the first line came
+from A0 of ``u_tile_nw`` (``g_bank[0].u_bank_a.g_256x64.u_macro``), except in
+the run that names R1. The R banks print their own line for the March fault,
+``March C- operation 640 is w at 127, expected r1 at 127``. On the RTL the late gate drew 36 lines from all 24 macros, and on the
+netlist 8 lines from A0 alone, two in each tile (edge 142, write at 1, and
+edge 1180, read at 1). Each target ends with a line such as this one:
+
+.. code-block:: text
+
+   PASS sram_hooks netlist: 3 unchanged runs pass, and each of 6 faults draws its hook's line
+
+=======  ==================  ===============  ================
+Level    Unchanged runs      Faults caught    Whole target
+=======  ==================  ===============  ================
+RTL      3 of 3 pass         6 of 6           6 s
+Netlist  3 of 3 pass         6 of 6           11 s
+=======  ==================  ===============  ================
+
+Three of the faults, the read in the drain, R1 named for the reset and the
+tiles' late reset, end with BENCH PASS, so only the hooks see them. On the
+netlist the faults in the spine reach the macros through the tile's input
+registers, BIST select and macro gates, and the late gate is the one fault
+planted in the netlist itself.
+
+``make check-sram-hooks-bad`` plants ``sram_hooks_enable_reordered.sed``,
+which writes each gate enable as ``!rst_n || macro_ce`` and so moves no
+edge. The check failed on it with ``FAIL sram_hooks rtl:
+sram_hooks_enable_reordered survives``, as it must.
+
+Not checked
+-----------
+
+The sign-off bench runs the hooks in Verilator, and these runs use the
+four-state simulator alone, as the project's other own checks do. Cell
+delays were not simulated, and the netlist runs cover one layout.
+
+Two gaps in the hooks showed in runs made by hand on the RTL. A chip enable
+that is unknown in the quiet window passes, since none of the quiet, drain,
+write in flight and lost access checks reports an unknown enable. A run with ``ce_q`` of every
+wrapper reset to ``1'bx`` passed ``test=reset_core`` with no line from any
+hook. A ``+reset_busy`` that names no macro, such as
+``g_bank[0].u_bank_rr``, turns the write in flight check off in every macro,
+and that run passed as well. The March line also gives the element's write
+value for a read, so the read of the first down element shows as ``r1`` where
+March C- reads 0.
