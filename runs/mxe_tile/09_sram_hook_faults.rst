@@ -55,7 +55,7 @@ same first line for every fault.
      - ``sram_hook_march_order.sed``, in the BIST controller of the spine at
        both levels. The first down element writes before it reads.
      - March C- order, in all 24 macros
-     - ``March C- operation 1280 is w at 255, expected r1 at 255``
+     - ``March C- operation 1280 is w at 255, expected r0 at 255``
    * - An access in the drain window
      - ``sram_hook_drain_access.sed``, in the BIST controller at both levels.
        One more read of address 255 on the fourth edge of the drain.
@@ -87,12 +87,17 @@ same first line for every fault.
        netlist
      - ``access enabled at core edge 142 (write at 1) lost: no edge at the
        macro's clk pin``
+   * - An unknown chip enable after the reset (RTL only)
+     - ``sram_hook_enable_unknown_rtl.sed``, every wrapper's ``ce_q`` reset
+       to ``1'bx``
+     - Unknown chip enable, in every macro
+     - ``chip enable unknown at core edge 7``
 
 The table quotes the text that each model passes to ``$error``, and the
 bench's own line for the stuck bit. Where a model fired, the first line came
 from A0 of ``u_tile_nw`` (``g_bank[0].u_bank_a.g_256x64.u_macro``), except in
 the run that names R1. The R banks print their own line for the March fault,
-``March C- operation 640 is w at 127, expected r1 at 127``. On the RTL the late gate drew 36 lines from all 24 macros, and on the
+``March C- operation 640 is w at 127, expected r0 at 127``. On the RTL the late gate drew 36 lines from all 24 macros, and on the
 netlist 8 lines from A0 alone, two in each tile (edge 142, write at 1, and
 edge 1180, read at 1). Each target ends with a line such as this one:
 
@@ -103,7 +108,7 @@ edge 1180, read at 1). Each target ends with a line such as this one:
 =======  ==================  ===============  ================
 Level    Unchanged runs      Faults caught    Whole target
 =======  ==================  ===============  ================
-RTL      3 of 3 pass         6 of 6           6 s
+RTL      3 of 3 pass         7 of 7           6 s
 Netlist  3 of 3 pass         6 of 6           11 s
 =======  ==================  ===============  ================
 
@@ -125,12 +130,16 @@ The sign-off bench runs the hooks in Verilator, and these runs use the
 four-state simulator alone, as the project's other own checks do. Cell
 delays were not simulated, and the netlist runs cover one layout.
 
-Two gaps in the hooks showed in runs made by hand on the RTL. A chip enable
-that is unknown in the quiet window passes, since none of the quiet, drain,
-write in flight and lost access checks reports an unknown enable. A run with ``ce_q`` of every
-wrapper reset to ``1'bx`` passed ``test=reset_core`` with no line from any
-hook. A ``+reset_busy`` that names no macro, such as
-``g_bank[0].u_bank_rr``, turns the write in flight check off in every macro,
-and that run passed as well. The March line also gives the element's write
-value for a read, so the read of the first down element shows as ``r1`` where
-March C- reads 0.
+Runs made by hand on the RTL showed three gaps in the hooks, and two were
+closed after the runs above. A chip enable that was unknown after the reset
+passed, since none of the quiet, drain, write in flight and lost access
+checks reported it: a run with ``ce_q`` of every wrapper reset to ``1'bx``
+passed ``test=reset_core`` with no line from any hook. Each model now reports
+an unknown chip enable at every core edge from the third edge of a reset taken
+with ``scan_en`` low up to the next scan shift, and the seventh case above
+plants that fault on the RTL. The March line gave the element's write value
+for a read, so the read of the first down element showed as ``r1`` where
+March C- reads 0; it now gives the value read. One gap is open. A
+``+reset_busy`` that names no macro, such as ``g_bank[0].u_bank_rr``, turns
+the write in flight check off in every macro, and that run passes. Each model
+sees only its own name, so no model can tell that none matched.
