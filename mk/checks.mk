@@ -14,7 +14,8 @@ include tools/four_state.mk
 checks: check-slvt check-sram-slack check-reset-unknowns check-clock-gating check-directed check-sram-hooks \
   check-sram-hooks-netlist
 checks-bad: check-slvt-bad check-sram-slack-bad check-reset-unknowns-bad flat-timing-bad check-clock-gating-bad \
-  check-directed-bad check-reset-unknowns-netlist-bad check-base-layers-bad check-splice-nets-bad check-sram-hooks-bad
+  check-directed-bad check-reset-unknowns-netlist-bad check-base-layers-bad check-splice-nets-bad check-sram-hooks-bad \
+  check-power-caps-bad
 
 # Floorplan checks on spoiled layouts, beside check-floorplan-bad
 .PHONY: check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-cluster-bad

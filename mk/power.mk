@@ -26,3 +26,44 @@ $(POWER_BAD): power-breakdown-bad-%: tests/cases/power_%.sed
 	echo "scripts/expect_failure \"$$verdict\" scripts/power_breakdown $(POWER_OUT)/bad/$* ..."; \
 	scripts/expect_failure "$$verdict" scripts/power_breakdown $(POWER_OUT)/bad/$* $(POWER_OUT)/bad/$*/breakdown.rst $(TILE)
 	@test ! -e $(POWER_OUT)/bad/$*/breakdown.rst || { echo "power-breakdown-bad: $* wrote a table"; exit 1; }
+
+# Caps on the cluster's sign-off power_mw, RUN=mW: the specification's power targets of release 1.5, at TT on the
+# workload with the four tiles included and the macros at the grade's planned power
+POWER_CAPS := $(CLUSTER)=135 $(CLUSTER)_1100=148
+POWER_CAP_RUNS := tests/cases/cap_runs
+POWER_CAP_BAD = $(patsubst tests/cases/cap_%.sed,check-power-caps-bad-%,$(wildcard tests/cases/cap_*.sed))
+
+.PHONY: check-power-caps check-power-caps-bad check-power-caps-case check-power-caps-bad-no-run \
+  check-power-caps-bad-no-report $(POWER_CAP_BAD)
+check-power-caps:
+	scripts/check_power_caps $(POWER_SIGNOFF) $(POWER_CAPS)
+
+# The case's runs, within their caps, must pass. Each spoiled copy of them must fail: a case spoils the report of the
+# run that it names on its second line, and names on its third the verdict that it must draw.
+check-power-caps-bad: check-power-caps-case $(POWER_CAP_BAD) check-power-caps-bad-no-run check-power-caps-bad-no-report
+
+check-power-caps-case:
+	scripts/check_power_caps $(POWER_CAP_RUNS) $(POWER_CAPS)
+
+$(POWER_CAP_BAD): check-power-caps-bad-%: tests/cases/cap_%.sed
+	@rm -rf $(POWER_OUT)/caps/$* && mkdir -p $(POWER_OUT)/caps && cp -r $(POWER_CAP_RUNS) $(POWER_OUT)/caps/$*
+	@run="$$(sed -n 's/^# Run: //p' $<)"; \
+	[ -f "$(POWER_CAP_RUNS)/$$run/report.json" ] || { echo "check-power-caps-bad: $< names no run of $(POWER_CAP_RUNS)"; exit 1; }; \
+	sed -f $< $(POWER_CAP_RUNS)/$$run/report.json > $(POWER_OUT)/caps/$*/$$run/report.json || exit 1; \
+	! cmp -s $(POWER_CAP_RUNS)/$$run/report.json $(POWER_OUT)/caps/$*/$$run/report.json || { echo "check-power-caps-bad: $< changes nothing"; exit 1; }; \
+	echo "check-power-caps-bad: $* planted in $$run/report.json"
+	@verdict="$$(sed -n 's/^# Expected: //p' $<)"; \
+	[ -n "$$verdict" ] || { echo "check-power-caps-bad: $< names no expected verdict"; exit 1; }; \
+	echo "scripts/expect_failure \"$$verdict\" scripts/check_power_caps $(POWER_OUT)/caps/$* ..."; \
+	scripts/expect_failure "$$verdict" scripts/check_power_caps $(POWER_OUT)/caps/$* $(POWER_CAPS)
+
+# Take away the 1.1 GHz run, then only its report
+check-power-caps-bad-no-run:
+	@rm -rf $(POWER_OUT)/caps/no_run && mkdir -p $(POWER_OUT)/caps && cp -r $(POWER_CAP_RUNS) $(POWER_OUT)/caps/no_run
+	rm -r $(POWER_OUT)/caps/no_run/$(CLUSTER)_1100
+	scripts/expect_failure "FAIL power_cap $(CLUSTER)_1100: no sign-off run" scripts/check_power_caps $(POWER_OUT)/caps/no_run $(POWER_CAPS)
+check-power-caps-bad-no-report:
+	@rm -rf $(POWER_OUT)/caps/no_report && mkdir -p $(POWER_OUT)/caps && cp -r $(POWER_CAP_RUNS) $(POWER_OUT)/caps/no_report
+	rm $(POWER_OUT)/caps/no_report/$(CLUSTER)_1100/report.json
+	scripts/expect_failure "FAIL power_cap $(CLUSTER)_1100: the run .* has no report.json" \
+	  scripts/check_power_caps $(POWER_OUT)/caps/no_report $(POWER_CAPS)

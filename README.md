@@ -113,7 +113,7 @@ pictures. Everything else is built from this checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and design checks at both levels, the tile's flow through placement on the 1.1 GHz constraints with its equivalence check, early sign-off of all four levels, the floorplan and scan checks, and the failing cases of the metal-only change's scripts |
+| `make ci` | the test command: bench, mutants and design checks at both levels, the tile's flow through placement on the 1.1 GHz constraints with its equivalence check, early sign-off of all four levels, the floorplan and scan checks, and the failing cases of the metal-only change's scripts and of the power caps |
 | `make bench` | the twelve bench runs of the cluster testbench |
 | `make bench-stop-mutants` | the stop on error run on each of 13 faults planted in the register file, one build each, which must fail on every one |
 | `make rows-sweep` | the GEMM runs against the model at 6, 7 and 8 rows |
@@ -126,6 +126,7 @@ pictures. Everything else is built from this checkout.
 | `make rc-correlation` | the flow's extraction and timing of each final layout beside the sign-off run's, every mode at SS and FF |
 | `make leakage` | each level's leakage at SS on its final layout (estimate) |
 | `make power-breakdown`, `make power-breakdown-bad` | each level's sign-off power at TT by clock network, clock gates, registers of each unit, logic, repeaters, hold buffers, macros and leakage, in `build/power/breakdown.rst`; `POWER_SIGNOFF` names another sign-off folder, and the failing cases spoil a copy of the tile's power run |
+| `make check-power-caps`, `make check-power-caps-bad` | the cluster's sign-off `power_mw` at both grades against the power targets of release 1.5, from each run's `report.json`; the failing cases spoil copies of two small reports in `tests/cases/cap_runs` |
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes, metal-only changes among them, in
