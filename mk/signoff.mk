@@ -33,7 +33,12 @@ signoff-cluster-$(1): signoff-tile-$(1) signoff-layout-cluster
 endef
 $(foreach grade,$(GRADES),$(eval $(call signoff_grade_rules,$(grade))))
 
+# Checks whose failure lets the other checks run on; make signoff names each that failed at its end
+SIGNOFF_DEFERRED = $(CHECKS)/signoff_deferred_failures
+
 signoff-checks: signoff-cluster
+	@mkdir -p $(CHECKS) && rm -f $(SIGNOFF_DEFERRED)
+	$(MAKE) check-power-caps || echo check-power-caps >> $(SIGNOFF_DEFERRED)
 	$(MAKE) check-floorplan check-floorplan-cluster check-floorplan-bad check-floorplan-cluster-bad
 	$(MAKE) checks CHECK_STAGE=final
 	$(MAKE) check-reset-unknowns-netlist
@@ -42,3 +47,6 @@ signoff-checks: signoff-cluster
 	$(MAKE) port-budgets port-budgets-bad
 	$(MAKE) power-breakdown power-breakdown-bad
 	$(MAKE) bench-stop-mutants
+	@if [ -s $(SIGNOFF_DEFERRED) ]; then \
+	  echo "signoff-checks: $$(paste -sd ' ' $(SIGNOFF_DEFERRED)) failed, and every other check passed"; exit 1; \
+	fi

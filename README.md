@@ -74,6 +74,12 @@ with the run that covers each in `doc/design_review.rst`. A change after a
 release is made on a copy of the sources, or in metal on the spare cells
 (`doc/integration.rst`, "Metal-only changes").
 
+Release 1.5 recovers power. `make check-power-caps` holds the cluster's
+sign-off power at both grades to the release's targets, which the release
+run of 1.4 misses with 171.1 mW at 1.0 GHz and 187.6 mW at 1.1 GHz
+(estimates). `make signoff` runs it first among its checks, goes on with
+every other check when it fails, and fails at the end.
+
 Open, and not blocking sign-off:
 
 - The 1.1 GHz grade keeps little margin at the top: +25.2 ps of setup at SS,
