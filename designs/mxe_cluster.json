@@ -16,7 +16,7 @@
   "model": "model/mxe_model_pkg.sv",
   "macros": ["mxe_tile", "fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/mxe_cluster/setup.tcl", "sdc": ["constraints/mxe_cluster_func.sdc"]},
+  "flow": {"config": "flow/mxe_cluster/setup.tcl", "sdc": ["constraints/mxe_cluster_1100_func.sdc"]},
   "goal": {"figure": "gemm64_cycles_at_8_rows", "claimed": null},
   "lineage": {"kind": "own", "documents": ["A Cross-Domain Matrix Engine for Signal Processing and Deep Neural Net Inference"]}
 }

@@ -16,7 +16,7 @@
   "model": "model/mxe_model_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/mxe_tile/setup.tcl", "sdc": ["constraints/mxe_tile_func.sdc"]},
+  "flow": {"config": "flow/mxe_tile/setup.tcl", "sdc": ["constraints/mxe_tile_1100_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": ["A Cross-Domain Matrix Engine for Signal Processing and Deep Neural Net Inference"]}
 }

@@ -1099,6 +1099,12 @@ other but for the core period. A mode file takes it from ``grade_period``,
 Shift stays at 200 MHz in both grades, and ``reg_clk`` stays at 200 MHz.
 The timing views of the tile hold no period, so both grades share them, and
 the hand-off gives one set of layout views with an SDC set for each grade.
+The design descriptions (``designs/mxe_tile.json``,
+``designs/mxe_cluster.json``) name the 1.1 GHz functional constraints as the
+flow's, since the flow closes on them. Sign-off takes them as its timing mode
+only where a configuration lists no modes, and each configuration lists the
+modes of its own grade, so every run is timed against its own period. The
+1.0 GHz runs note that their main mode does not list the flow's constraints.
 
 A budget scales with the period where it is a share of the cycle, and stays
 in ps where it stands for a delay of a cell or a margin:

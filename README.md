@@ -100,8 +100,7 @@ Open, and not blocking sign-off:
   1,168 and 1,339 on two tiles with equal ports
   (`runs/mxe_cluster/12_grade_1100.rst`).
 - `make rc-correlation` still compares the flow with the 1.0 GHz sign-off
-  runs alone, and the design descriptions (`designs/*.json`) name the
-  1.0 GHz constraints, which the 1.1 GHz runs note.
+  runs alone.
 - The spine's stations are placed freely and checked against their data
   flow (`runs/mxe_cluster/09_spine_stations.rst`). The spine stays
   39.744 um wide (`doc/plan.rst`, "Spine width").
