@@ -15,7 +15,7 @@ checks: check-slvt check-sram-slack check-reset-unknowns check-clock-gating chec
   check-sram-hooks-netlist
 checks-bad: check-slvt-bad check-sram-slack-bad check-reset-unknowns-bad flat-timing-bad check-clock-gating-bad \
   check-directed-bad check-reset-unknowns-netlist-bad check-base-layers-bad check-splice-nets-bad check-sram-hooks-bad \
-  check-power-caps-bad
+  check-power-caps-bad rc-correlation-bad
 
 # Floorplan checks on spoiled layouts, beside check-floorplan-bad
 .PHONY: check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-cluster-bad
@@ -204,21 +204,40 @@ $(DIRECTED_BAD): check-directed-bad-%: tests/cases/directed_%.sed
 	scripts/expect_failure "$$verdict" scripts/check_directed $(CHECKS)/directed/$*/run.log \
 	  $(call four_state_sim,$(CHECKS)/directed/$*/files.f,directed_tb)
 
-# Flow against sign-off: the flow's extraction and timing of the final layout beside the sign-off run's, each mode at SS
-# and FF; RC_SIGNOFF_OUT names the sign-off runs' folder
+# Flow against sign-off: the flow's extraction and timing of the final layout beside the sign-off runs of each grade,
+# each mode at SS and FF; RC_SIGNOFF_OUT names the sign-off runs' folder
 RC_SIGNOFF_OUT ?= $(BUILD)/signoff
-.PHONY: rc-correlation
+RC_GRADES ?= $(GRADES)
+.PHONY: rc-correlation rc-correlation-bad
 rc-correlation: rc-correlation-$(TILE) rc-correlation-$(CLUSTER)
 define rc_correlation_rule
 .PHONY: rc-correlation-$(1)
 rc-correlation-$(1): $(BUILD)/$(1)/final.odb
 	@mkdir -p $(CHECKS)/rc_correlation
 	@$(call layout_env,$(1),slow) FAST_LIB_FILES="$($(1)_LIBS_fast)" RC_SESSION="$(call timing_session,)" \
-	  RC_SIGNOFF=$(RC_SIGNOFF_OUT)/$(1) RC_EXTRACT_ARGS="-context_depth 1" \
+	  RC_SIGNOFF_OUT=$(RC_SIGNOFF_OUT) RC_GRADES="$(RC_GRADES)" RC_EXTRACT_ARGS="-context_depth 1" \
 	  scripts/rc_correlation $(1) $(CHECKS)/rc_correlation/$(1) > $(CHECKS)/rc_correlation/$(1).log 2>&1; \
 	  status=$$$$?; cat $(CHECKS)/rc_correlation/$(1).log; exit $$$$status
 endef
 $(foreach level,$(TILE) $(CLUSTER),$(eval $(call rc_correlation_rule,$(level))))
+
+# The tile's sign-off runs with one worst slack of the 1.1 GHz run spoiled, which must stop the comparison before
+# any session starts
+RC_BAD = $(CHECKS)/rc_correlation/bad
+RC_BAD_CASE := tests/cases/rc_signoff_slack_unparsed.sed
+rc-correlation-bad:
+	@rm -rf $(RC_BAD) && mkdir -p $(RC_BAD)/signoff/$(TILE)_1100
+	ln -s $(abspath $(RC_SIGNOFF_OUT)/$(TILE)) $(RC_BAD)/signoff/$(TILE)
+	ln -s $(abspath $(RC_SIGNOFF_OUT)/$(TILE)_1100/parasitics) $(RC_BAD)/signoff/$(TILE)_1100/parasitics
+	cd $(RC_SIGNOFF_OUT)/$(TILE)_1100 && cp --parents timing/*/*/sta.tsv $(abspath $(RC_BAD))/signoff/$(TILE)_1100/
+	@file="$$(sed -n 's/^# File: //p' $(RC_BAD_CASE))"; \
+	sed -f $(RC_BAD_CASE) $(RC_SIGNOFF_OUT)/$(TILE)_1100/$$file > $(RC_BAD)/signoff/$(TILE)_1100/$$file || exit 1; \
+	! cmp -s $(RC_SIGNOFF_OUT)/$(TILE)_1100/$$file $(RC_BAD)/signoff/$(TILE)_1100/$$file || { echo "rc-correlation-bad: $(RC_BAD_CASE) changes nothing"; exit 1; }; \
+	echo "rc-correlation-bad: $(RC_BAD_CASE) planted in $(TILE)_1100/$$file"
+	@verdict="$$(sed -n 's/^# Expected: //p' $(RC_BAD_CASE))"; \
+	echo "scripts/expect_failure \"$$verdict\" scripts/rc_correlation $(TILE) ..."; \
+	RC_SESSION="$(call timing_session,)" RC_SIGNOFF_OUT=$(RC_BAD)/signoff RC_GRADES="$(RC_GRADES)" \
+	  scripts/expect_failure "$$verdict" scripts/rc_correlation $(TILE) $(RC_BAD)/out
 
 # Leakage power of each level's final layout at SS, an estimate since the macros' views carry planned figures
 .PHONY: leakage

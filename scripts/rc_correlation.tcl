@@ -17,8 +17,9 @@ if {$task eq "extract"} {
   exit 0
 }
 
-# Constrain the mode with the clock tree built
+# Constrain the grade's mode with the clock tree built
 set mode $::env(MODE)
+set grade $::env(RC_GRADE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -53,7 +54,7 @@ foreach line [split $annotation "\n"] {
   }
 }
 if {$loaded > 0} {
-  puts "FAIL rc_correlation: $loaded loaded nets without parasitics in $spef"
+  puts "FAIL rc_correlation: $grade $mode: $loaded loaded nets without parasitics in $spef"
   exit 1
 }
 
@@ -65,11 +66,21 @@ foreach corner $corners {
   set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
   foreach value [list $setup $hold] {
     if {![string is double -strict $value] || abs($value) > 1e6} {
-      puts "FAIL rc_correlation: $mode $corner slack '$value' is no figure"
+      puts "FAIL rc_correlation: $grade $mode $corner slack '$value' is no figure"
       exit 1
     }
   }
-  puts [format "rc_correlation: %s %s %s setup %.1f ps hold %.1f ps" $::env(DESIGN_NAME) $mode $corner $setup $hold]
+  puts [format "rc_correlation: %s %s %s %s setup %.1f ps hold %.1f ps" $::env(DESIGN_NAME) $grade $mode $corner $setup $hold]
   puts $result [format "%s\t%s\t%.2f\t%.2f" $mode $corner $setup $hold]
 }
 close $result
+
+# Keep the worst setup and hold path of each group at each corner
+set paths [open $::env(RC_PATHS) w]
+foreach corner $corners {
+  foreach side {max min} {
+    with_output_to_variable report { report_checks -path_delay $side -corner $corner -group_path_count 1 -fields {slew cap} }
+    puts $paths $report
+  }
+}
+close $paths

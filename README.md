@@ -99,8 +99,6 @@ Open, and not blocking sign-off:
 - The top's hold buffers depend on the placement: the same settings gave
   1,168 and 1,339 on two tiles with equal ports
   (`runs/mxe_cluster/12_grade_1100.rst`).
-- `make rc-correlation` still compares the flow with the 1.0 GHz sign-off
-  runs alone.
 - The spine's stations are placed freely and checked against their data
   flow (`runs/mxe_cluster/09_spine_stations.rst`). The spine stays
   39.744 um wide (`doc/plan.rst`, "Spine width").
@@ -128,7 +126,7 @@ pictures. Everything else is built from this checkout.
 | `make flat-timing`, `make port-budgets` | flat timing across both levels, and the tile port budget tables in `doc/port_budgets.rst`, each at both grades |
 | `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its failing case |
 | `make metal-eco`, `make check-base-layers` | a metal-only change on a level's final database, and its base layers against the released GDS (`doc/integration.rst`, "Metal-only changes") |
-| `make rc-correlation` | the flow's extraction and timing of each final layout beside the sign-off run's, every mode at SS and FF |
+| `make rc-correlation`, `make rc-correlation-bad` | the flow's extraction and timing of each final layout beside the sign-off runs of both grades, every mode at SS and FF, with the worst paths in `build/checks/rc_correlation`; the failing case spoils one slack of a copy of the tile's 1.1 GHz run |
 | `make leakage` | each level's leakage at SS on its final layout (estimate) |
 | `make power-breakdown`, `make power-breakdown-bad` | each level's sign-off power at TT by clock network, clock gates, registers of each unit, logic, repeaters, hold buffers, macros and leakage, in `build/power/breakdown.rst`; `POWER_SIGNOFF` names another sign-off folder, and the failing cases spoil a copy of the tile's power run |
 | `make check-power-caps`, `make check-power-caps-bad` | the cluster's sign-off `power_mw` at both grades against the power targets of release 1.5, from each run's `report.json`; the failing cases spoil copies of two small reports in `tests/cases/cap_runs` |
