@@ -1811,39 +1811,65 @@ The flow's extraction of routed wires reads one layer of surroundings
 (``-context_depth 1``) at the route, ECO and final steps of both levels,
 which brings its capacitance within a few percent of sign-off's.
 ``make rc-correlation`` extracts each level's final layout as the flow does
-and times every mode at SS and FF on it, beside the sign-off run's figures:
+and times every mode at SS and FF on it with the constraints of each speed
+grade, beside the sign-off runs of that grade: ``mxe_tile`` and
+``mxe_cluster`` at 1.0 GHz, ``mxe_tile_1100`` and ``mxe_cluster_1100`` at
+1.1 GHz. Each line of its output names the grade, and ``RC_GRADES=1100``
+narrows it to one grade. ``make rc-correlation-bad`` spoils one worst slack
+of the tile's 1.1 GHz run, which must stop it.
 
-===============  =====  ======  ===========  ===========  ==========  ==========
-Level            Mode   Corner  Setup, flow  Setup,       Hold, flow  Hold,
-                                             sign-off                 sign-off
-===============  =====  ======  ===========  ===========  ==========  ==========
-``mxe_tile``     func   SS      +26.6        +29.7        +16.7       +10.9
-\                func   FF      +183.3       +182.6       +10.2       +7.4
-\                shift  SS      +461.4       +464.6       +16.7       +10.9
-\                shift  FF      +974.3       +976.0       +10.2       +7.4
-``mxe_cluster``  func   SS      +30.7        +37.9        +38.5       +38.2
-\                func   FF      +168.0       +169.0       +13.9       +13.8
-\                shift  SS      +719.9       +720.9       +38.5       +38.2
-\                shift  FF      +861.4       +862.3       +13.9       +13.8
-===============  =====  ======  ===========  ===========  ==========  ==========
+===============  =======  =====  ======  ===========  ===========  ==========  ==========
+Level            Grade    Mode   Corner  Setup, flow  Setup,       Hold, flow  Hold,
+                                                      sign-off                 sign-off
+===============  =======  =====  ======  ===========  ===========  ==========  ==========
+``mxe_tile``     1.0 GHz  func   SS      +100.8       +101.8       +20.2       +14.9
+\                         func   FF      +186.0       +187.3       +12.0       +8.8
+\                         shift  SS      +274.1       +281.3       +20.2       +14.9
+\                         shift  FF      +846.6       +850.1       +12.0       +8.8
+\                1.1 GHz  func   SS      +26.7        +29.5        +20.2       +14.9
+\                         func   FF      +158.7       +160.0       +12.0       +8.8
+\                         shift  SS      +274.1       +281.3       +20.2       +14.9
+\                         shift  FF      +846.6       +850.1       +12.0       +8.8
+``mxe_cluster``  1.0 GHz  func   SS      +85.9        +89.3        +20.8       +22.5
+\                         func   FF      +207.1       +207.7       +8.0        +7.1
+\                         shift  SS      +718.2       +720.2       +20.8       +22.5
+\                         shift  FF      +865.3       +866.0       +8.0        +7.1
+\                1.1 GHz  func   SS      +18.6        +25.2        +20.8       +22.5
+\                         func   FF      +116.1       +116.7       +8.0        +7.1
+\                         shift  SS      +627.2       +629.2       +20.8       +22.5
+\                         shift  FF      +774.3       +775.0       +8.0        +7.1
+===============  =======  =====  ======  ===========  ===========  ==========  ==========
 
-Slacks in ps; ``bist`` gives the same figures as ``func`` at both levels. The
-flow's wire capacitance is 24.88 pF on the tile against sign-off's 24.13 pF
-(+3.1%) and 44.09 pF on the top against 43.62 pF (+1.1%); the resistance
-agrees within 0.1%. The figures are those of ``make rc-correlation`` on the
-layouts of release 1.1 and their sign-off runs (``runs/release_1_1.rst``).
+Slacks in ps; ``bist`` gives the same figures as ``func`` at both levels and
+both grades. The flow's wire capacitance is 26.07 pF on the tile against
+sign-off's 25.31 pF (+3.0%) and 42.12 pF on the top against 41.67 pF (+1.1%),
+and the resistance agrees within 0.1%. Both grades' runs extract the same
+wires, since they read the same layouts. The figures are those of ``make
+rc-correlation`` on the final layouts of release 1.4, whose DEFs have the
+SHA-256 of the release record ("Release 1.4", "Layouts and views"), and on
+the four sign-off runs of its release build.
 
 The remaining differences come from the timers more than from the wires.
-The top's setup at SS, 7.2 ps lower in the flow, is on ``dsp_out_ready``
-into the DSP output register, whose cells the flow's timer delays more than
-sign-off's on the same parasitics, as it does an ``OA332x1`` arc of 57.8 ps
-against 48.5 ps (``tools/README.rst``, "Flat timing"). The tile's hold at SS,
-5.8 ps higher in the flow, is on a command input into its port register
-(``op_cmd[57]``): the flow's session counts the macros' clock pins among the
-registers whose mean arrival the port budgets count from, so it takes
-another reference register than sign-off (``tools/README.rst``, "Hand-off
-SDCs"). Neither moves the repair: the flow met both by more than these
-differences.
+Port delays count from the clock arrival at a reference register near the
+mean, and the flow's session takes another reference register than
+sign-off, as ``tools/README.rst``, "Hand-off SDCs", describes for the
+hand-off. At the top the flow's reference clock arrives 262.3 ps after the
+edge at SS, against 292.3 ps at sign-off's, so the flow's worst 1.1 GHz
+path is the DSP output register to ``dsp_out_data[27]`` at +18.6 ps, which
+sign-off times at +51.4 ps. Sign-off's worst paths, from ``dsp_out_ready``
+into the DSP output register at +25.2 ps, read +28.0 ps or more in the flow. The tile's hold
+at SS, 5.3 ps higher in the flow, is on ``tin_data[63]`` into its port
+register, whose input delay starts 5.1 ps later in the flow. The tile's
+shift setup at SS, 7.2 ps lower in the flow, is on ``scan_en`` into the
+array's clock gate, 2.5 ps of it from the reference arrival and 4.5 ps from
+the buffer tree of ``scan_en``, whose nets carry more capacitance in the
+flow. Where the
+flow reads less slack than sign-off it repairs more than it needs to. Where
+it reads more, on the tile's hold, sign-off still finds +8.8 ps at FF
+against the bar of +5 ps. The flow's paths named here are in the reports
+that ``make rc-correlation`` writes beside its table
+(``build/checks/rc_correlation/LEVEL/GRADE.MODE.paths.rpt``), and sign-off's
+in the timing reports of its runs.
 
 Stop on error
 -------------
