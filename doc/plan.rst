@@ -713,7 +713,9 @@ STORE of R0 must give the model's 32 result words in every tile. The run
 fails on its own if the LOAD's field never reaches ``u_tile_nw`` during the
 GEMM.
 
-The survivors of the release 1.3 sign-off runs are caught as follows.
+The survivors of the sign-off runs of release 1.5 are caught as follows. The
+macro gate added one mutant site to the tile, so its numbers are those of
+release 1.3 plus one, and the top's are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -722,11 +724,11 @@ The survivors of the release 1.3 sign-off runs are caught as follows.
      - Level
      - Case
      - First failing window
-   * - ``addr_q[2]`` of B1's wrapper inverted (12)
+   * - ``addr_q[2]`` of B1's wrapper inverted (13)
      - tile
      - ``directed_b1_address_bit2``
      - ``address_map``, B1 writes word 256 at macro address 4
-   * - ``array_busy`` set instead of cleared at the end of a GEMM (17)
+   * - ``array_busy`` set instead of cleared at the end of a GEMM (18)
      - tile
      - ``clock_gate_busy_kept``
      - ``after_systolic``, array gates running
@@ -734,6 +736,10 @@ The survivors of the release 1.3 sign-off runs are caught as follows.
      - tile
      - ``clock_gate_busy_in_enable``
      - ``idle``, array gates running
+   * - Reset term of R0's macro gate held at 1, the gate open (94)
+     - tile
+     - ``clock_gate_macro_open``
+     - ``idle``, 394 idle edges at each macro pin, predicted 0
    * - ``slot_last`` loaded from the command input except at a GEMM's start (95)
      - top
      - ``directed_slot_last_from_command``
@@ -758,10 +764,10 @@ changes all four sequencers, while the survivor changes that of
 ``u_tile_nw`` alone. The reset terms are planted in each form that the
 sign-off note allows.
 
-The SRAM macro gates came after release 1.4, and no sign-off run has judged
-their mutants yet. A macro gate held open changes power alone, because the
-macro still sees its chip enable at the same edges. The sign-off's mutant
-analysis may set it aside, or it may survive the bench. ``make
+A macro gate held open changes power alone, because the macro still sees its
+chip enable at the same edges. The sign-off's mutant analysis may set such a
+mutant aside, or it may survive the bench, as mutant 94 did in the tile's
+sign-off of release 1.5. ``make
 check-clock-gating`` catches it, and the other faults of the macro gates
 below. Each case spoils the gate in every wrapper.
 
