@@ -26,6 +26,11 @@ write_spef [stage_file route spef]
 foreach corner {slow fast} {
   read_spef -corner $corner [stage_file route spef]
 }
+
+# Read the constraints again over the extracted wires, so that the port delays take their reference register from the
+# same arrivals as sign-off. Read before the wires, the mean arrival named another register, and the repair left the
+# DSP input ports with +2.4 ps of hold at FF in sign-off against +8 ps here.
+read_built_constraints {}
 report_timing_summary eco_before
 set setup_before [sta::worst_slack -max]
 

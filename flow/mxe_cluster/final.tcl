@@ -17,6 +17,9 @@ write_spef [stage_file final spef]
 foreach corner {slow fast} {
   read_spef -corner $corner [stage_file final spef]
 }
+
+# Read the constraints again, so that the port delays take their reference register from the extracted wires
+read_built_constraints {}
 report_timing_summary final
 set corners [report_file final_corners.rpt]
 file delete $corners
