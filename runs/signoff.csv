@@ -5,40 +5,40 @@ mxe_cluster,bench_gemm64_end_ns,3529
 mxe_cluster,bench_gemm64_start_ns,1218
 mxe_cluster,bench_rows,8
 mxe_cluster,bench_tensor_latency_cycles,14
-mxe_cluster,cell_area_um2,3699
+mxe_cluster,cell_area_um2,3740.41
 mxe_cluster,core_area_um2,48819.9
 mxe_cluster,die_area_um2,48925.3
 mxe_cluster,excepted_endpoints,466
 mxe_cluster,exceptions,15
 mxe_cluster,gemm64_cycles_at_8_rows,2311
-mxe_cluster,hold_slack_ns,0.007099
+mxe_cluster,hold_slack_ns,0.007117
 mxe_cluster,max_delays_ns,1
 mxe_cluster,period_ns,1
-mxe_cluster,power_mw,171.084
-mxe_cluster,setup_slack_ns,0.089302
-mxe_cluster,synth_cells,14978
+mxe_cluster,power_mw,124.164
+mxe_cluster,setup_slack_ns,0.107555
+mxe_cluster,synth_cells,14937
 mxe_cluster,timed_endpoints,44528
-mxe_cluster,wire_length_um,272459
+mxe_cluster,wire_length_um,272823
 mxe_cluster_1100,bench_bist_cycles,2571
 mxe_cluster_1100,bench_gemm64_cycles,2311
 mxe_cluster_1100,bench_gemm64_end_ns,3529
 mxe_cluster_1100,bench_gemm64_start_ns,1218
 mxe_cluster_1100,bench_rows,8
 mxe_cluster_1100,bench_tensor_latency_cycles,14
-mxe_cluster_1100,cell_area_um2,3699
+mxe_cluster_1100,cell_area_um2,3740.41
 mxe_cluster_1100,core_area_um2,48819.9
 mxe_cluster_1100,die_area_um2,48925.3
 mxe_cluster_1100,excepted_endpoints,466
 mxe_cluster_1100,exceptions,15
 mxe_cluster_1100,gemm64_cycles_at_8_rows,2311
-mxe_cluster_1100,hold_slack_ns,0.007099
+mxe_cluster_1100,hold_slack_ns,0.007117
 mxe_cluster_1100,max_delays_ns,0.909
 mxe_cluster_1100,period_ns,0.909
-mxe_cluster_1100,power_mw,187.559
-mxe_cluster_1100,setup_slack_ns,0.025234
-mxe_cluster_1100,synth_cells,14978
+mxe_cluster_1100,power_mw,135.883
+mxe_cluster_1100,setup_slack_ns,0.023899
+mxe_cluster_1100,synth_cells,14937
 mxe_cluster_1100,timed_endpoints,44528
-mxe_cluster_1100,wire_length_um,272459
+mxe_cluster_1100,wire_length_um,272823
 mxe_cluster_eco1,bench_bist_cycles,2571
 mxe_cluster_eco1,bench_gemm64_cycles,2311
 mxe_cluster_eco1,bench_gemm64_end_ns,3529
@@ -65,33 +65,33 @@ mxe_tile,bench_gemm64_end_ns,3529
 mxe_tile,bench_gemm64_start_ns,1218
 mxe_tile,bench_rows,8
 mxe_tile,bench_tensor_latency_cycles,14
-mxe_tile,cell_area_um2,3571.47
+mxe_tile,cell_area_um2,3536.44
 mxe_tile,core_area_um2,9192.4
 mxe_tile,die_area_um2,9405.85
 mxe_tile,excepted_endpoints,0
 mxe_tile,exceptions,4
-mxe_tile,hold_slack_ns,0.008774
+mxe_tile,hold_slack_ns,0.011038
 mxe_tile,period_ns,1
-mxe_tile,power_mw,41.8108
-mxe_tile,setup_slack_ns,0.101827
-mxe_tile,synth_cells,19881
-mxe_tile,timed_endpoints,29032
-mxe_tile,wire_length_um,158032
+mxe_tile,power_mw,30.0779
+mxe_tile,setup_slack_ns,0.083051
+mxe_tile,synth_cells,20022
+mxe_tile,timed_endpoints,29056
+mxe_tile,wire_length_um,156856
 mxe_tile_1100,bench_bist_cycles,2571
 mxe_tile_1100,bench_gemm64_cycles,2311
 mxe_tile_1100,bench_gemm64_end_ns,3529
 mxe_tile_1100,bench_gemm64_start_ns,1218
 mxe_tile_1100,bench_rows,8
 mxe_tile_1100,bench_tensor_latency_cycles,14
-mxe_tile_1100,cell_area_um2,3571.47
+mxe_tile_1100,cell_area_um2,3536.44
 mxe_tile_1100,core_area_um2,9192.4
 mxe_tile_1100,die_area_um2,9405.85
 mxe_tile_1100,excepted_endpoints,0
 mxe_tile_1100,exceptions,4
-mxe_tile_1100,hold_slack_ns,0.008774
+mxe_tile_1100,hold_slack_ns,0.011038
 mxe_tile_1100,period_ns,0.909
-mxe_tile_1100,power_mw,45.8358
-mxe_tile_1100,setup_slack_ns,0.029488
-mxe_tile_1100,synth_cells,19881
-mxe_tile_1100,timed_endpoints,29032
-mxe_tile_1100,wire_length_um,158032
+mxe_tile_1100,power_mw,32.9136
+mxe_tile_1100,setup_slack_ns,0.03938
+mxe_tile_1100,synth_cells,20022
+mxe_tile_1100,timed_endpoints,29056
+mxe_tile_1100,wire_length_um,156856
