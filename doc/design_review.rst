@@ -7,7 +7,8 @@ that they could show. A second review added DR-12 to DR-14, a review of
 the laid-out design DR-15 to DR-20, the review of release 1.0 DR-21 to
 DR-25, the review of release 1.1 and of its change DR-26 and DR-27, and the
 review of the recovery spin of release 1.3 DR-28 to DR-33, and the review of the
-1.1 GHz grade of release 1.4 DR-34 to DR-39. Each row gives the failing case, the fix
+1.1 GHz grade of release 1.4 DR-34 to DR-39, and the review of the power
+recovery of release 1.5 DR-40 to DR-44. Each row gives the failing case, the fix
 that the specification now carries, and the bench run or flow run that covers
 it. A run is named by its bench plusargs (``test=...``) or by its make target.
 The Status column says whether that run has been made and what it gave. Tile
@@ -19,7 +20,8 @@ recorded in ``runs/mxe_tile/06_outline_signoff.rst`` and
 they are the runs of release 1.1 (``runs/release_1_1.rst``), and for DR-26 and
 DR-27 those of release 1.2 (``runs/release_1_2.rst``), and for DR-28 to
 DR-33 those of release 1.3 (``runs/release_1_3.rst``), and for DR-34 to DR-39
-those of release 1.4 (``runs/release_1_4.rst``). The run
+those of release 1.4 (``runs/release_1_4.rst``), and for DR-40 to DR-44 those
+of release 1.5 (``runs/release_1_5.rst``). The run
 records in ``runs/`` have the figures.
 
 .. list-table::
@@ -530,3 +532,77 @@ records in ``runs/`` have the figures.
        estimate, with a 20% margin.
      - Sign-off ``electrical`` of both top configurations
      - Passed.
+   * - DR-40
+     - serious
+     - The macro models' hooks must count the ungated core clock, but a
+       model may carry only the LEF's pins, since sign-off's ``macros``
+       check compares them and a seventh clock port would stay unconnected
+       in the tile's netlist. A reference to the bench's clock would break
+       the project's own benches that compile the models.
+     - The models keep the LEF's pins and reach ``core_clk``,
+       ``core_rst_n`` and ``scan_en`` by an upward reference to the
+       enclosing ``mxe_tile``. The ``macros`` check builds a model alone,
+       where no reference can resolve, and the cluster's mutant check
+       flattens the tiles into ``mxe_cluster``, so the hooks are built under
+       ``MXE_SRAM_HOOKS`` and ``MXE_SRAM_HOOKS_SCOPE`` names the cluster in
+       its sign-off bench. A lost access and an unknown chip enable after a
+       reset are errors of their own.
+     - Sign-off ``macros``, ``bench``, ``gatesim`` and ``mutants`` at all
+       four levels; ``make check-sram-hooks`` and ``make
+       check-sram-hooks-netlist`` (``runs/mxe_tile/09_sram_hook_faults.rst``)
+     - Passed (``runs/release_1_5.rst``).
+   * - DR-41
+     - serious
+     - An enable of the macro's access alone passes no edge in reset, since
+       the wrapper's enable registers reset to 0. That breaks the rule that
+       every gated clock passes every edge in reset and with ``scan_en`` at
+       1 (DR-14), and the reset windows of ``make check-clock-gating``.
+     - Each macro gate ORs in the wrapper's synchronized reset and takes
+       ``scan_en`` as its test enable, as the other gates do. The reset's
+       57 of 3,628 workload cycles are in the power prediction
+       (``doc/plan.rst``, "SRAM macro clocks").
+     - ``make check-clock-gating``, windows ``reset``, ``reset_release`` and
+       ``scan`` over the 24 macro gates, and its cases
+       ``clock_gate_macro_reset_dropped`` and
+       ``clock_gate_macro_test_enable_low``
+     - Passed (``runs/release_1_5.rst``).
+   * - DR-42
+     - serious
+     - In 1.4, 374 of the tile's 378 macro input pins kept under 30 ps of
+       hold at FF (least +12.2 ps). If the gate's delay made the macros
+       capture later, almost every pin would need hold buffers, which might
+       not fit under 55% utilization. If the tree absorbs it, the gate's
+       clock pin sits ahead of the macros and the enable pays for it.
+     - The tree absorbs the gate's delay. ``doc/plan.rst``, "SRAM macro
+       clocks", gives the hold at the macro pins, the tile's hold buffers,
+       the enable's setup at 909 ps and the slew at the macro's clock pin.
+     - Sign-off ``slack`` and ``electrical`` of ``mxe_tile`` and
+       ``mxe_tile_1100``; ``make check-sram-slack``; ``make
+       check-floorplan``; ``runs/mxe_tile/10_macro_clock_gates.rst``
+     - Passed (``runs/release_1_5.rst``).
+   * - DR-43
+     - serious
+     - The cluster's power caps of 135 and 148 mW are not in the locked
+       limits, so nothing in ``make signoff`` measured them, and an open cap
+       had no way through a release run that allows nothing open.
+     - ``make check-power-caps`` reads sign-off's ``power_mw`` of
+       ``mxe_cluster`` and ``mxe_cluster_1100`` against the caps, and fails
+       on a figure above its cap or a report that can't be read. ``make
+       signoff`` runs it right after the sign-off runs, runs every other
+       check when it fails, and then fails.
+     - ``make check-power-caps`` and ``make check-power-caps-bad`` in the
+       release run of 1.5 and in CI
+     - Passed (``runs/release_1_5.rst``).
+   * - DR-44
+     - minor
+     - The power figures give 47.1 of the macros' 128.6 mW as idle clock
+       energy, not half. A held-open macro gate may be set aside by the
+       sign-off's mutant analysis rather than survive, and at the cluster
+       level the tile is simulated from its RTL, so the cluster's netlist
+       holds no macro gate.
+     - The plan gives the figures. ``make check-clock-gating`` catches a
+       held-open gate either way, and the hook faults run on the RTL and on
+       the tile's netlist.
+     - ``make check-clock-gating`` (case ``clock_gate_macro_open``); ``make
+       check-sram-hooks-netlist``
+     - Passed (``runs/release_1_5.rst``).

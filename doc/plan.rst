@@ -1903,52 +1903,56 @@ change in a copy of the RTL, and that run must catch each.
 Measured results
 ----------------
 
-The figures are those of the whole sign-off runs of release 1.3, which gave
-SIGNOFF PASS for the tile and then for the top on the tile's GDS and views,
-and which the release run reproduced from a clean checkout
-(``runs/release_1_3.rst``). Both runs wrote their figures to
-``runs/signoff.csv``. Slacks are at the slow corner for setup and at the worst
-corner for hold. The figures of earlier releases are in the release records
-that ``doc/releases.rst`` names.
+The figures are those of the release run of 1.5, which gave SIGNOFF PASS for
+the tile and the top at both grades on the same layouts
+(``runs/release_1_5.rst``), at the 1.0 GHz grade unless a row says
+otherwise. The recorded runs of the same layouts wrote them to
+``runs/signoff.csv``. Slacks are at the slow corner for setup and at the
+worst corner for hold. The figures of earlier releases are in the release
+records that ``doc/releases.rst`` names.
 
 =========================================  ============================  ============================
 Figure                                     ``mxe_tile``                  ``mxe_cluster``
 =========================================  ============================  ============================
 Outline                                    77.76 x 120.96 um             195.264 x 250.56 um
 Die area (goal)                            9,405.8 um2 (9,550)           48,925 um2 (49,800)
-Cell area                                  3,477.2 um2                   3,663.0 um2
-Setup WNS, ``func`` and ``bist``           +37.2 ps                      +54.6 ps
-Hold, every mode                           +8.6 ps (FF)                  +6.4 ps (FF)
+Cell area                                  3,536.4 um2                   3,740.4 um2
+Setup WNS, ``func`` and ``bist``           +83.1 ps, +39.4 ps at         +107.6 ps, +23.9 ps at
+                                           1.1 GHz                       1.1 GHz
+Hold, every mode                           +11.0 ps (FF)                 +7.1 ps (FF)
 TNS, every mode and corner                 0                             0
-Clock latency and skew (SS)                186 ps, 16.6 ps               292 ps, 26.6 ps
-Port registers from the mean arrival       6.9 ps at most                7.3 ps at most
-Clock gates                                16                            37
-Hold buffers                               924                           899
-SRAM path setup slack, ``func``            321.3 ps at least (estimate)
-Static IR drop, VDD and VSS (limit)        0.42%, 0.40% (0.5%),          0.82%, 0.81% (2.5%),
+Mean clock arrival (SS)                    191 ps                        303 ps
+Port registers from the mean arrival       6.9 ps at most                11.8 ps at most
+Clock gates                                22, 6 of them at the macros   37
+Hold buffers                               908                           1,124
+SRAM path setup slack, ``func``            215.8 ps at least at 909 ps
+                                           (estimate)
+Static IR drop, VDD and VSS (limit)        0.26%, 0.27% (0.5%),          0.59%, 0.59% (2.5%),
                                            estimate                      estimate
-Power, ``test=workload`` at TT             41.6 mW, 32.9 mW of it in     170.3 mW with the four
+Power, ``test=workload`` at TT             30.1 mW, 21.4 mW of it in     124.2 mW with the four
                                            the macros (estimate)         tiles (estimate)
-Leakage at SS, own cells and macros        0.94 mW (estimate)            0.20 mW, tiles aside
-Spare cells                                22 groups, 0.76%              26 groups, 0.83%
-Routed wire                                153,433 um                    277,561 um
+Power at 1.1 GHz                           32.9 mW (estimate)            135.9 mW (estimate)
+Leakage at SS, own cells and macros        0.94 mW (estimate)            0.22 mW, tiles aside
+Spare cells                                22 groups, 0.75%              26 groups, 0.83%
+Routed wire                                156,856 um                    272,823 um
 Router violations                          0                             0
 DRC, LVS                                   pass, macros as black boxes   pass, tiles traced to pins
-Mutants caught, all and control            28 of 30, 19 of 20            29 of 30, 17 of 20
+Mutants caught, all and control            28 of 30, 18 of 20            29 of 30, 17 of 20
 =========================================  ============================  ============================
 
 The macros' power is what their Liberty files and the figures planned above
 give, so power and IR drop are estimates, and so are the paths through the
-macros. The top takes each tile at the tile's own 41.6 mW. The two drops add
-to 1.24% at most, within the 3% of the specification. The SRAM path slack is
-that of ``make check-sram-slack CHECK_STAGE=final`` on the tile's final
-layout with the flow's parasitics, and the leakage that of ``make leakage``.
-The DRC deck ran on 36 of the tile's 104 windows and on 104 of the top's 520,
-as the sign-off command draws them. ``runs/power_breakdown_1_3.rst`` gives
-the power by group of cells.
+macros. Each macro's clock pin power against the plan's prediction is in
+``runs/mxe_tile/10_macro_clock_gates.rst``. The top takes each tile at the
+tile's own power of the same grade. The two drops add to 0.86% at most,
+within the 3% of the specification. The SRAM path slack is that of ``make
+check-sram-slack CHECK_STAGE=final`` on the tile's final layout with the
+flow's parasitics, and the leakage that of ``make leakage``. The DRC deck ran
+on a sample of each level's windows, as the sign-off command draws them.
+``runs/power_breakdown_1_5.rst`` gives the power by group of cells.
 
-The mutant figures are those of the same two runs. Seven mutants survive the
-sign-off bench. Five change only when a gated clock has edges: an open gate
+The mutant figures are those of the same runs. Eight mutants survive the
+sign-off bench. Six change only when a gated clock has edges: an open gate
 changes no output, and the sign-off rules keep the bench outside the design.
 The other two need a bench that looks at the macro pins or runs a LOAD beside
 a systolic GEMM. "Directed checks" above lists each with the own check that
@@ -1979,9 +1983,9 @@ caught stay caught:
 
 Flat timing across both levels (``make flat-timing``) reads each level's
 final netlist and parasitics, with each tile instance annotated by
-``read_spef -path``, and times every mode at SS and FF. On the layouts of the
-sign-off runs of release 1.3 it passed with +37.2 ps of setup at SS, the
-tile's own worst path, and +6.4 ps of hold at FF (``runs/release_1_3.rst``).
+``read_spef -path``, and times every mode at SS and FF. In the release run of
+1.5 it passed with +109.4 ps of setup at SS at 1.0 GHz and +26.3 ps at
+1.1 GHz, and +7.2 ps of hold at FF (``runs/release_1_5.rst``).
 Paths across the tile edge meet the variation of both trees at once, which is
 why each level keeps a hold margin of its own.
 

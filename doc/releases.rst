@@ -16,6 +16,62 @@ command there with an empty build folder. The make targets that an entry
 names are those of its commit, and a later commit may have renamed or
 dropped them.
 
+Release 1.5
+-----------
+
+Commit: e8ef6c1. Rebuild: ``make signoff SIGNOFF_ARGS=--release`` in a
+clean checkout of e8ef6c1. Run record: ``runs/release_1_5.rst`` (the commits
+after e8ef6c1 change only records and documents).
+
+Release 1.5 recovers power. Each SRAM macro's clock is gated by the macro's
+own accesses (``doc/plan.rst``, "SRAM macro clocks"), which takes the
+cluster from 171.1 to 124.2 mW at 1.0 GHz and from 187.6 to 135.9 mW at
+1.1 GHz, every other target of release 1.4 kept.
+
+Changes against 1.4:
+
+- One clock gate per macro in ``mxe_sram_wrap``, enabled by the macro's chip
+  enable after the BIST select, with the reset and ``scan_en`` terms of every
+  functional gate: 24 gates in the cluster. The tree absorbs the gate's
+  delay, and nothing else in the RTL changed.
+- The macro models in ``sram/`` are the project's own from this release.
+  Their test hooks count the tile's core clock by an upward reference
+  (``MXE_SRAM_HOOKS``, ``MXE_SRAM_HOOKS_SCOPE``), and report a lost access
+  and an unknown chip enable after a reset. ``make check-sram-hooks`` and
+  ``make check-sram-hooks-netlist`` plant a fault for each hook.
+- ``make check-clock-gating`` covers the 125 gates, and checks every macro
+  pin for lost accesses and idle edges against the prediction.
+- ``make check-power-caps`` holds the cluster's power to 135 and 148 mW in
+  ``make signoff``. ``make rc-correlation`` compares the flow with the
+  sign-off runs of both grades, and the design descriptions name the
+  constraints that the flow closes on.
+- The top's ECO and final report read the constraints again over the
+  extracted wires, so that the port delays take sign-off's reference
+  register (``runs/mxe_cluster/13_port_reference.rst``).
+
+Verdicts: SIGNOFF PASS ``mxe_tile``, ``mxe_tile_1100``, ``mxe_cluster``
+and ``mxe_cluster_1100`` with the release bars, every project check passed.
+Setup at SS at 1.0 GHz +83.1 ps in the tile and +107.6 ps at the top, at
+1.1 GHz +39.4 ps and +23.9 ps; hold at FF +11.0 ps and +7.1 ps at both
+grades; flat timing +109.4 ps and +26.3 ps of setup, +7.2 ps of hold. Power
+at TT on the workload 124.2 mW for the cluster at 1.0 GHz (171.1 mW in 1.4)
+and 135.9 mW at 1.1 GHz (187.6 mW), estimates, within the caps of 135 and
+148 mW. Hold buffers at the top 1,124 (1,217). Cell area 3,536.4 um2 in the
+tile and 3,740.4 um2 at the top, on the dies of 1.4.
+
+Known limits:
+
+- The 1.1 GHz grade keeps +23.9 ps of setup at SS at the top, on the DSP
+  input data.
+- Eight mutants survive the sign-off bench, the held-open macro gate among
+  them. Own checks catch each (``doc/plan.rst``, "Directed checks").
+- A ``+reset_busy`` that names no macro turns the write in flight hook off
+  unseen (``runs/mxe_tile/09_sram_hook_faults.rst``).
+- A data output of the cluster may hold a stale word while its valid is
+  low (``doc/interface.rst``, "Clock gating").
+- The limits of 1.1 that concern the DRC sample, LVS and the estimates still
+  hold.
+
 Release 1.4
 -----------
 
@@ -61,7 +117,8 @@ Known limits:
 
 - The 1.1 GHz grade keeps +25.2 ps of setup at SS at the top, on the DSP
   ports' paths inside the cluster.
-- The SRAM macros' clocks are not gated, for the reason given in 1.3.
+- The SRAM macros' clocks are not gated, for the reason given in 1.3
+  (gated in 1.5).
 - Seven mutants survive the sign-off bench. Own checks catch each
   (``doc/plan.rst``, "Directed checks").
 - A data output of the cluster may hold a stale word while its valid is

@@ -311,3 +311,40 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 3,571.5 and 3,699 um2 of cells; layouts equal to the recorded runs
        by SHA-256
+   * - ``mxe_tile/09_sram_hook_faults``: each macro model hook fails on a
+       planted fault, on the RTL and with the tile's netlist
+     - four-state simulation
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 faults on the RTL, 6 of 6 on the netlist
+   * - ``mxe_tile/10_macro_clock_gates``: one clock gate per SRAM macro,
+       balanced in the tree
+     - sign-off at both grades
+     - +83.1 at 1.0 GHz, +39.4 at 1.1 GHz
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 3,536.4 um2 of cells, 54.3% placed, 908 hold buffers; 30.08 mW
+   * - ``mxe_cluster/13_port_reference``: the ECO reads its constraints
+       again over the extracted wires
+     - sign-off at both grades
+     - +107.6 at 1.0 GHz, +23.9 at 1.1 GHz
+     - 0
+     - +2.4 first, +7.1 last
+     - 0
+     - 0
+     - 3,740.4 um2 of cells, 1,124 hold buffers; 124.16 mW
+   * - ``release_1_5``: release run of 1.5 from a clean checkout,
+       ``--release``, four levels on the same layouts, power caps checked
+     - sign-off, SIGNOFF PASS at all four levels
+     - +83.1, +107.6 at 1.0 GHz; +39.4, +23.9 at 1.1 GHz
+     - 0
+     - +11.0, +7.1
+     - 0
+     - 0
+     - 3,536.4 and 3,740.4 um2 of cells; 124.16 and 135.88 mW; layouts
+       equal to the recorded runs by SHA-256
