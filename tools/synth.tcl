@@ -18,6 +18,9 @@ set_keep_registers
 
 # Read the design
 set rtl_options [list -top $top]
+foreach define $env(SYNTH_DEFINES) {
+  lappend rtl_options -define $define
+}
 foreach module $env(SYNTH_BLACKBOX) {
   lappend rtl_options -blackbox $module
 }

@@ -33,13 +33,13 @@ layout_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1
 # Synthesis: $(1) level
 define synth_rules
 $(BUILD)/$(1)/stamps/synth.sha: $($(1)_RTL) $($(1)_SDC_func) $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LIBS_slow)) tools/synth.tcl FORCE
-	$$(call stamp,$(filter-out $(BUILD)/%,$($(1)_LIBS_slow)) $(DONT_USE_CELLS) $($(1)_BLACKBOX) $($(1)_KEEP))
+	$$(call stamp,$(filter-out $(BUILD)/%,$($(1)_LIBS_slow)) $(DONT_USE_CELLS) $($(1)_BLACKBOX) $($(1)_KEEP)$(if $(RTL_DEFINES), $(RTL_DEFINES)))
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/stamps/synth.sha
 	@mkdir -p $$(@D)
 	@echo "synthesis: $(1)"
 	@SYNTH_TOP=$(or $($(1)_TOP),$(1)) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$($(1)_LIBS_slow)" \
 	  SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_BLACKBOX="$($(1)_BLACKBOX)" SYNTH_KEEP="$($(1)_KEEP)" \
-	  SYNTH_RTL="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC_func) SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_RTL="$($(1)_RTL)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$($(1)_SDC_func) SYNTH_SDC_DIR=/opt/signoff \
 	  $(GATESYN) tools/synth.tcl 2>&1 | tee $$(@D)/synth.log
 	$(call log_gate,$$(@D)/synth.log)
 endef
@@ -106,10 +106,10 @@ $(BUILD)/$(CLUSTER)/abstract/$(CLUSTER).lef: $(BUILD)/$(CLUSTER)/abstract/$(CLUS
 # Equivalence of the placed netlist with the RTL: $(1) level
 define equivalence_rules
 $(BUILD)/$(1)/stamps/equivalence.sha: $(BUILD)/$(1)/place.odb $($(1)_RTL) tools/eqcheck_job tools/strip_ports.tcl FORCE
-	$$(call stamp,$($(1)_LIBS_slow) $($(1)_CLOCKS) $($(1)_BLACKBOX))
+	$$(call stamp,$($(1)_LIBS_slow) $($(1)_CLOCKS) $($(1)_BLACKBOX)$(if $(RTL_DEFINES), $(RTL_DEFINES)))
 $(BUILD)/$(1)/equivalence/passed: $(BUILD)/$(1)/stamps/equivalence.sha
 	@$(call layout_env,$(1),slow) GATESYN="$(GATESYN)" LAYPNR="$(LAYPNR_RUN)" EQCHECK="$(EQCHECK)" THREADS=$(THREADS) \
-	  RTL="$($(1)_RTL)" BLACKBOX="$($(1)_BLACKBOX)" CLOCKS="$($(1)_CLOCKS)" SCAN_OUT="$($(1)_SCAN_OUT)" \
+	  RTL="$($(1)_RTL)" DEFINES="$(RTL_DEFINES)" BLACKBOX="$($(1)_BLACKBOX)" CLOCKS="$($(1)_CLOCKS)" SCAN_OUT="$($(1)_SCAN_OUT)" \
 	  tools/eqcheck_job $(1) $(BUILD)/$(1)/equivalence
 endef
 
