@@ -6,7 +6,13 @@ SHELL := /bin/bash
 .SECONDARY:
 .DEFAULT_GOAL := help
 
-BUILD := build
+# Part: the full part by default, or a derivative of the same RTL, each with its settings and its own build folder
+PART ?= full
+include parts/$(PART).mk
+BUILD := $(PART_BUILD)
+RTL_DEFINES := $(if $(filter-out 8,$(PART_ROWS)),MXE_ROWS=$(PART_ROWS))
+export MXE_PART := $(PART)
+
 THREADS := 8
 MXE_FLOW := $(CURDIR)/flow
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
@@ -64,7 +70,7 @@ mxe_cluster_SCAN_OUT := scan_out
 # Speed grades. Each level is laid out once and signed off at both grades on the same layouts: the flow closes on
 # the constraints of the faster grade, and the timing views, which hold no period, are written from the 1.0 GHz
 # grade's (doc/plan.rst, "Speed grades").
-GRADES := 1000 1100
+GRADES := $(PART_GRADES)
 FLOW_GRADE := 1100
 grade_tag = $(if $(filter 1000,$(1)),,_$(1))
 
