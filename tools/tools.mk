@@ -46,7 +46,7 @@ endef
 
 # Layout step: $(1) level, $(2) stage, $(3) previous product, $(4) corners beside the slow one, $(5) script if not the stage's
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha: $(3) $($(1)_SDC_func) $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow) $(if $(4),$($(1)_LIBS_fast))) flow/$(1)/$(or $(5),$(2)).tcl flow/$(1)/setup.tcl $(wildcard flow/common/*.tcl) tools/route_check.tcl tools/hold_repair.tcl FORCE
+$(BUILD)/$(1)/stamps/$(2).sha: $(3) $($(1)_SDC_func) $(wildcard constraints/$(1)_*.sdc) $(filter $(BUILD)/%,$($(1)_LEFS) $($(1)_LIBS_slow) $(if $(4),$($(1)_LIBS_fast))) flow/$(1)/$(or $(5),$(2)).tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/setup_$(PART).tcl) $(wildcard flow/common/*.tcl) tools/route_check.tcl tools/hold_repair.tcl FORCE
 	$$(call stamp,$(THREADS) $(DONT_USE_CELLS) $($(1)_LEFS) $($(1)_LIBS_slow) $(if $(4),$($(1)_LIBS_fast)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@mkdir -p $(BUILD)/$(1)/logs
