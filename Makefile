@@ -147,6 +147,11 @@ check-floorplan-bad: $(BUILD)/$(TILE)/bad/place.def
 	@tail -1 $(BUILD)/$(TILE)/bad/check.log | grep -q 'checks failed'
 	@echo "check_floorplan failed the spoiled floorplan on macros, keep-outs, pins and scan, as it must"
 
+# Distances of the macro band to the rows and ports on the placed tile, to compare bands
+.PHONY: band-figures
+band-figures: $(BUILD)/$(TILE)/place.def
+	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" CHECK_DEF=$< $(call check_session,$(THREADS)) scripts/band_figures.tcl | grep '^band:'
+
 $(BUILD)/$(TILE)/bad/place.def: $(BUILD)/$(TILE)/place.def tests/cases/floorplan_bad.tcl
 	@mkdir -p $(@D)
 	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" GOOD_DEF=$< BAD_DEF=$@ $(call check_session,$(THREADS)) tests/cases/floorplan_bad.tcl

@@ -184,12 +184,21 @@ proc check_scan {chains clocks all_flops} {
 
 # Follow a net back through buffers to its port
 proc enable_root {net} {
+  set inverted 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [expr {$inverted ? "" : [$bterm getName]}]
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      return ""
+    }
+
+    # Follow buffers, and inverters in pairs, which repair may put into the tree
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(CKINV|INV)} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^BUF} $master]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]

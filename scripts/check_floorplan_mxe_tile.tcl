@@ -30,12 +30,7 @@ result grid $on_grid "die $width x $height um, width on $x_grid, height on $y_gr
 set ratio [expr {$height / $width}]
 result aspect [expr {$ratio >= 0.9 * $aspect_ratio && $ratio <= 1.1 * $aspect_ratio}] "height over width [format %.2f $ratio], plan $aspect_ratio"
 
-# Check the macros: inside the core, apart, turned MY or R0 with their pins facing the channel
-set widest 0
-foreach inst $macros {
-  set widest [expr {max($widest, [um [[$inst getBBox] getDX]])}]
-}
-set channel_middle [expr {[um [$core xMin]] + $widest + $channel_width / 2}]
+# Check the macros: inside the core, apart, turned MY or R0, with their pins toward the cells on their nets
 set faults {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -50,16 +45,31 @@ foreach inst $macros {
   }
   set pin_x 0.0
   set pins 0
+  set cell_x 0.0
+  set cells 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-      set pin_x [expr {$pin_x + [um [lindex [$iterm getAvgXY] 1]]}]
-      incr pins
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin_x [expr {$pin_x + [um [lindex [$iterm getAvgXY] 1]]}]
+    incr pins
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        set location [[$other getInst] getLocation]
+        set cell_x [expr {$cell_x + [um [lindex $location 0]]}]
+        incr cells
+      }
     }
   }
   set pin_x [expr {$pin_x / max($pins, 1)}]
+  set cell_x [expr {$cell_x / max($cells, 1)}]
   set middle_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  if {[lsearch {MY R0} [$inst getOrient]] < 0 || abs($pin_x - $channel_middle) >= abs($middle_x - $channel_middle)} {
-    lappend faults "[$inst getName] [$inst getOrient] with pins at x [format %.2f $pin_x], away from the channel at [format %.2f $channel_middle]"
+  if {[lsearch {MY R0} [$inst getOrient]] < 0 || $cells == 0 || ($pin_x - $middle_x) * ($cell_x - $middle_x) <= 0} {
+    lappend faults "[$inst getName] [$inst getOrient] with pins at x [format %.2f $pin_x] and its cells at x [format %.2f $cell_x], middle [format %.2f $middle_x]"
   }
 }
 result macros [expr {[llength $macros] == 6 && [llength $faults] == 0}] "[llength $macros] macros; [lrange $faults 0 3]"

@@ -130,3 +130,8 @@ foreach vt {L R} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# Settings of a derivative part
+if {[info exists ::env(MXE_PART)] && $::env(MXE_PART) ne "full"} {
+  source [file join $::env(MXE_FLOW) mxe_cluster setup_$::env(MXE_PART).tcl]
+}

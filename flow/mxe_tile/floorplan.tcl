@@ -23,16 +23,28 @@ foreach inst [$block getInsts] {
 }
 
 # Measure the macro columns
-set widest 0.0
-set stack_height [expr {-2 * $macro_halo}]
-foreach master $macro_masters {
-  set pair [insts_of_master $master]
-  if {[llength $pair] != 2} {
-    error "expected two instances of $master, found [llength $pair]"
+set columns {}
+set stack_height 0.0
+foreach column $macro_columns {
+  lassign $column gap orient align members
+  set width 0.0
+  set height [expr {-2 * $macro_halo}]
+  set insts {}
+  foreach {master index} $members {
+    set found [insts_of_master $master]
+    if {[llength $found] != 2} {
+      error "expected two instances of $master, found [llength $found]"
+    }
+    set inst [lindex $found $index]
+    lappend insts $inst
+    set width [expr {max($width, [um [[$inst getMaster] getWidth]])}]
+    set height [expr {$height + [um [[$inst getMaster] getHeight]] + 2 * $macro_halo}]
   }
-  set master_box [[lindex $pair 0] getMaster]
-  set widest [expr {max($widest, [um [$master_box getWidth]])}]
-  set stack_height [expr {$stack_height + [um [$master_box getHeight]] + 2 * $macro_halo}]
+  lappend columns [list $gap $orient $align $insts $width $height]
+  set stack_height [expr {max($stack_height, $height)}]
+}
+if {[llength [concat {*}[lmap column $columns {lindex $column 3}]]] != [llength [insts_of_master fakeram*]]} {
+  error "the macro band does not hold every macro"
 }
 
 # Derive the outline
@@ -65,27 +77,39 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $cor
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 
-# Stack the macro columns
-set stack_bottom [expr {round(($core_y0 + $core_y1 - $stack_height) / 2 / $macro_grid) * $macro_grid}]
-set stack_top [expr {$stack_bottom + $stack_height}]
-set north_mouth [expr {min($mouth_depth, $core_y1 - $stack_top - $macro_halo)}]
-set south_mouth [expr {min($mouth_depth, $stack_bottom - $macro_halo - $core_y0)}]
-if {min($north_mouth, $south_mouth) < $min_mouth_depth - 0.001} {
-  error "channel mouths of [format %.2f $north_mouth] and [format %.2f $south_mouth] um, least $min_mouth_depth um"
-}
-puts "macro stack from [format %.2f $stack_bottom] to [format %.2f $stack_top] um, mouths [format %.2f $north_mouth] um north and [format %.2f $south_mouth] um south"
+# Place the macro columns, each macro's pins toward the cells that serve it
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
-set east_x [snap_up [expr {$core_x0 + $widest + $channel_width}] $site_width]
+set x $core_x0
+set previous {}
+set channels {}
+foreach column $columns {
+  lassign $column gap orient align insts width height
+  switch $gap {
+    edge {set x $core_x0}
+    channel {set x [snap_up [expr {$x + [lindex $previous 4] + $channel_width}] $site_width]}
+    back {set x [snap_up [expr {$x + [lindex $previous 4] + 2 * $macro_halo}] $site_width]}
+  }
+  switch $align {
+    middle {set bottom [expr {round(($core_y0 + $core_y1 - $height) / 2 / $macro_grid) * $macro_grid}]}
+    north {set bottom [expr {floor(($core_y1 - $macro_halo - $mouth_depth - $height) / $macro_grid) * $macro_grid}]}
+    south {set bottom [expr {ceil(($core_y0 + $macro_halo + $mouth_depth) / $macro_grid) * $macro_grid}]}
+  }
+  set top [expr {$bottom + $height}]
+  set y $top
+  foreach inst $insts {
+    set y [expr {$y - [um [[$inst getMaster] getHeight]]}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    set y [expr {$y - 2 * $macro_halo}]
+  }
+  puts "macro column at x [format %.3f $x] from [format %.2f $bottom] to [format %.2f $top] um, $orient"
 
-# Place the macros, pins facing the channel
-set y $stack_top
-foreach master $macro_masters {
-  lassign [insts_of_master $master] west east
-  set height [um [[$west getMaster] getHeight]]
-  set y [expr {$y - $height}]
-  place_macro -macro_name [$west getName] -location [list $core_x0 $y] -orientation MY -exact
-  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
-  set y [expr {$y - 2 * $macro_halo}]
+  # Note the channel between facing columns, over the span that both share
+  if {$gap eq "channel"} {
+    lassign [lrange $previous 6 7] previous_bottom previous_top
+    lappend channels [list [expr {[lindex $previous 5] + [lindex $previous 4] + $macro_halo}] [expr {$x - $macro_halo}] \
+      [expr {max($bottom, $previous_bottom)}] [expr {min($top, $previous_top)}]]
+  }
+  set previous [list $gap $orient $align $insts $width $x $bottom $top]
 }
 foreach inst [insts_of_master fakeram*] {
   $inst setPlacementStatus FIRM
@@ -104,10 +128,17 @@ foreach inst [insts_of_master fakeram*] {
 }
 
 # Keep the channel mouths open for routes
-set mouth_x0 [expr {$core_x0 + $widest + $macro_halo}]
-set mouth_x1 [expr {$east_x - $macro_halo}]
-add_blockage [list $mouth_x0 [expr {$stack_top + $macro_halo}] $mouth_x1 [expr {$stack_top + $macro_halo + $north_mouth}]] 1
-add_blockage [list $mouth_x0 [expr {$stack_bottom - $macro_halo - $south_mouth}] $mouth_x1 [expr {$stack_bottom - $macro_halo}]] 1
+foreach channel $channels {
+  lassign $channel mouth_x0 mouth_x1 stack_bottom stack_top
+  set north_mouth [expr {min($mouth_depth, $core_y1 - $stack_top - $macro_halo)}]
+  set south_mouth [expr {min($mouth_depth, $stack_bottom - $macro_halo - $core_y0)}]
+  if {min($north_mouth, $south_mouth) < $min_mouth_depth - 0.001} {
+    error "channel mouths of [format %.2f $north_mouth] and [format %.2f $south_mouth] um, least $min_mouth_depth um"
+  }
+  puts "channel from x [format %.2f $mouth_x0] to [format %.2f $mouth_x1], mouths [format %.2f $north_mouth] um north and [format %.2f $south_mouth] um south"
+  add_blockage [list $mouth_x0 [expr {$stack_top + $macro_halo}] $mouth_x1 [expr {$stack_top + $macro_halo + $north_mouth}]] 1
+  add_blockage [list $mouth_x0 [expr {$stack_bottom - $macro_halo - $south_mouth}] $mouth_x1 [expr {$stack_bottom - $macro_halo}]] 1
+}
 
 # Find the supply straps that pins must avoid: each pair has its VDD strap centred at the offset and its VSS strap one
 # width and one spacing above.

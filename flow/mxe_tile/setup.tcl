@@ -17,8 +17,12 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Macro columns, north to south
-set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram7_128x64}
+# Macro band, west to east. Each column gives its gap from the one before (edge, channel or back), its orientation,
+# where it stands (middle, north or south), and its macros north to south by master and index.
+set macro_columns {
+  {edge MY middle {fakeram7_256x32 0 fakeram_256x64 0 fakeram7_128x64 0}}
+  {channel R0 middle {fakeram7_256x32 1 fakeram_256x64 1 fakeram7_128x64 1}}
+}
 
 # Pins, north to south on the east edge
 set pin_edge east
@@ -102,4 +106,9 @@ foreach vt {L R} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
+}
+
+# Settings of a derivative part
+if {[info exists ::env(MXE_PART)] && $::env(MXE_PART) ne "full"} {
+  source [file join $::env(MXE_FLOW) mxe_tile setup_$::env(MXE_PART).tcl]
 }
