@@ -79,52 +79,43 @@ from = ["u_ctrl_core.rdata_q*"]
 reason = "held while the acknowledge is up, and sampled only once the synchronized acknowledge is seen"
 
 # Bump sites of the SoC on M9, 16 um pads with each rail's bumps 50 um apart in x and y: VDD at x = 10 + 50i, y = 17 + 50j,
-# and VSS offset from them by 25 um in both. Each bump feeds every M9 strap of its rail under its pad, at its centre and
-# 6 um to either side, which stand for the pad's area. The power grid step of the flow writes this list to its bumps report.
+# and VSS offset from them by 25 um in both, as far as they fall on the 184.896 x 233.28 um die. Each bump feeds every M9
+# strap of its rail under its pad, at its centre and 6 um to either side, which stand for the pad's area. The power grid
+# step of the flow writes this list to its bumps report.
 [power.sources]
 VDD = [
   ["M9", 5, 11], ["M9", 5, 17], ["M9", 5, 23], ["M9", 11, 11], ["M9", 11, 17], ["M9", 11, 23], ["M9", 17, 11], ["M9", 17, 17], ["M9", 17, 23],
   ["M9", 53, 11], ["M9", 53, 17], ["M9", 53, 23], ["M9", 59, 11], ["M9", 59, 17], ["M9", 59, 23], ["M9", 65, 11], ["M9", 65, 17], ["M9", 65, 23],
   ["M9", 107, 11], ["M9", 107, 17], ["M9", 107, 23], ["M9", 113, 11], ["M9", 113, 17], ["M9", 113, 23], ["M9", 155, 11], ["M9", 155, 17], ["M9", 155, 23],
-  ["M9", 161, 11], ["M9", 161, 17], ["M9", 161, 23], ["M9", 167, 11], ["M9", 167, 17], ["M9", 167, 23],
-  ["M9", 5, 61], ["M9", 5, 67], ["M9", 5, 73], ["M9", 11, 61], ["M9", 11, 67], ["M9", 11, 73], ["M9", 17, 61], ["M9", 17, 67], ["M9", 17, 73],
-  ["M9", 53, 61], ["M9", 53, 67], ["M9", 53, 73], ["M9", 59, 61], ["M9", 59, 67], ["M9", 59, 73], ["M9", 65, 61], ["M9", 65, 67], ["M9", 65, 73],
-  ["M9", 107, 61], ["M9", 107, 67], ["M9", 107, 73], ["M9", 113, 61], ["M9", 113, 67], ["M9", 113, 73], ["M9", 155, 61], ["M9", 155, 67], ["M9", 155, 73],
-  ["M9", 161, 61], ["M9", 161, 67], ["M9", 161, 73], ["M9", 167, 61], ["M9", 167, 67], ["M9", 167, 73],
-  ["M9", 5, 111], ["M9", 5, 117], ["M9", 5, 123], ["M9", 11, 111], ["M9", 11, 117], ["M9", 11, 123], ["M9", 17, 111], ["M9", 17, 117], ["M9", 17, 123],
-  ["M9", 53, 111], ["M9", 53, 117], ["M9", 53, 123], ["M9", 59, 111], ["M9", 59, 117], ["M9", 59, 123], ["M9", 65, 111], ["M9", 65, 117], ["M9", 65, 123],
-  ["M9", 107, 111], ["M9", 107, 117], ["M9", 107, 123], ["M9", 113, 111], ["M9", 113, 117], ["M9", 113, 123], ["M9", 155, 111], ["M9", 155, 117], ["M9", 155, 123],
-  ["M9", 161, 111], ["M9", 161, 117], ["M9", 161, 123], ["M9", 167, 111], ["M9", 167, 117], ["M9", 167, 123],
+  ["M9", 161, 11], ["M9", 161, 17], ["M9", 161, 23], ["M9", 167, 11], ["M9", 167, 17], ["M9", 167, 23], ["M9", 5, 61], ["M9", 5, 67], ["M9", 5, 73],
+  ["M9", 11, 61], ["M9", 11, 67], ["M9", 11, 73], ["M9", 17, 61], ["M9", 17, 67], ["M9", 17, 73], ["M9", 53, 61], ["M9", 53, 67], ["M9", 53, 73],
+  ["M9", 59, 61], ["M9", 59, 67], ["M9", 59, 73], ["M9", 65, 61], ["M9", 65, 67], ["M9", 65, 73], ["M9", 107, 61], ["M9", 107, 67], ["M9", 107, 73],
+  ["M9", 113, 61], ["M9", 113, 67], ["M9", 113, 73], ["M9", 155, 61], ["M9", 155, 67], ["M9", 155, 73], ["M9", 161, 61], ["M9", 161, 67], ["M9", 161, 73],
+  ["M9", 167, 61], ["M9", 167, 67], ["M9", 167, 73], ["M9", 5, 111], ["M9", 5, 117], ["M9", 5, 123], ["M9", 11, 111], ["M9", 11, 117], ["M9", 11, 123],
+  ["M9", 17, 111], ["M9", 17, 117], ["M9", 17, 123], ["M9", 53, 111], ["M9", 53, 117], ["M9", 53, 123], ["M9", 59, 111], ["M9", 59, 117], ["M9", 59, 123],
+  ["M9", 65, 111], ["M9", 65, 117], ["M9", 65, 123], ["M9", 107, 111], ["M9", 107, 117], ["M9", 107, 123], ["M9", 113, 111], ["M9", 113, 117], ["M9", 113, 123],
+  ["M9", 155, 111], ["M9", 155, 117], ["M9", 155, 123], ["M9", 161, 111], ["M9", 161, 117], ["M9", 161, 123], ["M9", 167, 111], ["M9", 167, 117], ["M9", 167, 123],
   ["M9", 5, 161], ["M9", 5, 167], ["M9", 5, 173], ["M9", 11, 161], ["M9", 11, 167], ["M9", 11, 173], ["M9", 17, 161], ["M9", 17, 167], ["M9", 17, 173],
   ["M9", 53, 161], ["M9", 53, 167], ["M9", 53, 173], ["M9", 59, 161], ["M9", 59, 167], ["M9", 59, 173], ["M9", 65, 161], ["M9", 65, 167], ["M9", 65, 173],
   ["M9", 107, 161], ["M9", 107, 167], ["M9", 107, 173], ["M9", 113, 161], ["M9", 113, 167], ["M9", 113, 173], ["M9", 155, 161], ["M9", 155, 167], ["M9", 155, 173],
-  ["M9", 161, 161], ["M9", 161, 167], ["M9", 161, 173], ["M9", 167, 161], ["M9", 167, 167], ["M9", 167, 173],
-  ["M9", 5, 211], ["M9", 5, 217], ["M9", 5, 223], ["M9", 11, 211], ["M9", 11, 217], ["M9", 11, 223], ["M9", 17, 211], ["M9", 17, 217], ["M9", 17, 223],
-  ["M9", 53, 211], ["M9", 53, 217], ["M9", 53, 223], ["M9", 59, 211], ["M9", 59, 217], ["M9", 59, 223], ["M9", 65, 211], ["M9", 65, 217], ["M9", 65, 223],
-  ["M9", 107, 211], ["M9", 107, 217], ["M9", 107, 223], ["M9", 113, 211], ["M9", 113, 217], ["M9", 113, 223], ["M9", 155, 211], ["M9", 155, 217], ["M9", 155, 223],
-  ["M9", 161, 211], ["M9", 161, 217], ["M9", 161, 223], ["M9", 167, 211], ["M9", 167, 217], ["M9", 167, 223],
+  ["M9", 161, 161], ["M9", 161, 167], ["M9", 161, 173], ["M9", 167, 161], ["M9", 167, 167], ["M9", 167, 173], ["M9", 5, 211], ["M9", 5, 217], ["M9", 5, 223],
+  ["M9", 11, 211], ["M9", 11, 217], ["M9", 11, 223], ["M9", 17, 211], ["M9", 17, 217], ["M9", 17, 223], ["M9", 53, 211], ["M9", 53, 217], ["M9", 53, 223],
+  ["M9", 59, 211], ["M9", 59, 217], ["M9", 59, 223], ["M9", 65, 211], ["M9", 65, 217], ["M9", 65, 223], ["M9", 107, 211], ["M9", 107, 217], ["M9", 107, 223],
+  ["M9", 113, 211], ["M9", 113, 217], ["M9", 113, 223], ["M9", 155, 211], ["M9", 155, 217], ["M9", 155, 223], ["M9", 161, 211], ["M9", 161, 217], ["M9", 161, 223],
+  ["M9", 167, 211], ["M9", 167, 217], ["M9", 167, 223],
 ]
 VSS = [
   ["M9", 32, 36], ["M9", 32, 42], ["M9", 32, 48], ["M9", 38, 36], ["M9", 38, 42], ["M9", 38, 48], ["M9", 80, 36], ["M9", 80, 42], ["M9", 80, 48],
   ["M9", 86, 36], ["M9", 86, 42], ["M9", 86, 48], ["M9", 92, 36], ["M9", 92, 42], ["M9", 92, 48], ["M9", 128, 36], ["M9", 128, 42], ["M9", 128, 48],
-  ["M9", 134, 36], ["M9", 134, 42], ["M9", 134, 48], ["M9", 140, 36], ["M9", 140, 42], ["M9", 140, 48], ["M9", 182, 36], ["M9", 182, 42], ["M9", 182, 48],
-  ["M9", 188, 36], ["M9", 188, 42], ["M9", 188, 48],
-  ["M9", 32, 86], ["M9", 32, 92], ["M9", 32, 98], ["M9", 38, 86], ["M9", 38, 92], ["M9", 38, 98], ["M9", 80, 86], ["M9", 80, 92], ["M9", 80, 98],
-  ["M9", 86, 86], ["M9", 86, 92], ["M9", 86, 98], ["M9", 92, 86], ["M9", 92, 92], ["M9", 92, 98], ["M9", 128, 86], ["M9", 128, 92], ["M9", 128, 98],
-  ["M9", 134, 86], ["M9", 134, 92], ["M9", 134, 98], ["M9", 140, 86], ["M9", 140, 92], ["M9", 140, 98], ["M9", 182, 86], ["M9", 182, 92], ["M9", 182, 98],
-  ["M9", 188, 86], ["M9", 188, 92], ["M9", 188, 98],
-  ["M9", 32, 136], ["M9", 32, 142], ["M9", 32, 148], ["M9", 38, 136], ["M9", 38, 142], ["M9", 38, 148], ["M9", 80, 136], ["M9", 80, 142], ["M9", 80, 148],
-  ["M9", 86, 136], ["M9", 86, 142], ["M9", 86, 148], ["M9", 92, 136], ["M9", 92, 142], ["M9", 92, 148], ["M9", 128, 136], ["M9", 128, 142], ["M9", 128, 148],
-  ["M9", 134, 136], ["M9", 134, 142], ["M9", 134, 148], ["M9", 140, 136], ["M9", 140, 142], ["M9", 140, 148], ["M9", 182, 136], ["M9", 182, 142], ["M9", 182, 148],
-  ["M9", 188, 136], ["M9", 188, 142], ["M9", 188, 148],
+  ["M9", 134, 36], ["M9", 134, 42], ["M9", 134, 48], ["M9", 140, 36], ["M9", 140, 42], ["M9", 140, 48], ["M9", 32, 86], ["M9", 32, 92], ["M9", 32, 98],
+  ["M9", 38, 86], ["M9", 38, 92], ["M9", 38, 98], ["M9", 80, 86], ["M9", 80, 92], ["M9", 80, 98], ["M9", 86, 86], ["M9", 86, 92], ["M9", 86, 98],
+  ["M9", 92, 86], ["M9", 92, 92], ["M9", 92, 98], ["M9", 128, 86], ["M9", 128, 92], ["M9", 128, 98], ["M9", 134, 86], ["M9", 134, 92], ["M9", 134, 98],
+  ["M9", 140, 86], ["M9", 140, 92], ["M9", 140, 98], ["M9", 32, 136], ["M9", 32, 142], ["M9", 32, 148], ["M9", 38, 136], ["M9", 38, 142], ["M9", 38, 148],
+  ["M9", 80, 136], ["M9", 80, 142], ["M9", 80, 148], ["M9", 86, 136], ["M9", 86, 142], ["M9", 86, 148], ["M9", 92, 136], ["M9", 92, 142], ["M9", 92, 148],
+  ["M9", 128, 136], ["M9", 128, 142], ["M9", 128, 148], ["M9", 134, 136], ["M9", 134, 142], ["M9", 134, 148], ["M9", 140, 136], ["M9", 140, 142], ["M9", 140, 148],
   ["M9", 32, 186], ["M9", 32, 192], ["M9", 32, 198], ["M9", 38, 186], ["M9", 38, 192], ["M9", 38, 198], ["M9", 80, 186], ["M9", 80, 192], ["M9", 80, 198],
   ["M9", 86, 186], ["M9", 86, 192], ["M9", 86, 198], ["M9", 92, 186], ["M9", 92, 192], ["M9", 92, 198], ["M9", 128, 186], ["M9", 128, 192], ["M9", 128, 198],
-  ["M9", 134, 186], ["M9", 134, 192], ["M9", 134, 198], ["M9", 140, 186], ["M9", 140, 192], ["M9", 140, 198], ["M9", 182, 186], ["M9", 182, 192], ["M9", 182, 198],
-  ["M9", 188, 186], ["M9", 188, 192], ["M9", 188, 198],
-  ["M9", 32, 236], ["M9", 32, 242], ["M9", 32, 248], ["M9", 38, 236], ["M9", 38, 242], ["M9", 38, 248], ["M9", 80, 236], ["M9", 80, 242], ["M9", 80, 248],
-  ["M9", 86, 236], ["M9", 86, 242], ["M9", 86, 248], ["M9", 92, 236], ["M9", 92, 242], ["M9", 92, 248], ["M9", 128, 236], ["M9", 128, 242], ["M9", 128, 248],
-  ["M9", 134, 236], ["M9", 134, 242], ["M9", 134, 248], ["M9", 140, 236], ["M9", 140, 242], ["M9", 140, 248], ["M9", 182, 236], ["M9", 182, 242], ["M9", 182, 248],
-  ["M9", 188, 236], ["M9", 188, 242], ["M9", 188, 248],
+  ["M9", 134, 186], ["M9", 134, 192], ["M9", 134, 198], ["M9", 140, 186], ["M9", 140, 192], ["M9", 140, 198],
 ]
 
 # Own checks, each run on the built files and failing on its planted fault
