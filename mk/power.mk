@@ -67,3 +67,16 @@ check-power-caps-bad-no-report:
 	rm $(POWER_OUT)/caps/no_report/$(CLUSTER)_1100/report.json
 	scripts/expect_failure "FAIL power_cap $(CLUSTER)_1100: the run .* has no report.json" \
 	  scripts/check_power_caps $(POWER_OUT)/caps/no_report $(POWER_CAPS)
+
+# Macro accesses of the north-west tile in the workload run, at the part's rows, for the power prediction
+ACCESS_SHARES := $(BUILD)/access_shares
+.PHONY: access-shares
+access-shares: $(BENCH_RTL) $(BENCH_TB) scripts/access_shares_tb.sv
+	@mkdir -p $(ACCESS_SHARES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) --top-module access_shares_tb \
+	  +define+$(SRAM_HOOKS_DEFINE) +define+MXE_ROWS=$(PART_ROWS) -Mdir $(ACCESS_SHARES)/obj -o ../access_shares_tb \
+	  $(BENCH_RTL) $(BENCH_TB) scripts/access_shares_tb.sv > $(ACCESS_SHARES)/build.log 2>&1 || { tail -20 $(ACCESS_SHARES)/build.log; exit 1; }
+	$(ACCESS_SHARES)/access_shares_tb +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(ACCESS_SHARES)/run.log 2>&1
+	@grep -q '^BENCH PASS' $(ACCESS_SHARES)/run.log || { echo "access-shares: the workload run did not pass, see $(ACCESS_SHARES)/run.log"; exit 1; }
+	@grep '^ACCESS' $(ACCESS_SHARES)/run.log | grep -q cycles || { echo "access-shares: no counts in $(ACCESS_SHARES)/run.log"; exit 1; }
+	grep '^ACCESS' $(ACCESS_SHARES)/run.log
