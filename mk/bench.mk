@@ -55,7 +55,8 @@ $(BENCH)/rows_%/mxe_cluster_tb: $(BENCH_RTL) $(BENCH_TB)
 bench-build: $(BENCH)/rows_8/mxe_cluster_tb
 
 # Run every run, print each verdict and the total time; a run passes on a last line of BENCH PASS.
-# A simulator that compiles and runs in one command stands in when the tool layer sets BENCH_SIMULATE.
+# A simulator that compiles and runs in one command stands in when the tool layer sets BENCH_SIMULATE, whose options
+# must then define SRAM_HOOKS_DEFINE.
 bench: $(if $(BENCH_SIMULATE),,$(BENCH)/rows_8/mxe_cluster_tb)
 	@mkdir -p $(BENCH)/logs
 	@set -f; failed=0; start=$$(date +%s.%N); \
@@ -65,7 +66,7 @@ bench: $(if $(BENCH_SIMULATE),,$(BENCH)/rows_8/mxe_cluster_tb)
 	  log=$(BENCH)/logs/$$(echo $$name | tr -c 'A-Za-z0-9_,=\n' '_').log; \
 	  run_start=$$(date +%s.%N); \
 	  if [ -n "$(BENCH_SIMULATE)" ]; then \
-	    $(BENCH_SIMULATE) +define+$(SRAM_HOOKS_DEFINE) $(BENCH_RTL) $(BENCH_TB) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    $(BENCH_SIMULATE) $(BENCH_RTL) $(BENCH_TB) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  else \
 	    $(BENCH)/rows_8/mxe_cluster_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  fi; \

@@ -84,11 +84,13 @@ check-reset-unknowns:
 	printf '%s\n' $(RESET_UNKNOWNS_FILES) > $(CHECKS)/reset_unknowns/files.f
 	scripts/check_reset_unknowns $(CHECKS)/reset_unknowns/run.log \
 	  $(call four_state_sim,$(CHECKS)/reset_unknowns/files.f,reset_unknowns_tb)
-check-reset-unknowns-bad:
+
+# The same run with no reset pulse, from the case's plusargs
+check-reset-unknowns-bad: tests/cases/reset_unknowns_no_reset.args
 	@mkdir -p $(CHECKS)/reset_unknowns
 	printf '%s\n' $(RESET_UNKNOWNS_FILES) > $(CHECKS)/reset_unknowns/files.f
 	scripts/expect_failure "control output is unknown" scripts/check_reset_unknowns $(CHECKS)/reset_unknowns/bad.log \
-	  $(call four_state_sim,$(CHECKS)/reset_unknowns/files.f,reset_unknowns_tb,-f tests/cases/reset_unknowns_no_reset.f)
+	  $(call four_state_sim,$(CHECKS)/reset_unknowns/files.f,reset_unknowns_tb,$(file <$<))
 
 # Control outputs of a cluster netlist after reset, in four states, and a register that no output shows if one is named
 # (the pin of a spare flop that a metal-only change uses, such as spare_5_3_0.QN)
@@ -100,7 +102,7 @@ RESET_NETLIST_CHECKS = $(CHECKS)/reset_unknowns_netlist
 .PHONY: check-reset-unknowns-netlist check-reset-unknowns-netlist-bad
 check-reset-unknowns-netlist:
 	scripts/reset_unknowns_netlist $(RESET_NETLIST_CHECKS) $(RESET_CLUSTER_NETLIST) $(RESET_TILE_NETLIST) $(RESET_REGISTER) -- \
-	  $(call four_state_sim,$(RESET_NETLIST_CHECKS)/files.f,reset_unknowns_tb,-nospecify -f $(RESET_NETLIST_CHECKS)/defines.f)
+	  $(call four_state_netlist_sim,$(RESET_NETLIST_CHECKS)/files.f,reset_unknowns_tb)
 
 # Small netlists of kit cells with the cluster's ports: the register cleared by reset must pass, and the same register
 # without its reset must fail
@@ -109,10 +111,10 @@ check-reset-unknowns-netlist-bad: tests/cases/reset_unknowns_small_netlists.py
 	python3 tests/cases/reset_unknowns_small_netlists.py $(RESET_NETLIST_CHECKS)/case
 	scripts/reset_unknowns_netlist $(RESET_NETLIST_CHECKS)/case/good $(RESET_NETLIST_CHECKS)/case/cluster.v \
 	  $(RESET_NETLIST_CHECKS)/case/tile.v u_state.QN -- \
-	  $(call four_state_sim,$(RESET_NETLIST_CHECKS)/case/good/files.f,reset_unknowns_tb,-nospecify -f $(RESET_NETLIST_CHECKS)/case/good/defines.f)
+	  $(call four_state_netlist_sim,$(RESET_NETLIST_CHECKS)/case/good/files.f,reset_unknowns_tb)
 	scripts/expect_failure "judged register is x" scripts/reset_unknowns_netlist $(RESET_NETLIST_CHECKS)/case/bad \
 	  $(RESET_NETLIST_CHECKS)/case/cluster_unreset.v $(RESET_NETLIST_CHECKS)/case/tile.v u_state.QN -- \
-	  $(call four_state_sim,$(RESET_NETLIST_CHECKS)/case/bad/files.f,reset_unknowns_tb,-nospecify -f $(RESET_NETLIST_CHECKS)/case/bad/defines.f)
+	  $(call four_state_netlist_sim,$(RESET_NETLIST_CHECKS)/case/bad/files.f,reset_unknowns_tb)
 
 # Flat timing across both levels at each grade, from the netlists and parasitics of the grade's sign-off runs
 FLAT_GRADES ?= $(GRADES)

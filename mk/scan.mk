@@ -4,7 +4,7 @@ include tools/four_state.mk
 
 SCAN := $(BUILD)/scan
 SCAN_STAGE ?= final
-scan_command = $(call four_state_sim,$(1)/files.f,scan_shift_tb,-nospecify -f $(1)/defines.f)
+scan_command = $(call four_state_netlist_sim,$(1)/files.f,scan_shift_tb)
 
 .PHONY: scan-shift scan-shift-tile scan-shift-cluster scan-shift-bad
 scan-shift: scan-shift-tile scan-shift-cluster
