@@ -795,12 +795,13 @@ of the ``ce_q`` case, one error line per access.
 
 The test hooks of the macro models are checked in the same way. ``make
 check-sram-hooks`` passes the bench runs that carry the hooks on the
-unchanged RTL, and then plants one fault for each hook from
-``tests/cases/sram_hook_*``: a March C- operation out of order, an access
-while BIST drains, a reset that meets no write in the bank that
-``+reset_busy`` names, an access in the quiet window after the reset, a stuck
-bit that the BIST must report, and a macro gate enabled one cycle late. Each
-run must print its hook's own line. ``make check-sram-hooks-netlist`` runs
+unchanged RTL, and then plants at least one fault for each hook from
+``tests/cases/sram_hook_*``: a March C- operation out of order, a BIST
+address bit inverted at the tile, an access while BIST drains, a reset that
+meets no write in the bank that ``+reset_busy`` names, an access in the quiet
+window after the reset, from the tiles' late reset and from a chip enable
+register that loses its reset, an unknown chip enable after the reset, a
+stuck bit that the BIST must report, and a macro gate enabled one cycle late. Each run must print its hook's own line. ``make check-sram-hooks-netlist`` runs
 the same faults with the tile's final netlist in place of its RTL, the late
 gate planted in a copy of the netlist, and ``make check-sram-hooks-bad`` must
 see an equivalent gate enable survive. The tile's run record "Planted faults

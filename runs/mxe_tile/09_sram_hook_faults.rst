@@ -123,6 +123,53 @@ which writes each gate enable as ``!rst_n || macro_ce`` and so moves no
 edge. The check failed on it with ``FAIL sram_hooks rtl:
 sram_hooks_enable_reordered survives``, as it must.
 
+Two more RTL faults
+-------------------
+
+Two faults were added later to the RTL cases. Both are the bench survivors
+that the March C- and reset hooks were first written for, and both are
+planted in the tile's RTL, so the netlist runs leave them out. On commit
+38200cd ``make check-sram-hooks`` caught each of them, and every other fault
+drew the same first line as above (the unknown chip enable now at core edge
+12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Where planted
+     - Hook that fired
+     - First line printed
+   * - A BIST address bit inverted
+     - ``sram_hook_bist_address_bit0_rtl.sed``, bit 0 of ``bist_addr_q`` at
+       the tile's input register
+     - March C- order, in all 24 macros
+     - ``March C- operation 0 is w at 1, expected w0 at 0``
+   * - The reset of the registered chip enable lost
+     - ``sram_hook_ce_reset_lost_rtl.sed``, ``ce_q`` of every wrapper keeps
+       taking ``ce`` in reset
+     - Quiet window, in A0, B0 and R0 of each tile
+     - ``enabled at edge 227, 7 edges after the reset fell``
+
+Both runs end with BENCH PASS, so only the hooks see them. The address fault
+is the one case that trips the address compare of the March C- hook, where
+the out-of-order fault trips the read and write compare. The lost ``ce_q``
+reset draws the same line from the same 12 macros as the tiles' late reset,
+because either way each macro's enable falls one edge late. It is kept for
+its own site, the register next to the macro.
+
+.. code-block:: text
+
+   caught sram_hook_bist_address_bit0_rtl in 0.3 s: ERROR: sram/fakeram_256x64.sv:129: March C- operation 0 is w at 1, expected w0 at 0
+   caught sram_hook_ce_reset_lost_rtl in 0.7 s: ERROR: sram/fakeram_256x64.sv:169: enabled at edge 227, 7 edges after the reset fell
+   PASS sram_hooks rtl: 3 unchanged runs pass, and each of 9 faults draws its hook's line
+
+The whole target took 9 s. On the same commit ``make check-sram-hooks-netlist``
+and ``make check-sram-hooks-bad`` gave the same verdicts as before, 6 of 6
+faults and the reordered enable surviving. Their netlist came from ``make
+final-tile THREADS=8`` on commit 88fe620 and has the SHA-256 of the netlist
+above.
+
 Not checked
 -----------
 
