@@ -339,8 +339,8 @@ The figure at ``ROWS`` = 8 is that of the whole sign-off runs of both levels
 (``runs/mxe_tile/06_outline_signoff.rst`` and
 ``runs/mxe_cluster/08_outline_signoff.rst``). ``make rows-sweep`` runs
 ``test=workload``, ``short_k``, ``wrap`` and ``loadstore`` at each ``ROWS``
-against the model, and all twelve passed. That sweep has no record in
-``runs/``.
+against the model, and all twelve passed. The run record "ROWS sweep" gives
+the figures of each run.
 
 The acknowledge reaches the port through the control port's synchronizer and
 output register some 10 to 15 cycles after the core has released the hold,

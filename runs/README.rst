@@ -167,6 +167,14 @@ estimates. The record of each run is in the folder of its level.
      -
      -
      - 11 and 64 chains, 4,527 and 24,716 flops
+   * - ``rows_sweep``: bench runs at ROWS 6, 7 and 8 on the RTL
+     - simulation, 12 of 12 runs pass
+     -
+     -
+     -
+     -
+     -
+     - GEMM 3,383, 2,885 and 2,311 cycles
    * - ``handoff``: views of both levels and their checks
      - hand-off views, 17 of 17 checks passed
      -
