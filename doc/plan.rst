@@ -327,13 +327,17 @@ The limit is 2,600 cycles at ``ROWS`` = 8. The bench's workload run loads the
 scratchpads, queues the four GEMMs and their STOREs under ``CTRL.hold``, and
 counts from the acknowledge of the write that releases the hold.
 
-========  ================  =======================  =============================
-``ROWS``  Cycles, measured  Limit, 2,600 x 8 / ROWS  Run
-========  ================  =======================  =============================
-8         2,311             2,600                    ``test=workload``, sign-off
-7         2,885             2,971                    ``make rows-sweep``
-6         3,383             3,467                    ``make rows-sweep``
-========  ================  =======================  =============================
+========  ================  ==============================  ===================================
+``ROWS``  Cycles, measured  Limit, at most 2,600 x 8 / ROWS  Run
+========  ================  ==============================  ===================================
+8         2,311             2,600                           ``test=workload``, sign-off
+7         2,885             2,971                           ``make rows-sweep``
+6         3,383             3,466                           ``make rows-sweep``, and the sign-off
+                                                            of the six-row derivative
+========  ================  ==============================  ===================================
+
+The limit is the largest whole count that the bench's bound admits, so at six
+rows the bench fails at 3,467 cycles, since 3,467 x 6 exceeds 2,600 x 8.
 
 The figure at ``ROWS`` = 8 is that of the whole sign-off runs of both levels
 (``runs/mxe_tile/06_outline_signoff.rst`` and
@@ -1900,6 +1904,223 @@ Its reset is judged by the four-state reset simulation
 +stop_on_error`` run, which the sign-off runs on the RTL and both netlists,
 covers its function. ``make bench-stop-mutants`` plants 13 faults of the
 change in a copy of the RTL, and that run must catch each.
+
+Six-row derivative
+------------------
+
+The derivative is the same RTL at ``ROWS`` = 6, 96 MACs a cycle in the
+cluster against 128, for an entry-tier SoC with the same DSPs and NoC. It
+keeps the full part's macros, ports, clocks, modes and targets, and it is
+signed off at 1.0 GHz as two levels of its own, ``mxe_tile_r6`` and
+``mxe_cluster_r6``. The full part stays the design of this page. You build
+the derivative with ``make PART=r6``, which sets ``MXE_ROWS`` = 6 for
+synthesis, equivalence and every simulation and builds into ``build/r6``
+(``parts/r6.mk``). The flow's scripts are the full part's. Each stage reads
+the part's settings after its own (``flow/mxe_tile/setup_r6.tcl``,
+``flow/mxe_cluster/setup_r6.tcl``), so the derivative differs only where
+those files say.
+
+Size at six rows
+~~~~~~~~~~~~~~~~
+
+The first synthesis of each level at ``ROWS`` = 6 gave these counts, with the
+flow's synthesis script (``make PART=r6 synth-tile synth-cluster``):
+
+==============  ================  ==========  ==================  ================
+Level           Full part         Six rows    Planned at six      Sign-off size
+                (synthesized)                 rows                check (1.5 x)
+==============  ================  ==========  ==================  ================
+Tile, cells     20,028            15,997      21,000 after        63,000
+                                              layout
+Tile, flops     4,533             3,809
+Top, cells      14,941            14,972      28,000              42,000
+==============  ================  ==========  ==================  ================
+
+The planned 21,000 tile cells scale the full part's 26,000 by the trial
+synthesis of ``runs/mxe_tile/00_rows.rst`` (15,277 against 18,984 cells). The
+flow's synthesis keeps every register, so it gives 15,997. The full part's
+tile grew by 1.29 from synthesis to its final layout, which predicts about
+20,700 cells at six rows. The top does not depend on ``ROWS`` beyond the
+width of a few counters, and its count is that of the full part.
+
+Tile outline
+~~~~~~~~~~~~
+
+The floorplan script derives the outline as for the full part, from the cell
+area that it measures on the synthesized netlist (2,373.6 um2), the growth of
+1.15, the spares' 0.75% and 54% utilization.
+
+=====================================================  ============
+Step                                                   Value
+=====================================================  ============
+Cell area, grown by 1.15 and 0.75% for spares          2,750.2 um2
+Divided by the utilization of 0.54, plus the macros    7,921.8 um2
+Core width at an aspect of 1.6, sqrt(7,921.8 / 1.6)    70.36 um
+Die width, 70.36 + 1.08 snapped up to 42 x 1.728       72.576 um
+Core height for the area, 7,921.8 / 71.496             110.80 um
+Die height, 110.80 + 1.08 snapped up to 13 x 8.64      112.32 um
+=====================================================  ============
+
+The outline is 1:1.55 with a die of 8,151.7 um2 against the goal of
+8,600 um2. The heights around it each miss a target. At 14 steps
+(120.96 um) the tile is 1:1.8 at 54%, or about 48% at 1:1.67 with both dies
+over their goals. At 12 steps (103.68 um) it is about 1:1.3. The goal allows
+44 width steps at 13 height steps, but at 43 steps (74.304 um) the same
+placed cells would fill about 52.9% of the core, below the 53% that the
+window allows (estimate). The placed utilization at 42 steps is 54.9%
+(``make PART=r6 check-floorplan``), near the top of the window, because the
+flow grows the cells by 1.176 at six rows against the 1.15 planned.
+
+Macro band
+~~~~~~~~~~
+
+The full part's band of two facing columns, each holding a B, an A and a
+result bank, needs 109.92 um with its halos, and 117.48 um with the channel
+mouths, against the 111.24 um of core that 13 steps leave. Six macros of
+211.2 um in sum cannot share two columns of 104.76 um either, so the band
+needs a third column, and not every row can face the whole band. Two bands
+were taken through placement, global and detailed routing and the ECO, on
+the same netlist and settings (``make PART=r6 route-tile``, the second with
+``MXE_TILE_BAND=result_pairs`` into a build folder of its own):
+
+* ``three_columns``: the A banks in the outer column, MY, facing the B banks,
+  R0, across the 8.64 um SRAM interface channel. Both columns stand at the
+  north end. The result banks form a third column, MY, back to back with the
+  B banks at the south end, so their pins face the array and the drain.
+* ``result_pairs``: an A bank over a result bank in each of two facing
+  columns at the south end, as in the full part with the B banks taken out.
+  The B banks form a third column, MY, back to back with the inner column at
+  the north end.
+
+Both keep every macro's pin edge toward the cells on its nets. The figures
+are the flow's, at 909 ps on the 1.1 GHz constraints that it closes on,
+and those of ``make band-figures`` on the placed tile (Manhattan distances
+from the mean place of a macro's pins):
+
+==============================================  ==============  ==============  ==============
+Figure                                          Full part       ``three_``      ``result_``
+                                                (release 1.5)   ``columns``     ``pairs``
+==============================================  ==============  ==============  ==============
+Least functional SRAM path slack, 909 ps        215.8 ps        144.3 ps        186.6 ps
+A banks to the rows, nearest to farthest        23.5 to 66.5    38.6 to 70.9    9.9 to 52.3 um
+                                                um              um
+Result banks to the ``st_`` pins                59.3, 67.9 um   27.5, 51.2 um   54.7, 63.4 um
+Result banks to the ``tout_`` pins              68.4, 77.0 um   33.5, 29.0 um   60.7, 69.4 um
+Channel mouths                                  2               2 of 4.32 um    2 of 4.32 um
+Global route, gcell edges over the adjusted                     0               42, each with
+capacity                                                                        free tracks
+Routed wire                                                     130,544 um      139,765 um
+Setup at placement, 909 ps                                      -8.9 ps         +1.3 ps
+Setup and hold after the ECO, 909 ps                            +32.2, +12.0    +34.7, +12.1
+                                                                ps              ps
+Hold buffers of the ECO                                         55              4
+==============================================  ==============  ==============  ==============
+
+The band ``three_columns`` is the derivative's. It needs 6.6% less wire and
+leaves no gcell edge over its adjusted capacity, and its result banks sit
+next to the ``st_`` and ``tout_`` pins that the drain and the store stream
+leave by, at half the distance of the other band. Its A banks lie farther
+from the rows, since the B column stands between them and the array. Its
+least SRAM slack, on the inputs of a B bank, is 42 ps below the other band's
+and still 84 ps above the 60 ps that every SRAM path needs. Both bands meet the flow's
+timing by the same margin after repair. The placed tile is in
+``runs/mxe_tile_r6/``.
+
+Top
+~~~
+
+The top's floorplan script is the full part's, on the derivative tile's
+abstract. The tile pitch is the tile, 72.576 x 112.32 um, the spine stays
+39.744 um wide, and the channel between the north and the south tiles stays
+8.64 um, so the die is 184.896 x 233.28 um, 43,132.5 um2 against the goal of
+45,200 um2 and 12% under the full part's 48,925 um2. The spine is 233.28 um
+tall and its rows hold about 3,700 um2 of the top's cells at placement, some
+35% of them. The DSP pins stay in the spine's north end, the NoC pins in its
+south end, and the control and test pins at the west channel's mouth. The
+stations fall on their data flow as in the full part, since the top's
+placement keeps every group free (``make PART=r6 check-floorplan-cluster``).
+
+Three settings differ from the full part. The spare grid stays 10 x 11 with a
+pitch of 18.84 x 21.2 um, which again puts two columns into the spine and the
+middle row into the channels. The M8 and M9 straps are widened out to
+53.2 um from the west and east edges, over the result banks, where the
+band reaches farthest. The top's M6 straps start at 2.673 um, on the north
+tiles' own straps, because from 0.513 um the last pair lay against the north
+edge and the router shorted five DSP pins to it.
+
+The bump sites are the SoC's, at the same pitch and origin, as far as they
+fall on the smaller die. Of the full part's feed points, the VSS rows at
+y = 236 to 248 um and the VSS column at x = 182 to 188 um lie outside it,
+so VSS has 12 bumps (108 feed points) against 20, and VDD keeps its 20
+(180 feed points). The flow's own drop analysis, which takes every tile at
+45.6 mW, gives 0.85% on VDD and 2.38% on VSS against 1.28% and 1.56% on the
+full part. Sign-off's ``ir`` check, at the tiles' own power, judges the 2.5%
+limit. The list is in ``signoff/mxe_cluster_r6.toml``, from the flow's
+bumps report.
+
+What stays
+~~~~~~~~~~
+
+These follow the full part without change, and their checks run on the
+derivative too:
+
+* the tile's ports, 499 signal pins on the spine-side long edge on M4 and M6,
+  and one abstract placed R0 in the west and MY in the east;
+* the tile port budgets and the top's budget model of the tile;
+* the IR-drop split of 0.5% in the tile and 2.5% at the top;
+* the 101 clock gates of the RTL and the 24 macro gates;
+* the spare groups and their rules, 19 groups in the tile at six rows;
+* the scan architecture of 11 tile chains and 20 top chains, at most 450
+  flops each (347 at most in the tile at six rows).
+
+Power
+~~~~~
+
+The prediction counts each macro's accesses in the workload run of the
+six-row bench (``make PART=r6 access-shares``, the north-west tile) and adds
+the 57 cycles of reset, as for the full part. At six rows the run takes
+4,788 cycles against 3,628, and the A word holds six bytes, so the second A
+bank is loaded too.
+
+=============================  ===========  ===========  ============  ===========
+Macro                          Accesses,    Accesses,    Edges a       Clock pin
+                               8 rows       6 rows       cycle, 6      1.0 GHz
+                                                         rows
+=============================  ===========  ===========  ============  ===========
+``g_bank[0].u_bank_a``         2,304        2,304        0.493         1.326 mW
+``g_bank[1].u_bank_a``         0            1,152        0.253         0.679 mW
+``g_bank[0].u_bank_b``         1,280        1,792        0.386         1.039 mW
+``g_bank[1].u_bank_b``         1,280        1,792        0.386         1.039 mW
+``g_bank[0].u_bank_r``         512          576          0.132         0.356 mW
+``g_bank[1].u_bank_r``         512          576          0.132         0.356 mW
+Tile                                                     1.782         4.795 mW
+=============================  ===========  ===========  ============  ===========
+
+The rest of the tile's power is scaled from the release 1.5 breakdown
+(``runs/power_breakdown_1_5.rst``): the array's registers and the clock tree
+by their flops (0.75 in the array, 0.84 in all), and the combinational logic
+by the same energy a MAC spread over the longer run (3,628 / 4,788). That predicts, at TT on ``test=workload`` with the
+macros at the specification's 16 mW a tile (estimates):
+
+==========================  ===============  ================
+Part                        Full part (1.5   Six rows,
+                            sign-off)        predicted
+==========================  ===============  ================
+Macros, planned             16.00 mW         16.00 mW
+Macros, Liberty             4.59 mW          4.77 mW
+Clock tree and registers    5.71 mW          4.63 mW
+Logic, repeaters, leakage   3.78 mW          3.08 mW
+Tile                        30.08 mW         28.5 mW
+Cluster                     124.16 mW        117.5 mW
+Power a MAC                 0.970 mW         1.224 mW
+==========================  ===============  ================
+
+A MAC of the derivative costs about 26% more, because the macros' power,
+nearly three quarters of the tile's, does not shrink with the rows. The
+macros' leakage (0.77 mW a tile at TT) stays in the last row, and the top's
+own 3.6 mW is taken as in the full part. Power has no cap
+for the derivative. The record gives the measured figures beside these, and
+explains a gap of more than 1 mW in a tile.
 
 Measured results
 ----------------
