@@ -13,6 +13,10 @@ BUILD := $(PART_BUILD)
 RTL_DEFINES := $(if $(filter-out 8,$(PART_ROWS)),MXE_ROWS=$(PART_ROWS))
 export MXE_PART := $(PART)
 
+# Sign-off levels of the part at the 1.0 GHz grade, and the folder of every sign-off run
+export MXE_LEVEL_SUFFIX := $(PART_SUFFIX)
+SIGNOFF_RUNS := build/signoff
+
 THREADS := 8
 MXE_FLOW := $(CURDIR)/flow
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
@@ -91,6 +95,12 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# A line break inside a foreach of recipe lines
+define newline
+
+
+endef
 
 include tools/tools.mk
 -include mk/*.mk

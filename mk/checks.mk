@@ -208,7 +208,7 @@ $(DIRECTED_BAD): check-directed-bad-%: tests/cases/directed_%.sed
 
 # Flow against sign-off: the flow's extraction and timing of the final layout beside the sign-off runs of each grade,
 # each mode at SS and FF; RC_SIGNOFF_OUT names the sign-off runs' folder
-RC_SIGNOFF_OUT ?= $(BUILD)/signoff
+RC_SIGNOFF_OUT ?= $(SIGNOFF_RUNS)
 RC_GRADES ?= $(GRADES)
 .PHONY: rc-correlation rc-correlation-bad
 rc-correlation: rc-correlation-$(TILE) rc-correlation-$(CLUSTER)

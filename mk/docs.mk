@@ -1,17 +1,17 @@
 # Generated documents
 
 PORT_BUDGETS := $(BUILD)/docs/port_budgets
-PORT_BUDGETS_SIGNOFF ?= $(or $(FLAT_SIGNOFF_OUT),$(BUILD)/signoff)
+PORT_BUDGETS_SIGNOFF ?= $(or $(FLAT_SIGNOFF_OUT),$(SIGNOFF_RUNS))
 PORT_BUDGETS_CORNERS := SS FF
 PORT_BUDGETS_MODES := func bist shift
-PORT_BUDGETS_CLUSTER ?= $(CLUSTER)
-PORT_BUDGETS_DOC ?= doc/port_budgets.rst
+PORT_BUDGETS_CLUSTER ?= $(CLUSTER)$(PART_SUFFIX)
+PORT_BUDGETS_DOC ?= doc/port_budgets$(PART_SUFFIX).rst
 PORT_BUDGETS_GRADES ?= $(GRADES)
 
 # Flat timing of one mode at one corner, recorded pin by pin: $(1) mode, $(2) corner, $(3) SDC, $(4) folder
 port_budgets_measure = PORT_BUDGETS_MODE=$(1) PORT_BUDGETS_CORNER=$(2) PORT_BUDGETS_SDC=$(3) PORT_BUDGETS_OUT=$(4)/$(1).$(2).txt \
-  PORT_BUDGETS_TILE_NETLIST=$(PORT_BUDGETS_SIGNOFF)/$(TILE)/layout/final.v \
-  PORT_BUDGETS_TILE_SPEF=$(PORT_BUDGETS_SIGNOFF)/$(TILE)/parasitics/$(2).spef \
+  PORT_BUDGETS_TILE_NETLIST=$(PORT_BUDGETS_SIGNOFF)/$(TILE)$(PART_SUFFIX)/layout/final.v \
+  PORT_BUDGETS_TILE_SPEF=$(PORT_BUDGETS_SIGNOFF)/$(TILE)$(PART_SUFFIX)/parasitics/$(2).spef \
   PORT_BUDGETS_CLUSTER_NETLIST=$(PORT_BUDGETS_SIGNOFF)/$(PORT_BUDGETS_CLUSTER)/layout/final.v \
   PORT_BUDGETS_CLUSTER_SPEF=$(PORT_BUDGETS_SIGNOFF)/$(PORT_BUDGETS_CLUSTER)/parasitics/$(2).spef \
   $(call timing_session,scripts/port_budgets.tcl) > $(4)/$(1).$(2).log 2>&1

@@ -1,7 +1,7 @@
 # Power breakdown
 
-POWER_SIGNOFF ?= $(BUILD)/signoff
-POWER_LEVELS ?= $(TILE) $(CLUSTER)
+POWER_SIGNOFF ?= $(SIGNOFF_RUNS)
+POWER_LEVELS ?= $(TILE)$(PART_SUFFIX) $(CLUSTER)$(PART_SUFFIX)
 POWER_OUT := $(BUILD)/power
 POWER_BAD = $(patsubst tests/cases/power_%.sed,power-breakdown-bad-%,$(wildcard tests/cases/power_*.sed))
 
@@ -13,18 +13,18 @@ power-breakdown:
 # Each case spoils one file of a copy of the tile's power run and names, on its third line, the verdict it must draw.
 power-breakdown-bad: $(POWER_BAD)
 $(POWER_BAD): power-breakdown-bad-%: tests/cases/power_%.sed
-	@rm -rf $(POWER_OUT)/bad/$* && mkdir -p $(POWER_OUT)/bad/$*/$(TILE)/power
-	cp $(POWER_SIGNOFF)/$(TILE)/report.json $(POWER_OUT)/bad/$*/$(TILE)/
-	cp $(POWER_SIGNOFF)/$(TILE)/power/instances.tsv $(POWER_SIGNOFF)/$(TILE)/power/clocks.log $(POWER_OUT)/bad/$*/$(TILE)/power/
+	@rm -rf $(POWER_OUT)/bad/$* && mkdir -p $(POWER_OUT)/bad/$*/$(TILE)$(PART_SUFFIX)/power
+	cp $(POWER_SIGNOFF)/$(TILE)$(PART_SUFFIX)/report.json $(POWER_OUT)/bad/$*/$(TILE)$(PART_SUFFIX)/
+	cp $(POWER_SIGNOFF)/$(TILE)$(PART_SUFFIX)/power/instances.tsv $(POWER_SIGNOFF)/$(TILE)$(PART_SUFFIX)/power/clocks.log $(POWER_OUT)/bad/$*/$(TILE)$(PART_SUFFIX)/power/
 	@file="$$(sed -n 's/^# File: //p' $<)"; \
 	[ -n "$$file" ] || { echo "power-breakdown-bad: $< names no file"; exit 1; }; \
-	sed -f $< $(POWER_SIGNOFF)/$(TILE)/$$file > $(POWER_OUT)/bad/$*/$(TILE)/$$file || exit 1; \
-	! cmp -s $(POWER_SIGNOFF)/$(TILE)/$$file $(POWER_OUT)/bad/$*/$(TILE)/$$file || { echo "power-breakdown-bad: $< changes nothing"; exit 1; }; \
+	sed -f $< $(POWER_SIGNOFF)/$(TILE)$(PART_SUFFIX)/$$file > $(POWER_OUT)/bad/$*/$(TILE)$(PART_SUFFIX)/$$file || exit 1; \
+	! cmp -s $(POWER_SIGNOFF)/$(TILE)$(PART_SUFFIX)/$$file $(POWER_OUT)/bad/$*/$(TILE)$(PART_SUFFIX)/$$file || { echo "power-breakdown-bad: $< changes nothing"; exit 1; }; \
 	echo "power-breakdown-bad: $* planted in $$file"
 	@verdict="$$(sed -n 's/^# Expected: //p' $<)"; \
 	[ -n "$$verdict" ] || { echo "power-breakdown-bad: $< names no expected verdict"; exit 1; }; \
 	echo "scripts/expect_failure \"$$verdict\" scripts/power_breakdown $(POWER_OUT)/bad/$* ..."; \
-	scripts/expect_failure "$$verdict" scripts/power_breakdown $(POWER_OUT)/bad/$* $(POWER_OUT)/bad/$*/breakdown.rst $(TILE)
+	scripts/expect_failure "$$verdict" scripts/power_breakdown $(POWER_OUT)/bad/$* $(POWER_OUT)/bad/$*/breakdown.rst $(TILE)$(PART_SUFFIX)
 	@test ! -e $(POWER_OUT)/bad/$*/breakdown.rst || { echo "power-breakdown-bad: $* wrote a table"; exit 1; }
 
 # Caps on the cluster's sign-off power_mw, RUN=mW: the specification's power targets of release 1.5, at TT on the

@@ -30,6 +30,11 @@ what = "unread_input"
 names = ["op_cmd[6]", "op_cmd[7]", "op_cmd[8]", "op_cmd[9]", "op_cmd[10]", "op_cmd[11]", "op_cmd[18]", "op_cmd[19]", "op_cmd[20]", "op_cmd[21]", "op_cmd[22]", "op_cmd[23]"]
 reason = "the tile takes the whole command word, but bits [9:6] hold only the LOAD and STORE count, which the spine keeps, and bits [11:10] and [23:18] belong to no field"
 
+[[allow]]
+what = "unread_input"
+names = ["tin_data[48]", "tin_data[49]", "tin_data[50]", "tin_data[51]", "tin_data[52]", "tin_data[53]", "tin_data[54]", "tin_data[55]", "tin_data[56]", "tin_data[57]", "tin_data[58]", "tin_data[59]", "tin_data[60]", "tin_data[61]", "tin_data[62]", "tin_data[63]", "tin_data[112]", "tin_data[113]", "tin_data[114]", "tin_data[115]", "tin_data[116]", "tin_data[117]", "tin_data[118]", "tin_data[119]", "tin_data[120]", "tin_data[121]", "tin_data[122]", "tin_data[123]", "tin_data[124]", "tin_data[125]", "tin_data[126]", "tin_data[127]"]
+reason = "at six rows the tensor beat carries one byte a row in each 64-bit half, so bytes 6 and 7 of each half feed no row; the port keeps the full part's 128 bits, so that the top and the port budgets stay those of the full part"
+
 # Own checks, each run on the built files and failing on its planted fault
 [[fault]]
 name = "floorplan_old_outline"
