@@ -5,8 +5,8 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 1.0
 BENCH_FAULT := g_bank[0]
 
-# A core edge inside the result writes of the first GEMM of test=reset_core, and the banks it writes
-BENCH_RESET_EDGE := 220
+# The part's core edge inside the result writes of the first GEMM of test=reset_core, and the banks it writes
+BENCH_RESET_EDGE := $(PART_RESET_EDGE)
 BENCH_RESET_BUSY := g_bank[0].u_bank_r
 
 # The macro models' test hooks reach the enclosing tile's core clock, so every bench that holds a tile builds them
@@ -52,11 +52,11 @@ $(BENCH)/rows_%/mxe_cluster_tb: $(BENCH_RTL) $(BENCH_TB)
 	$(VERILATOR_BENCH) +define+MXE_ROWS=$* -Mdir $(@D)/obj -o ../mxe_cluster_tb $(BENCH_RTL) $(BENCH_TB) \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-bench-build: $(BENCH)/rows_8/mxe_cluster_tb
+bench-build: $(BENCH)/rows_$(PART_ROWS)/mxe_cluster_tb
 
-# Run every run, print each verdict and the total time; a run passes on a last line of BENCH PASS.
+# Run every run at the part's rows, print each verdict and the total time; a run passes on a last line of BENCH PASS.
 # A simulator that compiles and runs in one command stands in when the tool layer sets BENCH_SIMULATE.
-bench: $(if $(BENCH_SIMULATE),,$(BENCH)/rows_8/mxe_cluster_tb)
+bench: $(if $(BENCH_SIMULATE),,$(BENCH)/rows_$(PART_ROWS)/mxe_cluster_tb)
 	@mkdir -p $(BENCH)/logs
 	@set -f; failed=0; start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
@@ -65,9 +65,10 @@ bench: $(if $(BENCH_SIMULATE),,$(BENCH)/rows_8/mxe_cluster_tb)
 	  log=$(BENCH)/logs/$$(echo $$name | tr -c 'A-Za-z0-9_,=\n' '_').log; \
 	  run_start=$$(date +%s.%N); \
 	  if [ -n "$(BENCH_SIMULATE)" ]; then \
-	    $(BENCH_SIMULATE) +define+$(SRAM_HOOKS_DEFINE) $(BENCH_RTL) $(BENCH_TB) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    $(BENCH_SIMULATE) +define+$(SRAM_HOOKS_DEFINE) $(RTL_DEFINES:%=+define+%) $(BENCH_RTL) $(BENCH_TB) \
+	      $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  else \
-	    $(BENCH)/rows_8/mxe_cluster_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    $(BENCH)/rows_$(PART_ROWS)/mxe_cluster_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  fi; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$run_start" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
@@ -81,6 +82,7 @@ bench: $(if $(BENCH_SIMULATE),,$(BENCH)/rows_8/mxe_cluster_tb)
 # Build the bench once for each planted fault, on a copy of rtl/ with the fault's patch applied, a few builds side by
 # side, and run the stop on error run on each. The run must first pass on the unchanged RTL, or every fault would
 # count as caught. A fault counts as caught only on the bench's own BENCH FAIL; a run that ends without a verdict fails.
+# The faults change only register file logic that holds no ROWS, so they build at eight rows for either part.
 bench-stop-mutants: $(BENCH)/rows_8/mxe_cluster_tb
 	@rm -rf $(BENCH)/stop_mutants && mkdir -p $(BENCH)/stop_mutants
 	@echo "bench-stop-mutants: $(STOP_MUTANTS_RUN) on the unchanged RTL"
