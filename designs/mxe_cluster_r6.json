@@ -11,7 +11,7 @@
     "files": ["model/mxe_model_pkg.sv", "tb/mxe_tb_pkg.sv", "tb/mxe_stream_checker.sv", "tb/mxe_cluster_tb.sv"],
     "inc": [],
     "defines": ["MXE_ROWS=6", "MXE_SRAM_HOOKS", "MXE_SRAM_HOOKS_SCOPE=mxe_cluster"],
-    "plusargs": ["+test=workload", "+test=tensor_real", "+test=tensor_complex", "+test=loadstore", "+test=modes", "+test=short_k", "+test=wrap", "+test=reset_core +reset_at=220 +reset_busy=g_bank[0].u_bank_r", "+test=reset_reg", "+test=bist", "+test=bist_fault +sram_fault=g_bank[0] +sram_march", "+test=regs +stop_on_error"]
+    "plusargs": ["+test=workload", "+test=tensor_real", "+test=tensor_complex", "+test=loadstore", "+test=modes", "+test=short_k", "+test=wrap", "+test=reset_core +reset_at=216 +reset_busy=g_bank[0].u_bank_r", "+test=reset_reg", "+test=bist", "+test=bist_fault +sram_fault=g_bank[0] +sram_march", "+test=regs +stop_on_error"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mxe_model_pkg.sv",

@@ -11,7 +11,7 @@
     "inc": [],
     "defines": ["MXE_ROWS=6", "MXE_SRAM_HOOKS"],
     "instance": "dut.u_tile_nw",
-    "plusargs": ["+test=workload", "+test=tensor_real", "+test=tensor_complex", "+test=loadstore", "+test=modes", "+test=short_k", "+test=wrap", "+test=reset_core +reset_at=220 +reset_busy=g_bank[0].u_bank_r", "+test=reset_reg", "+test=bist", "+test=bist_fault +sram_fault=g_bank[0] +sram_march", "+test=regs"]
+    "plusargs": ["+test=workload", "+test=tensor_real", "+test=tensor_complex", "+test=loadstore", "+test=modes", "+test=short_k", "+test=wrap", "+test=reset_core +reset_at=216 +reset_busy=g_bank[0].u_bank_r", "+test=reset_reg", "+test=bist", "+test=bist_fault +sram_fault=g_bank[0] +sram_march", "+test=regs"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mxe_model_pkg.sv",

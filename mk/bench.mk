@@ -132,3 +132,21 @@ rows-sweep: $(ROWS_SWEEP:%=$(BENCH)/rows_%/mxe_cluster_tb)
 	done; \
 	echo "rows-sweep: $$failed runs failed"; \
 	[ $$failed -eq 0 ]
+
+# Settings of the part that its design descriptions repeat for sign-off: the reset edge of reset_core and the rows
+PART_DESIGNS := designs/$(TILE)$(PART_SUFFIX).json designs/$(CLUSTER)$(PART_SUFFIX).json
+PART_SETTINGS_BAD := $(BUILD)/checks/part_settings_bad
+
+.PHONY: check-part-settings check-part-settings-bad
+check-part-settings:
+	scripts/check_part_settings $(PART) $(PART_RESET_EDGE) $(PART_ROWS) $(PART_DESIGNS)
+
+# Each description with its reset_core run moved to another edge must fail
+check-part-settings-bad:
+	@rm -rf $(PART_SETTINGS_BAD) && mkdir -p $(PART_SETTINGS_BAD)
+	@for design in $(PART_DESIGNS); do \
+	  bad=$(PART_SETTINGS_BAD)/$$(basename $$design); \
+	  sed -f tests/cases/part_settings_edge_zero.sed $$design > $$bad || exit 1; \
+	  scripts/expect_failure "FAIL reset_edge" scripts/check_part_settings $(PART) $(PART_RESET_EDGE) $(PART_ROWS) $$bad \
+	    || exit 1; \
+	done
