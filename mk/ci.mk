@@ -3,9 +3,9 @@
 SIGNOFF_CI := $(BUILD)/signoff/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early ci-checks
+.PHONY: ci ci-function ci-early ci-checks ci-derivative
 
-ci: ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-flow ci-early ci-checks ci-derivative
 	@echo "ci: all steps passed"
 
 # Design descriptions, bench, coverage and mutants at both levels
@@ -30,3 +30,11 @@ $(foreach grade,$(GRADES),$(eval $(call ci_early_rules,$(grade))))
 ci-checks: place-tile
 	$(MAKE) check-slvt-tile check-slvt-bad check-reset-unknowns check-reset-unknowns-bad check-clock-gating check-clock-gating-bad check-directed check-directed-bad check-sram-hooks check-sram-hooks-bad scan-shift-tile scan-shift-bad SCAN_STAGE=place
 	$(MAKE) check-base-layers-bad check-splice-nets-bad check-reset-unknowns-netlist-bad check-power-caps-bad
+
+# The six-row derivative: the bench and the hook faults at six rows, each part's settings in its design descriptions,
+# and the function checks of sign-off at both levels
+ci-derivative:
+	$(MAKE) check-part-settings check-part-settings-bad
+	$(MAKE) PART=r6 bench check-part-settings check-part-settings-bad check-sram-hooks check-sram-hooks-bad
+	signoff run signoff/mxe_tile_r6.toml -j $(CI_JOBS) --only lock,design,bench --out $(SIGNOFF_CI)/tile_r6_function
+	signoff run signoff/mxe_cluster_r6.toml -j $(CI_JOBS) --only lock,design,bench --out $(SIGNOFF_CI)/cluster_r6_function
