@@ -2058,6 +2058,34 @@ full part. Sign-off's ``ir`` check, at the tiles' own power, judges the 2.5%
 limit. The list is in ``signoff/mxe_cluster_r6.toml``, from the flow's
 bumps report.
 
+Bench at six rows
+~~~~~~~~~~~~~~~~~
+
+The locked bench takes ``ROWS`` from the package and bounds the GEMM at
+2,600 x 8 / ``ROWS`` cycles, so it runs unchanged at six rows, with one
+setting of the part: the reset edge of ``test=reset_core``
+(``PART_RESET_EDGE`` in ``parts/*.mk``). The run lowers the core reset
+inside the result writes of its first GEMM, eight passes with K = 16 into
+R0. The passes issue 16 edges apart at any ``ROWS``, so the drain of the
+fourth pass writes R0 from core edge 213 on, one word an edge for
+2 x ``ROWS`` words. The reset reaches the tiles six edges after it falls,
+and the edge is chosen so that the last write it lets through is the
+third-last word of that drain. A reset that reaches the tiles one edge late
+then still meets a write. That gives edge 220 at eight rows (last write at
+226) and 216 at six rows (last write at 222), 204 + 2 x ``ROWS``. At 220 the
+six-row run's reset falls in the gap after that drain, and the result bank's
+model reports that it met no write in flight. The design descriptions,
+``make bench`` and the SRAM hook faults take the part's edge, and ``make
+check-part-settings`` fails a description that names another edge or other
+rows than its part's.
+
+``make bench-stop-mutants`` stays at eight rows. Its 13 faults change only
+register file logic (the hold, stop and error bits, the BIST request and the
+``CTRL`` read-back), and none of that logic reads ``ROWS``, which enters the
+register file only as the low byte of ``ID``, untouched by every fault. The
+traffic of the stop-on-error run does scale with the rows, and the faults
+have not been run at six rows.
+
 What stays
 ~~~~~~~~~~
 
@@ -2200,8 +2228,8 @@ caught stay caught:
      - ``test=bist_fault`` with ``+sram_march``, an extra write before the run
    * - Reset of ``ce_q`` in the R bank wrapper lost
      - top
-     - ``test=reset_core`` with ``+reset_at=220``, an R bank enabled seven
-       edges after the reset fell
+     - ``test=reset_core`` at the part's reset edge (``+reset_at=220``, 216
+       at six rows), an R bank enabled seven edges after the reset fell
 
 Flat timing across both levels (``make flat-timing``) reads each level's
 final netlist and parasitics, with each tile instance annotated by
