@@ -10,6 +10,10 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 # Hold the scan enable at 0, since BIST runs at speed with the chains closed.
 set_case_analysis 0 [get_ports scan_en]
 
+# Cut setup from the scan inputs. They reach only the SI pins of scan flops, through buffers and inverters, and with
+# scan_en at 0 each of these flops takes its D pin, so no scan input value is captured (make check-scan-inputs).
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Hold the BIST select port at 1, as it stands through a BIST run. Its edge flop stays free, so the select of every
 # macro input mux is timed here as in the functional mode, which times the port's own path into that flop as well.
 set_case_analysis 1 [get_ports bist_en]

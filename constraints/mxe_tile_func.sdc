@@ -10,6 +10,13 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 # Hold the scan enable at 0, since the chains are closed in functional operation.
 set_case_analysis 0 [get_ports scan_en]
 
+# Time the scan inputs for hold alone, except in the timing views
+if {![info exists time_scan_setup] || !$time_scan_setup} {
+  # Cut setup from the scan inputs. They reach only the SI pins of scan flops, through buffers and inverters, and with
+  # scan_en at 0 each of these flops takes its D pin, so no scan input value is captured (make check-scan-inputs).
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # Leave the BIST select (the bist_en port and its edge flop) free. The BIST controller writes it while the clock runs, so the
 # select of every macro input mux is timed as a single-cycle path here, with the functional and the BIST inputs behind it.
 

@@ -907,6 +907,15 @@ A station input changes no earlier than 25 ps after the tile's edge, and a
 station output holds its old value until 30 ps after the edge, so the spine
 may capture it as late as that. The scan ports keep a minimum of 0.
 
+The scan inputs act only in shift. In func and bist, which hold ``scan_en``
+at 0, their setup is cut and their hold is kept. Each scan input reaches only
+SI pins of scan flops, through buffers and inverters, and with ``scan_en`` at
+0 these flops take their D pins, so no scan input value is captured in these
+modes. ``make check-scan-inputs`` proves this on the tile's netlist
+from the Liberty functions of its cells. The timing views keep the setup arcs
+of the scan inputs, because the top times its own scan paths into the tile
+pins in func as well.
+
 The tile's share is fixed by its structure. Behind every pin there is an
 input buffer, the hold buffers that the minimum input delay calls for, and a
 port register. The hold buffers make up most of it. At the fast corner they

@@ -11,11 +11,11 @@ FLAT_OUT ?= $(CHECKS)/flat_timing
 include tools/four_state.mk
 
 .PHONY: checks checks-bad
-checks: check-slvt check-sram-slack check-reset-unknowns check-clock-gating check-directed check-sram-hooks \
-  check-sram-hooks-netlist
-checks-bad: check-slvt-bad check-sram-slack-bad check-reset-unknowns-bad flat-timing-bad check-clock-gating-bad \
-  check-directed-bad check-reset-unknowns-netlist-bad check-base-layers-bad check-splice-nets-bad check-sram-hooks-bad \
-  check-power-caps-bad rc-correlation-bad
+checks: check-slvt check-sram-slack check-scan-inputs check-reset-unknowns check-clock-gating check-directed \
+  check-sram-hooks check-sram-hooks-netlist
+checks-bad: check-slvt-bad check-sram-slack-bad check-scan-inputs-bad check-reset-unknowns-bad flat-timing-bad \
+  check-clock-gating-bad check-directed-bad check-reset-unknowns-netlist-bad check-base-layers-bad check-splice-nets-bad \
+  check-sram-hooks-bad check-power-caps-bad rc-correlation-bad
 
 # Floorplan checks on spoiled layouts, beside check-floorplan-bad
 .PHONY: check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-cluster-bad
@@ -73,6 +73,25 @@ check-sram-slack-bad: $(BUILD)/$(TILE)/$(CHECK_STAGE).def
 	cat $($(TILE)_SDC_func) tests/cases/sram_untimed_input.sdc > $(CHECKS)/sram_slack/untimed.sdc
 	CHECK_SESSION="$(call check_session,$(THREADS))" CHECK_TREE=$(CHECK_TREE) scripts/expect_failure "untimed pins without a reason" \
 	  scripts/check_sram_slack $(TILE) $< $(CHECKS)/sram_slack/untimed.sdc $(CHECK_SPEF)
+
+# Scan inputs of the tile, whose setup the functional and BIST modes cut: every pin that they reach must be the SI
+# pin of a scan flop that ignores it with scan_en at 0
+.PHONY: check-scan-inputs check-scan-inputs-bad
+check-scan-inputs: $(BUILD)/$(TILE)/$(CHECK_STAGE).v
+	scripts/check_scan_inputs $< $($(TILE)_LIBS_slow)
+
+# Each case spoils a copy of the netlist and names, on its second line, the verdict it must draw.
+SCAN_INPUTS_BAD = $(patsubst tests/cases/scan_inputs_%.sed,check-scan-inputs-bad-%,$(wildcard tests/cases/scan_inputs_*.sed))
+.PHONY: $(SCAN_INPUTS_BAD)
+check-scan-inputs-bad: $(SCAN_INPUTS_BAD)
+$(SCAN_INPUTS_BAD): check-scan-inputs-bad-%: tests/cases/scan_inputs_%.sed $(BUILD)/$(TILE)/$(CHECK_STAGE).v
+	@mkdir -p $(CHECKS)/scan_inputs
+	sed -f $< $(BUILD)/$(TILE)/$(CHECK_STAGE).v > $(CHECKS)/scan_inputs/$*.v
+	@! cmp -s $(BUILD)/$(TILE)/$(CHECK_STAGE).v $(CHECKS)/scan_inputs/$*.v || { echo "check-scan-inputs-bad: $< changes nothing"; exit 1; }
+	@verdict="$$(sed -n 's/^# Expected: //p' $<)"; \
+	[ -n "$$verdict" ] || { echo "check-scan-inputs-bad: $< names no expected verdict"; exit 1; }; \
+	echo "scripts/expect_failure \"$$verdict\" scripts/check_scan_inputs $(CHECKS)/scan_inputs/$*.v ..."; \
+	scripts/expect_failure "$$verdict" scripts/check_scan_inputs $(CHECKS)/scan_inputs/$*.v $($(TILE)_LIBS_slow)
 
 # Control outputs of the cluster after reset, in four states
 RESET_UNKNOWNS_FILES = rtl/mxe_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \

@@ -28,5 +28,5 @@ $(foreach grade,$(GRADES),$(eval $(call ci_early_rules,$(grade))))
 # Own checks that need no routed layout, each with its failing case, and the failing cases of the metal-only change's
 # scripts and of the power caps on small inputs of their own
 ci-checks: place-tile
-	$(MAKE) check-slvt-tile check-slvt-bad check-reset-unknowns check-reset-unknowns-bad check-clock-gating check-clock-gating-bad check-directed check-directed-bad check-sram-hooks check-sram-hooks-bad scan-shift-tile scan-shift-bad SCAN_STAGE=place
+	$(MAKE) check-slvt-tile check-slvt-bad check-reset-unknowns check-reset-unknowns-bad check-clock-gating check-clock-gating-bad check-directed check-directed-bad check-sram-hooks check-sram-hooks-bad check-scan-inputs check-scan-inputs-bad scan-shift-tile scan-shift-bad SCAN_STAGE=place
 	$(MAKE) check-base-layers-bad check-splice-nets-bad check-reset-unknowns-netlist-bad check-power-caps-bad
