@@ -21,6 +21,10 @@ write_spef [stage_file route spef]
 foreach corner {slow fast} {
   read_spef -corner $corner [stage_file route spef]
 }
+
+# Read the constraints again over the extracted wires, so that the port delays take their reference register from the
+# same arrivals as sign-off
+read_built_constraints $free_case_objects
 report_timing_summary eco_start
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
@@ -79,6 +83,9 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] [stage_file fi
 extract_parasitics {*}$extraction
 write_spef [stage_file final spef]
 read_spef [stage_file final spef]
+
+# Read the constraints again, so that the port delays take their reference register from the extracted wires
+read_built_constraints $free_case_objects
 report_timing_summary final
 report_clock_skew > [report_file final_skew.rpt]
 report_design_area
