@@ -348,3 +348,12 @@ estimates. The record of each run is in the folder of its level.
      - 0
      - 3,536.4 and 3,740.4 um2 of cells; 124.16 and 135.88 mW; layouts
        equal to the recorded runs by SHA-256
+   * - ``mxe_tile/11_scan_port_modes``: scan inputs timed for setup in shift
+       alone, the ECO's constraints read again over the extracted wires
+     - sign-off timing at both grades
+     - +118.1 at 1.0 GHz, +27.1 at 1.1 GHz, both functional
+     - 0
+     - +11.1
+     -
+     - not run
+     - 1,012 hold buffers against 908
