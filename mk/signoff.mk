@@ -70,7 +70,7 @@ PART_ONLY_CHECKS := $(if $(filter full,$(PART)),check-power-caps bench-stop-muta
 signoff-checks: signoff-cluster
 	@mkdir -p $(CHECKS) && rm -f $(SIGNOFF_DEFERRED)
 	$(if $(filter check-power-caps,$(PART_ONLY_CHECKS)),$(MAKE) check-power-caps || echo check-power-caps >> $(SIGNOFF_DEFERRED))
-	$(MAKE) check-floorplan check-floorplan-cluster check-floorplan-bad check-floorplan-cluster-bad
+	$(MAKE) check-part-settings check-floorplan check-floorplan-cluster check-floorplan-bad check-floorplan-cluster-bad
 	$(MAKE) checks CHECK_STAGE=final
 	$(MAKE) check-reset-unknowns-netlist
 	$(MAKE) scan-shift scan-shift-bad
