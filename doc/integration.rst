@@ -518,6 +518,39 @@ the first route. A change that needs more than a few groups, a new clock
 branch or a changed macro connection is a base-layer change: lay the level
 out again from the new RTL.
 
+Six-row derivative
+------------------
+
+The derivative ``mxe_cluster_r6`` is the same RTL at ``ROWS`` = 6, for a
+SoC that takes 96 MACs a cycle in each cluster. Its ports, clocks, resets,
+modes, interfaces and budgets are those of the full part, so everything
+above holds for it except the outline, the bumps and the figures.
+
+=================================  ==============================================
+Item                               Value
+=================================  ==============================================
+Outline                            184.896 x 233.28 um, origin at the south-west
+                                   corner
+Tiles                              four of 72.576 x 112.32 um, west ones R0 and
+                                   east ones MY
+Spine                              39.744 um wide, from x = 72.576 to 112.32 um
+Channel between the tile rows      8.64 um, from y = 112.32 to 120.96 um
+DSP and NoC pins                   in the spine's north and south ends
+Control and test pins              at the west channel's mouth
+=================================  ==============================================
+
+The bump plan is the SoC's, at the same pitch and origin as far as it falls
+on the smaller die: 20 VDD bumps (180 feed points on the M9 straps) and 12
+VSS bumps (108 feed points), since the VSS rows at y = 242 um and the column
+at x = 185 um lie off the die. The list is in
+``signoff/mxe_cluster_r6.toml``.
+
+You build the derivative's views with ``make PART=r6 handoff`` into
+``build/r6/handoff``, with the same files and names as the full part's and
+an SDC set for the 1.0 GHz grade alone, since the derivative is signed off at
+1.0 GHz only. ``make PART=r6 check-views`` reads them back. The figures of
+its release run are in ``runs/release_1_6.rst``.
+
 Runs behind the views
 ---------------------
 
