@@ -8,7 +8,8 @@ the laid-out design DR-15 to DR-20, the review of release 1.0 DR-21 to
 DR-25, the review of release 1.1 and of its change DR-26 and DR-27, and the
 review of the recovery spin of release 1.3 DR-28 to DR-33, and the review of the
 1.1 GHz grade of release 1.4 DR-34 to DR-39, and the review of the power
-recovery of release 1.5 DR-40 to DR-44. Each row gives the failing case, the fix
+recovery of release 1.5 DR-40 to DR-44, and the review of the six-row
+derivative of release 1.6 DR-45 to DR-50. Each row gives the failing case, the fix
 that the specification now carries, and the bench run or flow run that covers
 it. A run is named by its bench plusargs (``test=...``) or by its make target.
 The Status column says whether that run has been made and what it gave. Tile
@@ -21,7 +22,8 @@ they are the runs of release 1.1 (``runs/release_1_1.rst``), and for DR-26 and
 DR-27 those of release 1.2 (``runs/release_1_2.rst``), and for DR-28 to
 DR-33 those of release 1.3 (``runs/release_1_3.rst``), and for DR-34 to DR-39
 those of release 1.4 (``runs/release_1_4.rst``), and for DR-40 to DR-44 those
-of release 1.5 (``runs/release_1_5.rst``). The run
+of release 1.5 (``runs/release_1_5.rst``), and for DR-45 to DR-50 those of
+release 1.6 (``runs/release_1_6.rst``). The run
 records in ``runs/`` have the figures.
 
 .. list-table::
@@ -606,3 +608,87 @@ records in ``runs/`` have the figures.
      - ``make check-clock-gating`` (case ``clock_gate_macro_open``); ``make
        check-sram-hooks-netlist``
      - Passed (``runs/release_1_5.rst``).
+   * - DR-45
+     - serious
+     - A derivative target that stays missed would be listed as pending while
+       the release asks for ``--release`` at all six levels. That run allows
+       nothing open, so a pending row fails the level, an open tile leaves
+       its top open too, and make stops before the project's checks of both
+       parts (the fault of DR-35).
+     - The derivative's levels take ``SIGNOFF_DERIVATIVE_ARGS``, which a
+       release empties while a row is pending, and the full part keeps
+       ``SIGNOFF_ARGS``. The derivative is signed off in a make of its own
+       after the full part, with no make dependency between them, its checks
+       run after a PASS or an OPEN verdict, and ``make signoff`` ends with
+       each level's verdict.
+     - ``make signoff`` of release 1.6 and its record
+     - Passed (``runs/release_1_6.rst``).
+   * - DR-46
+     - serious
+     - A quarter less compute does not give a quarter less area. The macros
+       (2,829 um2 a tile), the 39.744 um spine and the channel do not shrink
+       with the rows, so the estimate gives a cluster about 12% smaller
+       (43,133 against 48,925 um2).
+     - The derivative's dies are held to 8,600 um2 (13 height steps by at
+       most 44 width steps) and 45,200 um2 (two such tiles either side of a
+       spine up to one 1.728 um step wider).
+     - Sign-off ``goals`` of ``mxe_tile_r6`` and ``mxe_cluster_r6``
+     - Passed (``runs/release_1_6.rst``).
+   * - DR-47
+     - serious
+     - At the only height that keeps about 1:1.6 at 54% (112.32 um), a column
+       of the full part's two-column band needs 109.92 um against 104.76 um.
+       The other heights each miss a target, so the band must change its
+       topology, and the full part's rules (two facing columns, every row
+       facing the whole band) can't both hold.
+     - The band is a list of columns in the part's settings. Two bands were
+       taken through routing and compared by SRAM path slack, the distances
+       from the A banks to the rows and from the result banks to the
+       ``st_`` and ``tout_`` pins, the channel mouths, congestion and wire
+       length (``doc/plan.rst``, "Macro band"). The floorplan check asks
+       that every macro's pins face the cells on its nets.
+     - ``runs/mxe_tile_r6/01_band_trials.rst``; ``make PART=r6
+       check-floorplan``; ``make PART=r6 check-sram-slack``
+     - Passed (``runs/release_1_6.rst``).
+   * - DR-48
+     - minor
+     - At six rows ``test=reset_core +reset_at=220`` meets no write in
+       flight. The edge also stands in ``make bench`` and in two SRAM hook
+       fault cases, one of which expects the very line that the clean
+       six-row run gives.
+     - The reset edge is a setting of each part (``PART_RESET_EDGE``, 220
+       and 216), found from its drain and used by its design descriptions,
+       ``make bench`` and its hook cases. ``make check-part-settings`` fails
+       a description that names another edge.
+     - Sign-off ``bench`` of ``mxe_cluster_r6``; ``make PART=r6
+       check-sram-hooks``; ``make check-part-settings-bad``
+     - Passed (``runs/release_1_6.rst``).
+   * - DR-49
+     - minor
+     - A second part with its own picture and tables at the head of the
+       README would read as a second design, where the statement of work
+       asks for one design and a README with one small picture.
+     - The full part stays the design and opens the README. The derivative
+       is named a second product of the same RTL within the 6 to 8 rows
+       that the specification allows, with its results in a table of their
+       own and its pictures in its run records.
+     - ``README.md``; ``runs/release_1_6.rst``
+     - Passed (``runs/release_1_6.rst``).
+   * - DR-50
+     - minor
+     - Some figures of the derivative's order were off. ``cells`` is the
+       planned size, and sign-off's ``size`` check allows 1.5 times it
+       (63,000 and 42,000). At six rows the GEMM bound is 3,466 cycles, and
+       3,467 is the first count that the bench fails. ``make bench`` and
+       ``make bench-stop-mutants`` built at eight rows only. The full part's
+       VSS feed points at y = 236 to 248 um and x = 182 to 188 um lie off the
+       smaller die. The locked catch-all port entry times the top's scan
+       ports in ``func``, so the tile alone can take its scan inputs out of
+       the functional setup figures.
+     - The plan gives the corrected figures and the throughput table.
+       ``make PART=r6 bench`` runs in CI. The derivative's bump sites are
+       listed again from its own die. The tile times its scan inputs' setup
+       only in ``shift``, and the README gives each level's worst functional
+       path beside its worst path.
+     - CI; sign-off ``ir`` of ``mxe_cluster_r6``; the README's tables
+     - Passed (``runs/release_1_6.rst``).
