@@ -696,7 +696,7 @@ Directed checks
 
 Some faults change nothing that the sign-off bench can see from the ports.
 ``make check-directed`` runs its own bench (``scripts/directed_tb.sv``) on the
-RTL in four states for two of them, and ``make check-directed-bad`` plants
+RTL in four states for three of them, and ``make check-directed-bad`` plants
 each case of ``tests/cases/directed_*.sed`` and must see the line that the
 case names.
 
@@ -716,6 +716,12 @@ runs. Its bits [58:50] read as a K - 1 of 0. The GEMM must retire, and a
 STORE of R0 must give the model's 32 result words in every tile. The run
 fails on its own if the LOAD's field never reaches ``u_tile_nw`` during the
 GEMM.
+
+The ``bist_clear`` run sets one macro's fail bit by hand and then runs the
+BIST. The run clears every fail bit at its start, so it must pass and leave
+``BIST_FAIL`` at 0. A clear that never reaches the wrappers leaves the bit
+set, which the bench's own BIST runs cannot show, since they start from
+reset, where the bits are cleared anyway.
 
 The survivors of the sign-off runs of release 1.5 are caught as follows. The
 macro gate added one mutant site to the tile, so its numbers are those of
@@ -760,6 +766,22 @@ release 1.3 plus one, and the top's are unchanged.
      - top
      - ``clock_gate_drain_reset_dropped``, ``clock_gate_drain_reset_inverted``, ``clock_gate_drain_open``
      - ``reset`` or ``idle``, ``tile_nw.u_drain_gate``
+
+The six-row derivative's sign-off runs of release 1.6 leave the same
+survivors under other numbers (tile 14, 17, 90 and 94; top 20, 96 and 106),
+and one more in the tile, which the full part's draw does not hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Level
+     - Case
+     - First failing window
+   * - ``bist_clear_q`` stuck at 0, fail bits cleared by reset alone (32)
+     - ``mxe_tile_r6``
+     - ``directed_bist_clear_lost``
+     - ``bist_clear``, ``BIST_CTRL`` reads done without pass
 
 A case edits a source file, not one instance. The B1 case therefore inverts
 the bit in every tile, at the wrapper's address input, which equals the

@@ -18,6 +18,8 @@ module directed_tb;
   localparam logic [7:0] CMD_LO = 8'h08;
   localparam logic [7:0] CMD_HI = 8'h0C;
   localparam logic [7:0] CTRL = 8'h1C;
+  localparam logic [7:0] BIST_CTRL = 8'h10;
+  localparam logic [7:0] BIST_FAIL = 8'h14;
 
   // The GEMM beside the LOAD runs two passes of K = 64, so that its K - 1 field (63) lies well above the
   // 2 ROWS - 1 slots that the LOAD's field (0) would give a pass.
@@ -355,6 +357,32 @@ module directed_tb;
                            store_beats[i][64 * t +: 64], r_words[t][i]));
     end
     verdict($sformatf("the GEMM retired with the model's %0d result words in every tile", RESULT_WORDS));
+
+    // Set one macro's fail bit by hand, then run the BIST. The run clears every fail bit at its start, so it must
+    // pass, and a clear that never reaches the wrappers leaves the bit set.
+    run = "bist_clear";
+    $display("directed: fail bit of tile_nw A0 set before a BIST run");
+    force dut.u_tile_nw.g_bank[0].u_bank_a.fail = 1'b1;
+    @(posedge core_clk);
+    release dut.u_tile_nw.g_bank[0].u_bank_a.fail;
+    @(posedge core_clk);
+    if (dut.u_tile_nw.g_bank[0].u_bank_a.fail !== 1'b1)
+      fail("the planted fail bit did not hold");
+    reg_write(BIST_CTRL, 32'd1);
+    value = '0;
+    for (int poll = 0; poll < POLLS && value[1] !== 1'b1; poll++) begin
+      repeat (100)
+        @(posedge core_clk);
+      reg_read(BIST_CTRL, value);
+    end
+    if (value[1] !== 1'b1)
+      fail($sformatf("BIST_CTRL reads %h, the run never finished", value));
+    else if (value[2] !== 1'b1)
+      fail($sformatf("BIST_CTRL reads %h, a fault-free run failed", value));
+    reg_read(BIST_FAIL, value);
+    if (value !== 32'd0)
+      fail($sformatf("BIST_FAIL reads %h after the run, expected 0", value));
+    verdict("a BIST run cleared a fail bit set before it, and passed");
 
     if (failures > 0)
       $error("directed: FAIL, %0d failures", failures);
