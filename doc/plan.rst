@@ -720,8 +720,8 @@ GEMM.
 The ``bist_clear`` run sets one macro's fail bit by hand and then runs the
 BIST. The run clears every fail bit at its start, so it must pass and leave
 ``BIST_FAIL`` at 0. A clear that never reaches the wrappers leaves the bit
-set, which the bench's own BIST runs cannot show, since they start from
-reset, where the bits are cleared anyway.
+set. The sign-off bench did not show that at six rows (survivor 32 below),
+since each of its BIST runs follows a reset, which clears the bits too.
 
 The survivors of the sign-off runs of release 1.5 are caught as follows. The
 macro gate added one mutant site to the tile, so its numbers are those of

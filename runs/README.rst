@@ -365,3 +365,29 @@ estimates. The record of each run is in the folder of its level.
      -
      - not run
      - 1,012 hold buffers against 908
+   * - ``mxe_tile_r6/01_band_trials``: two macro bands of the six-row tile
+     - route and ECO (flow timing at 909 ps)
+     - +32.2 kept, +34.7
+     - 0
+     - +12.0, +12.1
+     - 0 and 42 gcell edges over the adjusted capacity
+     - 0 router
+     - 130,544 and 139,765 um of wire; SRAM paths 144.3 and 186.6 ps
+   * - ``mxe_tile_r6/02_signoff`` and ``mxe_cluster_r6/01_signoff``: the
+       six-row derivative signed off at 1.0 GHz, recorded
+     - sign-off, SIGNOFF PASS at both levels
+     - +132.3, +90.7
+     - 0
+     - +11.3, +6.9
+     - 0
+     - 0
+     - 8,151.7 and 43,132.5 um2 of die; 28.93 and 119.25 mW
+   * - ``release_1_6``: release run of 1.6 from a clean checkout,
+       ``--release``, both parts, six levels
+     - sign-off, SIGNOFF PASS at all six levels
+     - see the record
+     -
+     -
+     -
+     -
+     -
