@@ -4,8 +4,9 @@ Releases
 A release is a commit of ``main`` from which ``make signoff
 SIGNOFF_ARGS=--release`` in a clean checkout, with an empty build folder,
 gave SIGNOFF PASS for every level that it builds (``mxe_tile`` and
-``mxe_cluster``, in release 1.2 also ``mxe_cluster_eco1``, and from release
-1.4 on ``mxe_tile_1100`` and ``mxe_cluster_1100``) and passed every
+``mxe_cluster``, in release 1.2 also ``mxe_cluster_eco1``, from release
+1.4 on ``mxe_tile_1100`` and ``mxe_cluster_1100``, and from release 1.6 on
+``mxe_tile_r6`` and ``mxe_cluster_r6``) and passed every
 project check. A clone carries no tags, so this list is the record: each
 release names its commit, the command that rebuilds it, what changed, its
 verdicts and its known limits, and its run record in ``runs/`` gives the
@@ -15,6 +16,55 @@ To rebuild a release, check out its commit into a new folder and run its
 command there with an empty build folder. The make targets that an entry
 names are those of its commit, and a later commit may have renamed or
 dropped them.
+
+Release 1.6
+-----------
+
+Commit: 40f262d. Rebuild: ``make signoff SIGNOFF_ARGS=--release`` in a
+clean checkout of 40f262d. Run record: ``runs/release_1_6.rst`` (the commits
+after 40f262d change only records and documents, except 6b4f0d9, which adds
+the directed run ``bist_clear`` to ``make check-directed``).
+
+Release 1.6 adds a second product of the same RTL, the six-row derivative
+``mxe_cluster_r6`` (96 MACs a cycle, a die 12% smaller), signed off at
+1.0 GHz as ``mxe_tile_r6`` and ``mxe_cluster_r6``, beside the full part at
+both grades.
+
+Changes against 1.5:
+
+- ``PART`` selects the full part or the derivative (``parts/*.mk``), each
+  with its own build folder, design descriptions, sign-off configurations
+  and flow settings (``flow/*/setup_r6.tcl``), on the same scripts. The
+  tile's macro band is a list of columns, and the derivative's has three.
+- ``make signoff`` signs off the full part and then the derivative, in a make
+  of its own with ``SIGNOFF_DERIVATIVE_ARGS``, and ends with each level's
+  verdict. Both parts run ``make handoff check-views`` and ``make
+  check-part-settings`` in it.
+- The bench's reset edge is a setting of each part (220 and 216), used by
+  the design descriptions, ``make bench`` and the SRAM hook cases.
+- The tile times its scan inputs for setup in ``shift`` alone, proved by
+  ``make check-scan-inputs``, and its ECO reads its constraints over the
+  extracted wires. Both moved the full part's layouts.
+- The simulator's options moved to the tool layer, the two unused hook cases
+  run in ``make check-sram-hooks`` (9 faults), and ``make rows-sweep`` has a
+  record (``runs/rows_sweep.rst``).
+
+Verdicts: SIGNOFF PASS at all six levels with the release bars, every project
+check of both parts passed. Full part: setup at SS +118.1 ps in the tile and
++99.1 ps at the top at 1.0 GHz (+111.7 ps on its worst functional path),
++27.1 and +20.7 ps at 1.1 GHz; hold at FF +11.1 and +6.8 ps; power 124.25
+and 135.98 mW (estimates). Derivative: setup +132.3 ps and +90.7 ps (+110.9
+ps functional), hold +11.3 and +6.9 ps, flat timing +88.6 ps and +6.9 ps,
+power 28.93 mW a tile and 119.25 mW a cluster (estimates), dies of 8,151.7
+and 43,132.5 um2.
+
+Known limits:
+
+- The derivative's placed utilization is 54.9%, near the top of its window,
+  because 13 height steps allow no outline nearer 54%.
+- The derivative is signed off at 1.0 GHz only, and its stop-on-error faults
+  run at eight rows.
+- The limits of 1.5 still hold, with +20.7 ps at the top at 1.1 GHz.
 
 Release 1.5
 -----------

@@ -385,9 +385,11 @@ estimates. The record of each run is in the folder of its level.
    * - ``release_1_6``: release run of 1.6 from a clean checkout,
        ``--release``, both parts, six levels
      - sign-off, SIGNOFF PASS at all six levels
-     - see the record
-     -
-     -
-     -
-     -
-     -
+     - +118.1, +99.1 at 1.0 GHz; +27.1, +20.7 at 1.1 GHz; +132.3, +90.7 at
+       six rows
+     - 0
+     - +11.1, +6.8; +11.3, +6.9 at six rows
+     - 0
+     - 0
+     - 124.25, 135.98 and 119.25 mW; layouts equal to the recorded runs by
+       SHA-256

@@ -15,7 +15,7 @@ entry-tier SoC, is laid out on smaller outlines and signed off beside it
 
 ## Targets and results
 
-Release 1.6, commit RELEASE_COMMIT (`doc/releases.rst`). It adds the six-row
+Release 1.6, commit 40f262d (`doc/releases.rst`). It adds the six-row
 derivative as a second product of the same RTL, and for the full part it
 times the tile's scan inputs for setup in shift alone and reads the tile
 ECO's constraints over the extracted wires, which moved the full part's
@@ -65,7 +65,7 @@ earlier releases are in the release records that `doc/releases.rst` names.
 
 ## Status
 
-Release 1.6, commit RELEASE_COMMIT. The tile now times its scan inputs for
+Release 1.6, commit 40f262d. The tile now times its scan inputs for
 setup in shift alone, where they act. `func` and `bist` hold `scan_en` at 0,
 and `make check-scan-inputs` proves on the tile's netlist that no scan input
 is captured there, so the tile's worst path is a functional one at both
@@ -149,7 +149,11 @@ Its two levels, `mxe_tile_r6` and `mxe_cluster_r6`, are signed off at
 | Hand-off views read back | every check passes | 17 of 17, the 1.0 GHz SDCs | 23 of 23 | `make PART=r6 handoff check-views` |
 
 The figures are those of the release run (`runs/release_1_6.rst`). The
-full part's 1.0 GHz figures stand beside them for comparison.
+full part's 1.0 GHz figures stand beside them for comparison. The
+derivative's tile sign-off left one mutant that the full part's draw does
+not hold, `bist_clear_q` stuck at 0. The directed run `bist_clear` that
+catches it landed after the release commit, in 6b4f0d9, so the release run
+did not run it (`doc/plan.rst`, "Directed checks").
 
 ## Using the repository
 
