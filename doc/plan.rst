@@ -2177,14 +2177,22 @@ Power a MAC                 0.970 mW         1.224 mW
 A MAC of the derivative costs about 26% more, because the macros' power,
 nearly three quarters of the tile's, does not shrink with the rows. The
 macros' leakage (0.77 mW a tile at TT) stays in the last row, and the top's
-own 3.6 mW is taken as in the full part. Power has no cap
+own 3.6 mW is taken as in the full part.
+
+The release run of 1.6 measured 28.93 mW for the six-row tile, 0.43 mW above
+the prediction, and 119.25 mW for the cluster, with the macros' Liberty
+power at 4.778 mW against the 4.77 mW predicted (``runs/release_1_6.rst``,
+estimates). Power has no cap
 for the derivative. The record gives the measured figures beside these, and
 explains a gap of more than 1 mW in a tile.
 
 Measured results
 ----------------
 
-The figures are those of the release run of 1.5, which gave SIGNOFF PASS for
+The table below has not been brought to release 1.6. The full part's figures
+of that release, whose layouts moved, and the derivative's are in
+``runs/release_1_6.rst`` and the README. The figures are those of the
+release run of 1.5, which gave SIGNOFF PASS for
 the tile and the top at both grades on the same layouts
 (``runs/release_1_5.rst``), at the 1.0 GHz grade unless a row says
 otherwise. The recorded runs of the same layouts wrote them to
