@@ -399,4 +399,21 @@ module mxe_sequencer #(
     end
   end
 
+  // check the contract on GEMM starts and tensor beats
+  // From a random start rst_n can read 1 for a few edges before the first reset reaches the tile, so the checks
+  // wait until a reset has been seen.
+  logic contract_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      contract_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && contract_armed) begin
+      contract_gemm : assert (!(start_gemm && array_busy));
+      contract_tin  : assert (!(tin_valid && !taking));
+    end
+  end
+
 endmodule
