@@ -12,10 +12,10 @@ include tools/four_state.mk
 
 .PHONY: checks checks-bad
 checks: check-slvt check-sram-slack check-scan-inputs check-reset-unknowns check-clock-gating check-directed \
-  check-sram-hooks check-sram-hooks-netlist
+  check-contracts check-sram-hooks check-sram-hooks-netlist
 checks-bad: check-slvt-bad check-sram-slack-bad check-scan-inputs-bad check-reset-unknowns-bad flat-timing-bad \
-  check-clock-gating-bad check-directed-bad check-reset-unknowns-netlist-bad check-base-layers-bad check-splice-nets-bad \
-  check-sram-hooks-bad check-power-caps-bad rc-correlation-bad
+  check-clock-gating-bad check-directed-bad check-contracts-bad check-reset-unknowns-netlist-bad check-base-layers-bad \
+  check-splice-nets-bad check-sram-hooks-bad check-power-caps-bad rc-correlation-bad
 
 # Floorplan checks on spoiled layouts, beside check-floorplan-bad
 .PHONY: check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-cluster-bad
@@ -224,6 +224,58 @@ $(DIRECTED_BAD): check-directed-bad-%: tests/cases/directed_%.sed
 	echo "scripts/expect_failure \"$$verdict\" scripts/check_directed ..."; \
 	scripts/expect_failure "$$verdict" scripts/check_directed $(CHECKS)/directed/$*/run.log \
 	  $(call four_state_sim,$(CHECKS)/directed/$*/files.f,directed_tb)
+
+# Contract assertions of the tiles. Every bench run stays silent from random starts of the tiles, and each case plants
+# a breach of the contract between dispatch and the tiles, which the bench must miss with the assertions taken out and
+# which must fail on the assertion that the case names with them in. The bad cases are inputs that the check refuses.
+CONTRACT_FILES = $(BENCH_RTL) $(BENCH_TB)
+CONTRACT_STARTS := 1 2 3 4
+CONTRACT_RUNS := +test=tensor_real +test=tensor_complex +test=modes
+export CONTRACT_ASSERTIONS := contract_gemm contract_tin
+CONTRACT_CASES = $(patsubst tests/cases/contract_%.sed,check-contracts-%,$(filter-out tests/cases/contract_bad_% tests/cases/contract_start_%,$(wildcard tests/cases/contract_*.sed)))
+CONTRACT_BAD = $(patsubst tests/cases/contract_bad_%.sed,check-contracts-bad-%,$(wildcard tests/cases/contract_bad_*.sed))
+CONTRACT_START_BAD = $(patsubst tests/cases/contract_start_%.sed,check-contracts-start-bad-%,$(wildcard tests/cases/contract_start_*.sed))
+contract_sim = $(call four_state_sim,@FILES@,mxe_cluster_tb,$(1)) +period_ns=$(BENCH_PERIOD_NS)
+
+.PHONY: check-contracts check-contracts-bad $(CONTRACT_STARTS:%=check-contracts-start-%) $(CONTRACT_CASES) $(CONTRACT_BAD) \
+  $(CONTRACT_START_BAD)
+check-contracts: $(CONTRACT_STARTS:%=check-contracts-start-%) $(CONTRACT_CASES)
+
+$(CONTRACT_STARTS:%=check-contracts-start-%): check-contracts-start-%:
+	@mkdir -p $(CHECKS)/contracts
+	@printf '%s\n' $(CONTRACT_FILES) > $(CHECKS)/contracts/start_$*.f
+	set -f; scripts/check_contracts silent $(CHECKS)/contracts/start_$* $(CHECKS)/contracts/start_$*.f $(BENCH_RUNS) -- \
+	  $(call contract_sim,$(call random_start,$*,mxe_tile))
+
+$(CONTRACT_CASES): check-contracts-%: tests/cases/contract_%.sed
+	@mkdir -p $(CHECKS)/contracts
+	@printf '%s\n' $(CONTRACT_FILES) > $(CHECKS)/contracts/$*.f
+	scripts/check_contracts case $< $(CHECKS)/contracts/$* $(CHECKS)/contracts/$*.f $(CONTRACT_RUNS) -- $(call contract_sim)
+
+# Each bad case names the verdict that the check must give, and a start case the random start that shows it
+check-contracts-bad: $(CONTRACT_BAD) $(CONTRACT_START_BAD)
+$(CONTRACT_START_BAD): check-contracts-start-bad-%: tests/cases/contract_start_%.sed
+	@rm -rf $(CHECKS)/contracts/start_bad_$* && mkdir -p $(CHECKS)/contracts/start_bad_$*
+	@planted=0; for file in $(CONTRACT_FILES); do \
+	  mkdir -p $(CHECKS)/contracts/start_bad_$*/$$(dirname $$file) && sed -f $< $$file > $(CHECKS)/contracts/start_bad_$*/$$file || exit 1; \
+	  cmp -s $$file $(CHECKS)/contracts/start_bad_$*/$$file || { echo "check-contracts-bad: $* planted in $$file"; planted=1; }; \
+	done; \
+	[ $$planted = 1 ] || { echo "check-contracts-bad: $< changes no source"; exit 1; }
+	@printf '$(CHECKS)/contracts/start_bad_$*/%s\n' $(CONTRACT_FILES) > $(CHECKS)/contracts/start_bad_$*/files.f
+	@set -f; verdict="$$(sed -n 's/^# Verdict: //p' $<)"; start="$$(sed -n 's/^# Start: //p' $<)"; \
+	[ -n "$$verdict" ] && [ -n "$$start" ] || { echo "check-contracts-bad: $< names no verdict or start"; exit 1; }; \
+	echo "scripts/expect_failure \"$$verdict\" scripts/check_contracts silent ... (start $$start)"; \
+	scripts/expect_failure "$$verdict" scripts/check_contracts silent $(CHECKS)/contracts/start_bad_$*/logs \
+	  $(CHECKS)/contracts/start_bad_$*/files.f $(BENCH_RUNS) -- $(call contract_sim,$(call random_start,$$start,mxe_tile))
+
+$(CONTRACT_BAD): check-contracts-bad-%: tests/cases/contract_bad_%.sed
+	@mkdir -p $(CHECKS)/contracts
+	@printf '%s\n' $(CONTRACT_FILES) > $(CHECKS)/contracts/bad_$*.f
+	@verdict="$$(sed -n 's/^# Verdict: //p' $<)"; \
+	[ -n "$$verdict" ] || { echo "check-contracts-bad: $< names no verdict"; exit 1; }; \
+	echo "scripts/expect_failure \"$$verdict\" scripts/check_contracts case $< ..."; \
+	scripts/expect_failure "$$verdict" scripts/check_contracts case $< $(CHECKS)/contracts/bad_$* $(CHECKS)/contracts/bad_$*.f \
+	  $(CONTRACT_RUNS) -- $(call contract_sim)
 
 # Flow against sign-off: the flow's extraction and timing of the final layout beside the sign-off runs of each grade,
 # each mode at SS and FF; RC_SIGNOFF_OUT names the sign-off runs' folder
