@@ -176,8 +176,12 @@ records in ``runs/`` have the figures.
        acknowledge. A 4 ns reset is shorter than one ``reg_clk`` period.
      - The core side of the crossing keeps a reset flag until the
        ``reg_clk`` side has acknowledged it. Meanwhile the port takes no new
-       access and ends a pending one with ``reg_ack`` and zero data, and
-       both sides of the handshake restart clean.
+       access, and an access in progress completes once with ``reg_ack``.
+       If the core had carried it out before the reset took hold, a read
+       returns the read data or 0, depending on the phase, and the reset
+       undoes a write. Otherwise the access either ends with zero data and
+       no effect or is carried out once after the reset. Both sides of the
+       handshake restart clean.
      - ``test=reset_core`` (core reset during an access and an access
        started during the reset, each pushing exactly one command or none,
        and pairs of four-cycle core resets 4 to 40 cycles apart; the pairs

@@ -179,8 +179,11 @@ no timing relation to either clock.
 Either reset may also be applied alone at any time. What the ports do then is
 in ``doc/interface.rst`` ("Resets"). In short, no stream port takes or offers a
 beat while the logic behind it is in reset, scratchpad contents survive a core
-reset, and a control access cut by a core reset either ends with ``reg_ack``
-and zero data or completes once after the reset.
+reset, and a control access cut by a core reset completes once with
+``reg_ack``. If the core had carried it out before the reset took hold, a read
+returns the read data or 0, depending on the phase, and the reset undoes a
+write. Otherwise the access either ends with zero data and no effect or is
+carried out once after the reset.
 
 Port budgets
 ------------

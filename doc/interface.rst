@@ -73,7 +73,7 @@ The control port uses a four-phase handshake on ``reg_clk``:
 4. The port lowers ``reg_ack``. You may start the next access at the next edge.
 
 An access takes about ten ``reg_clk`` cycles, because each direction passes a
-two-flop synchronizer.
+two-flop synchronizer. ``reg_clk`` may stop while no access is in progress.
 
 Registers
 ---------
@@ -83,24 +83,25 @@ Address  Name             Access  Contents
 =======  ===============  ======  ==========================================================
 0x00     ``ID``           R       [31:8] 0x4D5845, [7:0] ``ROWS``
 0x04     ``STATUS``       R, W1C  see below
-0x08     ``CMD_LO``       RW      low word of the next command
+0x08     ``CMD_LO``       RW      low word of the next command, kept after a push
 0x0C     ``CMD_HI``       W       high word; the write pushes {``CMD_HI``, ``CMD_LO``}
 0x10     ``BIST_CTRL``    RW      write bit 0 = 1 to start; read [0] busy (pending or running), [1] done, [2] pass
 0x14     ``BIST_FAIL``    R       bit 6t+m: macro m of tile t failed
-0x18     ``BIST_CYCLES``  R       core cycles of the last BIST run
+0x18     ``BIST_CYCLES``  R       core cycles of the last BIST run, or of the run in progress so far
 0x1C     ``CTRL``         RW      [0] hold: no command starts while it is 1; [1] stop on error (see below)
 =======  ===============  ======  ==========================================================
 
-Other addresses read 0 and ignore writes. ``CMD_HI`` reads 0. ``CTRL``
-bits [31:2] read 0 and ignore writes, and bit 1 reads 0 and ignores writes in
-releases before 1.2 (the design ``mxe_cluster``); it exists from release 1.2
-on (the design ``mxe_cluster_eco1``, whose module is still ``mxe_cluster``).
+Every register but ``ID`` reads 0 after a core reset. Other addresses read 0
+and ignore writes. ``CMD_HI`` reads 0. ``CTRL`` bits [31:2] read 0 and ignore
+writes, and bit 1 reads 0 and ignores writes in releases before 1.2 (the design
+``mxe_cluster``); it exists from release 1.2 on (the design
+``mxe_cluster_eco1``, whose module is still ``mxe_cluster``).
 
 ``STATUS`` fields:
 
-========  =================================================================
+========  ==============================================================================================
 Bits      Meaning
-========  =================================================================
+========  ==============================================================================================
 [3:0]     commands in the queue, not yet started (0 to 8)
 [4]       queue full
 [5]       a LOAD is running
@@ -110,14 +111,14 @@ Bits      Meaning
 [9]       command error, sticky; write 1 to clear
 [10]      array mode of the last GEMM started (0 systolic, 1 tensor)
 [15:11]   0
-[31:16]   commands retired since reset, modulo 65,536
-========  =================================================================
+[31:16]   commands retired since reset, modulo 65,536, counted one edge after the command's running bit clears
+========  ==============================================================================================
 
-A push into a full queue, or of an unknown opcode, is dropped and sets the
-command error bit. A command is retired when its last effect is done: the last
-word written (LOAD), the last beat taken on ``noc_st`` (STORE), the last result
-word written to the result banks (systolic GEMM) or the last result beat taken
-on ``dsp_out`` (tensor GEMM).
+A push into a full queue, of an unknown opcode or of a tensor GEMM with mask 0
+is dropped and sets the command error bit. A command is retired when its last
+effect is done: the last word written (LOAD), the last beat taken on
+``noc_st`` (STORE), the last result word written to the result banks
+(systolic GEMM) or the last result beat taken on ``dsp_out`` (tensor GEMM).
 
 Macro numbers m in ``BIST_FAIL``: 0 A0, 1 A1, 2 B0, 3 B1, 4 R0, 5 R1.
 
@@ -201,16 +202,16 @@ C[r][2h] and bits [63:32] hold C[r][2h+1].
 GEMM with bit [59] = 1 runs in tensor mode on the tiles that ``mask`` names,
 with operands from ``dsp_in`` and results on ``dsp_out``.
 
-=========  ================================================
+=========  ===========================================================
 Bits       Field
-=========  ================================================
+=========  ===========================================================
 [59]       1
 [58]       ``complex``: 1 for complex operands
-[57]       ``conj_a``: conjugate A (complex only)
-[56]       ``conj_b``: conjugate B (complex only)
+[57]       ``conj_a``: conjugate A in complex mode, ignored in real mode
+[56]       ``conj_b``: conjugate B in complex mode, ignored in real mode
 [55:52]    ``mask``, bit t for tile t; 0 is a command error
 [47:40]    ``P - 1``, passes, 0 to 255
-=========  ================================================
+=========  ===========================================================
 
 Tile t computes a 2 x 2 block C_t = A_t B_t, with K = P x ``ROWS``. The
 operand beats arrive pass by pass. Within a pass they come in ascending order
@@ -232,9 +233,11 @@ where a' is the conjugate of a when ``conj_a`` is 1, and b' likewise. It
 expands each pair into the real 2 x 2 block [Re, -Im; Im, Re] and negates
 products, never operands, so -128 in any part is exact.
 
-After the last pass, the cluster sends one result beat for each active tile, in
-ascending tile order. Each beat holds four 32-bit lanes, each a 24-bit sum
-sign-extended:
+The cluster sends one result beat for each active tile, in ascending tile
+order. A tile's beat can leave once that tile's beats of the last pass are
+taken, so after a pause in the operand stream the first beats can leave before
+the GEMM's last operand beat. Each beat holds four 32-bit lanes, each a 24-bit
+sum sign-extended:
 
 ========  ==================  ===================
 Lane      Real mode           Complex mode
@@ -260,7 +263,10 @@ Order and conflicts
 Commands start in queue order. A command starts only when all earlier commands
 have started, its engine (LOAD, STORE or GEMM) is free, no running command uses
 a bank that it uses, BIST is neither pending nor running and ``CTRL.hold`` is
-0. The banks that a command uses are those its address ranges touch.
+0. The banks that a command uses are those its address ranges touch. A command
+that meets the start rule at an edge starts at that edge, but no earlier than
+the second edge after its push took effect or after the command before it
+started.
 
 ======================================================  ================================================================
 Case                                                    Outcome
@@ -285,10 +291,10 @@ From release 1.2, ``CTRL`` bit 1 (stop) makes the cluster stop starting
 commands after a command error. While ``CTRL.stop`` and ``STATUS`` bit 9 are
 both 1, no command starts, exactly as while ``CTRL.hold`` is 1. A command
 that has already started runs to its end and retires. Pushes are taken as
-usual while the cluster is stopped: a push into a full queue, or of an
-unknown opcode, is dropped and sets ``STATUS`` bit 9. A BIST request is not
-held back by the stop. It waits for the running commands as usual and then
-runs, and the queued commands stay queued.
+usual while the cluster is stopped: a push into a full queue, of an unknown
+opcode or of a tensor GEMM with mask 0 is dropped and sets ``STATUS`` bit 9.
+A BIST request is not held back by the stop. It waits for the running commands
+as usual and then runs, and the queued commands stay queued.
 
 The stop is released by writing 1 to ``STATUS`` bit 9 or 0 to ``CTRL`` bit 1.
 The queued commands then start in queue order under the usual rules. A core
@@ -298,17 +304,18 @@ port alone leaves it as it is.
 
 The edges are those of the start rule above, which a command meets at an edge
 of ``core_clk`` with the register values from before that edge. A register
-write, a push included, takes effect at one edge of ``core_clk``, the same for
-every register for the same timing of ``reg_req``. Whether the queue is full
-is judged with the values from before that edge, and a dropped push sets
-``STATUS`` bit 9 at that edge. Let edge E be
-the edge at which ``STATUS`` bit 9 is set, by a push that is dropped, while
-``CTRL.stop`` is 1. A command that meets the start rule at edge E starts at
-E, because the error is not yet set before E. No command starts at edge
-E + 1 or later until the stop is released. Likewise, a write of 1 to
-``CTRL.stop`` while ``STATUS`` bit 9 is 1 takes hold at the edge after the
-write takes effect, and a release at edge C (the write of ``STATUS`` or
-``CTRL`` taking effect) lets a command start from edge C + 1.
+write takes effect at one edge of ``core_clk``, the same for every register
+for the same timing of ``reg_req``, and a push takes effect three edges after
+that edge. At the edge at which a push takes effect, the queue takes or drops
+the command, judges whether it is full with the values from before that edge,
+and a dropped push sets ``STATUS`` bit 9. Let edge E be the edge at which
+``STATUS`` bit 9 is set, by a push that is dropped, while ``CTRL.stop`` is 1.
+A command that meets the start rule at edge E starts at E, because the error
+is not yet set before E. No command starts at edge E + 1 or later until the
+stop is released. Likewise, a write of 1 to ``CTRL.stop`` while ``STATUS``
+bit 9 is 1 takes hold at the edge after the write takes effect, and a release
+at edge C (the write of ``STATUS`` or ``CTRL`` taking effect) lets a command
+start from edge C + 1.
 
 ``dsp_in_ready`` is 1 only while a tensor GEMM has started and still expects
 beats. ``noc_ld_ready`` is 1 only while a LOAD has started and still expects
@@ -340,7 +347,7 @@ macro compares its own read data and keeps a sticky fail bit, which the run
 clears at its start. At the end ``BIST_CTRL`` reads done = 1, with pass = 1
 if no fail bit is set, and ``BIST_CYCLES`` holds the run's length in core
 cycles, under 16,000. A run leaves every word of every bank at 0. A start
-written during a run is ignored.
+written while a run is pending or running is ignored.
 
 Clock gating
 ------------
@@ -371,7 +378,7 @@ must be held for at least four cycles of its clock, with the clock running.
 Event                       Behaviour
 ==========================  ==========================================================================
 ``core_rst_n`` asserted     Two edges later the core domain is in reset: the queue, every engine, BIST state and ``STATUS`` clear, and ``dsp_in_ready``, ``noc_ld_ready``, ``dsp_out_valid`` and ``noc_st_valid`` are 0 at every edge while it lasts. Beats in flight are dropped. Scratchpad contents are kept.
-Control port during it      An access already in progress completes once, with ``reg_ack``. If the core domain had carried it out before its reset took hold, ``reg_rdata`` holds the read data, and the reset then undoes a write. Otherwise the access either ends with ``reg_rdata`` = 0 and no effect, or is carried out once after the core domain leaves reset. Which of these happens depends on the phase of the reset against the access. A new access started during the reset waits, with ``reg_ack`` at 0, until the core domain has left reset and the crossing is in step again. It then completes once.
+Control port during it      An access already in progress completes once, with ``reg_ack``. If the core domain had carried it out before its reset took hold, ``reg_rdata`` holds the read data or 0, depending on the phase, and the reset then undoes a write. Otherwise the access either ends with ``reg_rdata`` = 0 and no effect, or is carried out once after the core domain leaves reset. Which of these happens depends on the phase of the reset against the access. An access whose ``reg_req`` rises after ``core_rst_n`` is asserted waits, with ``reg_ack`` at 0, until the core domain has left reset and the crossing is in step again. It then completes once.
 ``core_rst_n`` released     The core domain leaves reset two edges later, idle, with ``CTRL.hold`` and ``CTRL.stop`` = 0. A beat offered in the first cycle after release waits for a command that takes it, and is taken once.
 ``reg_rst_n`` asserted      The control port goes idle and ``reg_ack`` is 0 while it lasts. An access in progress is abandoned; if it was a write, it may or may not have taken effect. The core domain keeps running its commands.
 ``reg_rst_n`` released      The next access is taken normally, the first cycle after release included.
@@ -383,10 +390,10 @@ reset three edges after the top, so each tile still completes at edge E + 5
 the macro access that it issued before the reset reached it, and no macro is
 enabled from edge E + 6 until the core domain has left reset. A GEMM cut off
 while it writes its results therefore leaves the words written up to edge
-E + 5 with their new values and its other result words as they were, and a
-LOAD cut off likewise keeps the words written up to edge E + 5. From edge
-E + 2 on, the registers hold their reset values and take no write while the
-reset lasts.
+E + 5 with their new values and its other result words as they were. A LOAD
+cut off writes, in every tile, the words of the beats taken up to edge E - 1
+and none of a later beat. From edge E + 2 on, the registers hold their reset
+values and take no write while the reset lasts.
 
 Tile ports
 ----------

@@ -859,9 +859,13 @@ A reset of ``core_clk`` alone clears the queue, the engines, the BIST state and
 ``STATUS``, and keeps the scratchpad contents. The core side of the
 control-port crossing sets a reset flag, which it keeps until the ``reg_clk``
 side has acknowledged it with its request low. Meanwhile the ``reg_clk`` side
-starts no access. An access that the core had already executed ends with
-``reg_ack`` and zero data. An access that the core never saw is sent again
-once the flag has cleared, and completes once (DR-13).
+starts no access. A read that the core had already executed ends with
+``reg_ack`` and the read data or zero data, depending on the phase, because
+the acknowledge and the flag pass separate synchronizers and the port tests
+the flag first. A write that the core had executed is undone by the reset. An
+access that the core never saw either ends with zero data and no effect or,
+if the flag meets it within a cycle of its request, is sent again once the
+flag has cleared and completes once (DR-13).
 
 A reset of ``reg_clk`` alone idles the ``reg_clk`` side of the control port and
 holds ``reg_ack`` at 0. The core domain keeps running its commands.

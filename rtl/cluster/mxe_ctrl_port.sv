@@ -86,10 +86,12 @@ module mxe_ctrl_port (
     end
   end
 
-  // After a core reset, an access that the core had executed, or that was raised well before
-  // the reset, ends with 0. A recent one that the core never executed is sent again once the
-  // flag is cleared, so that it completes once. The flag and the acknowledge pass separate
-  // synchronizers, so the acknowledge is read one cycle after the flag.
+  // After a core reset, an access that the flag meets in WAIT ends with 0 if the core executed
+  // it or it was raised well before the reset. A recent one that the core never executed is
+  // sent again once the flag is cleared, so that it completes once. The flag and the
+  // acknowledge pass separate synchronizers, so SETTLE reads the acknowledge one cycle after the
+  // flag. A read whose acknowledge arrives a cycle ahead of the flag ends in WAIT with its data,
+  // which is as correct as 0, since the reset clears the state that the read saw.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
