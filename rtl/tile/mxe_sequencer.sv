@@ -400,12 +400,15 @@ module mxe_sequencer #(
   end
 
   // check the contract on GEMM starts and tensor beats
-  // From a random start rst_n can read 1 for a few edges before the first reset reaches the tile, so the checks
-  // wait until a reset has been seen.
-  logic contract_armed = 1'b0;
+  // From a random start rst_n shows made-up values for five edges, those of the two synchronizer flops and two spine
+  // stations ahead of the tile's pin and of the tile's own flop. The checks open at the first reset after those edges.
+  logic [2:0] contract_edges = 3'd0;
+  logic       contract_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (contract_edges != 3'd5)
+      contract_edges <= contract_edges + 3'd1;
+    if (contract_edges == 3'd5 && !rst_n)
       contract_armed <= 1'b1;
   end
 
