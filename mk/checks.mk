@@ -252,7 +252,7 @@ $(CONTRACT_CASES): check-contracts-%: tests/cases/contract_%.sed
 	@printf '%s\n' $(CONTRACT_FILES) > $(CHECKS)/contracts/$*.f
 	scripts/check_contracts case $< $(CHECKS)/contracts/$* $(CHECKS)/contracts/$*.f $(CONTRACT_RUNS) -- $(call contract_sim)
 
-# Each bad case names the verdict that the check must give, and a start case the random start that shows it
+# Each bad case names the verdict that the check must give, and a start case the random start and module that show it
 check-contracts-bad: $(CONTRACT_BAD) $(CONTRACT_START_BAD)
 $(CONTRACT_START_BAD): check-contracts-start-bad-%: tests/cases/contract_start_%.sed
 	@rm -rf $(CHECKS)/contracts/start_bad_$* && mkdir -p $(CHECKS)/contracts/start_bad_$*
@@ -263,10 +263,11 @@ $(CONTRACT_START_BAD): check-contracts-start-bad-%: tests/cases/contract_start_%
 	[ $$planted = 1 ] || { echo "check-contracts-bad: $< changes no source"; exit 1; }
 	@printf '$(CHECKS)/contracts/start_bad_$*/%s\n' $(CONTRACT_FILES) > $(CHECKS)/contracts/start_bad_$*/files.f
 	@set -f; verdict="$$(sed -n 's/^# Verdict: //p' $<)"; start="$$(sed -n 's/^# Start: //p' $<)"; \
-	[ -n "$$verdict" ] && [ -n "$$start" ] || { echo "check-contracts-bad: $< names no verdict or start"; exit 1; }; \
-	echo "scripts/expect_failure \"$$verdict\" scripts/check_contracts silent ... (start $$start)"; \
+	module="$$(sed -n 's/^# Module: //p' $<)"; \
+	[ -n "$$verdict" ] && [ -n "$$start" ] && [ -n "$$module" ] || { echo "check-contracts-bad: $< names no verdict, start or module"; exit 1; }; \
+	echo "scripts/expect_failure \"$$verdict\" scripts/check_contracts silent ... (start $$start of $$module)"; \
 	scripts/expect_failure "$$verdict" scripts/check_contracts silent $(CHECKS)/contracts/start_bad_$*/logs \
-	  $(CHECKS)/contracts/start_bad_$*/files.f $(BENCH_RUNS) -- $(call contract_sim,$(call random_start,$$start,mxe_tile))
+	  $(CHECKS)/contracts/start_bad_$*/files.f $(BENCH_RUNS) -- $(call contract_sim,$(call random_start,$$start,$$module))
 
 $(CONTRACT_BAD): check-contracts-bad-%: tests/cases/contract_bad_%.sed
 	@mkdir -p $(CHECKS)/contracts
