@@ -833,6 +833,54 @@ gate planted in a copy of the netlist, and ``make check-sram-hooks-bad`` must
 see an equivalent gate enable survive. The tile's run record "Planted faults
 for the SRAM model hooks" gives the line that each fault drew at both levels.
 
+Contract assertions
+~~~~~~~~~~~~~~~~~~~
+
+Two immediate assertions at the end of ``mxe_sequencer`` check the contract
+between dispatch and each tile. Without them a breach shows only as wrong
+data or a hung GEMM, far from its cause.
+
+=================  ==========================================  ==============================================================
+Assertion          Breach                                      Effect in the tile
+=================  ==========================================  ==============================================================
+``contract_gemm``  a GEMM strobe while ``array_busy`` is 1     the first GEMM's finish clears ``array_busy``, so the array clock gate can close under the second
+``contract_tin``   a tensor beat while the tile takes none     the beat is dropped
+=================  ==========================================  ==============================================================
+
+Between the cluster's ``core_rst_n`` pin and the sequencer's ``rst_n`` stand
+five flops without a reset on the free clock: the two of the synchronizer,
+the two spine stations and the tile's own. From a random start they can show
+made-up values for five edges, a 0 and then a 1 among them, while made-up
+beats pass the stations. The assertions therefore act only from the first
+edge after those five with ``rst_n`` at 0, a reset that the pin really
+carried (``contract_edges`` and ``contract_armed``, which start at 0).
+Synthesis drops the assertions and then the unread guard, so the tile
+netlists are the same with and without them.
+
+``make check-contracts`` runs every run of the sign-off bench in four states
+from four random starts of the tiles, and each must pass with no failed
+assertion. It starts the tiles alone at random, because the cluster's own
+``lockstep_check`` in ``mxe_store_engine`` waits only for the synchronized
+reset to read 1, which a random start of the whole cluster can make up at the
+first edge. It then plants each case of ``tests/cases/contract_*.sed`` into a
+copy of the sources. The ``tensor_real``, ``tensor_complex`` and ``modes`` runs
+must pass with both assertions taken out of the copy, so the bench alone
+misses the breach, and fail on the case's assertion with them in.
+
+==============================  ===================================================================  =================
+Case                            Breach                                                               Assertion
+==============================  ===================================================================  =================
+``contract_tin_outside_mask``   every tensor beat also reaches the tiles outside the GEMM's mask     ``contract_tin``
+``contract_gemm_strobe_twice``  a tensor GEMM's strobe reaches the sequencer again at the next edge  ``contract_gemm``
+==============================  ===================================================================  =================
+
+``make check-contracts-bad`` must see the check refuse four inputs: a plant
+that the bench sees by itself, a case that names the other assertion, the
+guard on ``rst_n`` alone, which fails every run from random start 1 of the
+tiles, and a guard armed by the first 0 on ``rst_n``, which fails every run
+from random start 7 of the whole cluster. The tile's run record "Contract
+assertions" gives what each case printed.
+
 Resets
 ------
 

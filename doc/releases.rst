@@ -21,9 +21,12 @@ Release 1.6
 -----------
 
 Commit: 40f262d. Rebuild: ``make signoff SIGNOFF_ARGS=--release`` in a
-clean checkout of 40f262d. Run record: ``runs/release_1_6.rst`` (the commits
+clean checkout of 40f262d. Run record: ``runs/release_1_6.rst``. The commits
 after 40f262d change only records and documents, except 6b4f0d9, which adds
-the directed run ``bist_clear`` to ``make check-directed``).
+the directed run ``bist_clear`` to ``make check-directed``, and 0bdf8da and
+87b37a8, which add the tile's contract assertions and their guard. Synthesis
+drops these, so the tile netlists and the release layouts are unchanged
+(``runs/mxe_tile/12_contract_assertions.rst``).
 
 Release 1.6 adds a second product of the same RTL, the six-row derivative
 ``mxe_cluster_r6`` (96 MACs a cycle, a die 12% smaller), signed off at

@@ -365,6 +365,16 @@ estimates. The record of each run is in the folder of its level.
      -
      - not run
      - 1,012 hold buffers against 908
+   * - ``mxe_tile/12_contract_assertions``: the sequencer's contract
+       assertions behind a guard that waits out the reset path's made-up
+       edges, on both parts
+     - synthesis, equivalence, sign-off lock, design and bench
+     - unchanged
+     -
+     -
+     -
+     -
+     - netlists the same bytes; 2 of 2 planted breaches caught
    * - ``mxe_tile_r6/01_band_trials``: two macro bands of the six-row tile
      - route and ECO (flow timing at 909 ps)
      - +32.2 kept, +34.7

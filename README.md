@@ -77,7 +77,18 @@ six-row derivative below is the release's new product.
 build folder gave SIGNOFF PASS for all six levels with the release bars, and
 every project check of both parts passed (`runs/release_1_6.rst`). The
 releases, with their commits, changes and known limits, are listed in
-`doc/releases.rst`. The review's findings are listed with the run that
+`doc/releases.rst`.
+
+After the release the tile's sequencer checks its contract with dispatch
+again: `contract_gemm` fails on a GEMM strobe while the array is busy and
+`contract_tin` on a tensor beat while the tile takes none. Their guard
+waits out the five made-up edges of a random start on the reset path.
+Synthesis drops both, so the tile netlists of both parts are the same bytes
+as the release's and the release layouts and sign-offs stand for the RTL of
+8eed006. `signoff run --only lock,design,bench` passed at all six levels on
+that commit, and `make check-contracts` catches each planted breach that the
+bench misses without the assertions
+(`runs/mxe_tile/12_contract_assertions.rst`). The review's findings are listed with the run that
 covers each in `doc/design_review.rst`. A change after a release is made on
 a copy of the sources, or in metal on the spare cells (`doc/integration.rst`,
 "Metal-only changes").
@@ -101,6 +112,11 @@ Open, and not blocking sign-off:
   where no upward reference resolves.
 - The macro gates' test pins are exercised by the scan shift alone, and no
   chain observes a gate (`doc/plan.rst`, "SRAM macro clocks").
+- From a two-state random start of the whole cluster, the store engine's
+  `lockstep_check` fires at the first edge in about half of the starts,
+  since the synchronized reset that it waits for can read a made-up 1
+  (`runs/mxe_tile/12_contract_assertions.rst`). `make check-contracts`
+  therefore starts only the tiles at random.
 - A data output of the cluster may hold a stale word while its valid is low.
 - The top's hold buffers depend on the placement: 1,245 in this release
   against 1,124 in 1.5, at the same margin, on a tile whose ports did not
@@ -173,7 +189,7 @@ derivative's runs take `SIGNOFF_DERIVATIVE_ARGS`, which defaults to
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and design checks at both levels, the tile's flow through placement on the 1.1 GHz constraints with its equivalence check, early sign-off of all four levels, the floorplan, scan and scan input checks, the failing cases of the metal-only change's scripts and of the power caps, and for the derivative its bench at six rows, its hook faults, each part's settings and the sign-off's lock, design and bench checks of both its levels |
+| `make ci` | the test command: bench, mutants and design checks at both levels, the tile's flow through placement on the 1.1 GHz constraints with its equivalence check, early sign-off of all four levels, the floorplan, scan, scan input and contract checks, the failing cases of the metal-only change's scripts and of the power caps, and for the derivative its bench at six rows, its hook faults, its contract assertions, each part's settings and the sign-off's lock, design and bench checks of both its levels |
 | `make bench` | the twelve bench runs of the cluster testbench at the part's rows, with the part's reset edge |
 | `make bench-stop-mutants` | the stop on error run on each of 13 faults planted in the register file, one build each, which must fail on every one |
 | `make rows-sweep` | the GEMM runs against the model at 6, 7 and 8 rows |
@@ -186,6 +202,7 @@ derivative's runs take `SIGNOFF_DERIVATIVE_ARGS`, which defaults to
 | `make metal-eco`, `make check-base-layers` | a metal-only change on a level's final database, and its base layers against the released GDS (`doc/integration.rst`, "Metal-only changes") |
 | `make rc-correlation`, `make rc-correlation-bad` | the flow's extraction and timing of each final layout beside the sign-off runs of both grades, every mode at SS and FF, with the worst paths in `build/checks/rc_correlation`; the failing case spoils one slack of a copy of the tile's 1.1 GHz run |
 | `make check-scan-inputs`, `make check-scan-inputs-bad` | the proof behind the tile's setup false path on its scan inputs in `func` and `bist`: every pin they reach through buffers and inverters is a scan flop input that the flop ignores with `scan_en` at 0, from the cells' Liberty functions; the failing cases spoil two copies of the netlist |
+| `make check-contracts`, `make check-contracts-bad` | the tile's contract assertions: every bench run silent from four random starts of the tiles, and each breach of `tests/cases/contract_*.sed` missed by the bench without the assertions and failing on its assertion with them; the failing cases give the check a plant that the bench sees, the wrong assertion and two weaker guards |
 | `make check-part-settings`, `make check-part-settings-bad` | each part's rows and reset edge against its design descriptions |
 | `make band-figures`, `make access-shares` | the distances of the tile's macro band to its rows and ports on the placed tile, and each macro's accesses in the workload run at the part's rows, which the plan's band choice and power prediction use |
 | `make leakage` | each level's leakage at SS on its final layout (estimate) |
